@@ -1,0 +1,461 @@
+HARQ combiner specification
+===========================
+
+The combiner takes the detector's LLR stream for one sector-carrier of an
+802.16e base-station uplink, combines every retransmission with what earlier
+transmissions of the same packet left in its soft buffer, and hands each
+combined value, with its natural-order position, to the CTC decoder. It is one
+flat block, ``harq_combiner``, in IHP SG13G2, with eight
+``RM_IHPSG13_2P_1024x32_c2_bm_bist`` two-port SRAMs as the soft buffer. The
+chip places six copies, one for each sector-carrier.
+
+The ports and registers are specified in ``doc/interface.rst``. This document
+gives the behaviour behind them, the pipeline, the clocking and reset, and the
+floorplan. Where a number is needed for verification it is given here once.
+
+Normal operation
+----------------
+
+You send a burst as one header beat followed by data beats, all on the LLR
+port with ``llr_valid`` high. The header names the channel, the FEC block
+size, where the burst starts in the mother codeword, and how its values are to
+be combined. Each data beat carries eight 6-bit LLRs. The block weights each
+LLR, walks the mother codeword's circular buffer from the start offset, adds
+the value to (or writes it over) what the channel's buffer holds at that
+position, and outputs the result eight cycles later with the value's
+natural-order position for the decoder. There is no back-pressure: a beat can
+come in every cycle, and every accepted data beat gives one output beat.
+
+Before the first burst on a channel, you open the channel and give it its
+buffer's base row by a ring write to its channel table entry.
+
+A burst ends where the next header begins. Idle cycles (``llr_valid`` low)
+may come anywhere and do not end a burst.
+
+Clocks
+------
+
+============  =========  ===========================================
+clock         period     use
+============  =========  ===========================================
+``clk_core``  9.433 ns   LLR input, combining, output, registers
+``clk_ring``  50 ns      register ring node; asynchronous to clk_core
+============  =========  ===========================================
+
+In scan shift (``scan_en`` = 1, ``scan_mode`` = 1) both clocks run at 40 ns.
+
+Header beat
+-----------
+
+A beat with ``llr_valid`` = 1 and ``llr_head`` = 1 is a header. Its fields in
+``llr_data`` are:
+
+===========  ========  ====================================================
+bits         field     meaning
+===========  ========  ====================================================
+5:0          channel   channel number, below NCHAN
+9:6          size      FEC block size code, 0 to 11 (table below)
+20:10        start     circular-buffer position of lane 0 of the first beat
+21           ir        1 for incremental redundancy, 0 for chase
+22           first     1 for the first transmission of a packet
+23           fill      1 for a fill burst (needs ir = 1)
+31:24        weight    unsigned, 32 is a gain of 1.0
+47:32        reserved  captured and read back; bit 32 is ``lost_first`` in
+                       revision A1 and is ignored in A0
+===========  ========  ====================================================
+
+A header is discarded, together with every data beat up to the next header,
+when any of these holds:
+
+==  ===================================================================
+#   condition
+==  ===================================================================
+1   the channel is at or above NCHAN
+2   the channel's table entry is closed
+3   the size code is above 11
+4   the start offset is L or more
+5   the channel's buffer runs past row 1023 (base + R - 1 > 1023)
+6   ``fill`` = 1 with ``ir`` = 0
+==  ===================================================================
+
+Conditions 2 and 5 are not judged when 1 holds, and 4 and 5 are not judged
+when 3 holds. Each discarded header adds one to the discarded-header counter,
+and each data beat that follows a discarded header, or that comes after reset
+before any header was accepted, adds one to the discarded-beat counter. The
+last discarded header is kept with its reasons until you read it
+(``doc/interface.rst``, registers). The reserved bits play no part in the
+checks.
+
+FEC block sizes
+---------------
+
+The size code selects one of the twelve CTC block sizes of IEEE Std
+802.16e-2005, section 8.4.9.2.3 "Convolutional turbo codes", with the
+subblock interleaver parameters m and J of section 8.4.9.2.3.4.2 "Subblock
+interleaving" (its table of parameters). N is the number of couples, L = 3
+N_EP the length of the mother codeword in values, W = L / 4 the number of
+buffer words and R the number of buffer rows that a channel uses.
+
+====  =====  ===  ===  ===  =====  ===  ==  ====
+code  N_EP   N    m    J    L      W    R   skew
+====  =====  ===  ===  ===  =====  ===  ==  ====
+0     48     24   3    3    144    36   5   no
+1     72     36   4    3    216    54   7   no
+2     96     48   4    3    288    72   9   no
+3     144    72   5    3    432    108  14  no
+4     192    96   5    3    576    144  18  no
+5     216    108  5    4    648    162  21  yes
+6     240    120  6    2    720    180  23  no
+7     288    144  6    3    864    216  27  no
+8     360    180  6    3    1080   270  34  no
+9     384    192  6    3    1152   288  36  no
+10    432    216  6    4    1296   324  41  no
+11    480    240  7    2    1440   360  45  no
+====  =====  ===  ===  ===  =====  ===  ==  ====
+
+Every row has (J-1)·2^m < N ≤ J·2^m, but that bound does not fix m and J:
+for N = 48 both (4, 3) and (5, 2) meet it. The values above are the
+standard's, and the reference model checks each row by generating the
+interleaver addresses and comparing the start of the sequence with values
+worked out by hand from the standard (for N = 48: 0, 16, 32, 8, 24, 40).
+
+Weighting
+---------
+
+Lane i of a data beat holds a 6-bit two's-complement LLR x in bits 6i+5:6i.
+With the burst's weight w, the block forms
+
+    v = clamp((x·w + 16) >> 5, -127, +127)
+
+where >> is an arithmetic shift, so the division by 32 rounds to nearest with
+ties toward plus infinity. The product lies in -8,160 to 7,905, so v before
+clamping lies in -255 to 247. Examples: x = 31, w = 32 gives 31; x = -32,
+w = 255 gives -127; x = -1, w = 16 gives 0 (-0.5 rounds up); x = 1, w = 16
+gives 1 (0.5 rounds up).
+
+Positions
+---------
+
+The mother codeword has L values, numbered 0 to L-1 in the order of the
+circular buffer. Lane i of data beat b of a burst (b counts the data beats
+after the header from 0) takes the position
+
+    p = (start + 8b + i) mod L
+
+so a burst longer than L - start wraps to position 0 and repeats the
+codeword.
+
+Positions 0 to N-1 are subblock A, N to 2N-1 subblock B, 2N to 4N-1 hold Y1
+and Y2 alternately (Y1 at even offsets from 2N), and 4N to 6N-1 hold W1 and W2
+alternately. So a position p belongs to subblock s at index j with
+
+============  ===========  ===================
+range of p    s            j
+============  ===========  ===================
+0 to N-1      0 (A)        p
+N to 2N-1     1 (B)        p - N
+2N to 4N-1    2 + (p odd)  (p - 2N) / 2, floor
+4N to 6N-1    4 + (p odd)  (p - 4N) / 2, floor
+============  ===========  ===================
+
+(2N and 4N are even, so the parity of p is the parity of p - 2N and p - 4N.)
+
+The value at index j of a subblock was taken by the encoder's subblock
+interleaver from couple AD(j) of that subblock. The natural-order position,
+which the block outputs with the value, is
+
+    tag = s·N + AD(j)
+
+and lies in 0 to 1,439, so it fits 11 bits. AD is the interleaver's address
+sequence: with k counting from 0, the tentative address is
+T_k = 2^m (k mod J) + BRO_m(floor(k / J)), where BRO_m reverses the m-bit
+binary form of its argument; T_k is kept if it is below N and skipped
+otherwise, and AD(j) is the j-th kept address.
+
+Combining
+---------
+
+Each buffer position holds an 8-bit two's-complement soft value. The header
+decode forms ``fresh`` from the header: in revision A0, ``fresh`` = ``first``;
+in revision A1, ``fresh`` = ``first`` or ``lost_first``.
+
+A data burst with ``fresh`` = 1 starts a new packet on its channel. Its first
+L values overwrite the buffer, and any later repetition adds to them. So a
+data beat overwrites when ``fresh`` = 1 and 8b < L, and adds otherwise. L is
+a multiple of 8 for every size, so this choice is the same for all lanes of a
+beat. An add saturates: the new value is clamp(old + v, -127, +127). A sum of
+-128, which fits eight bits, is clamped to -127 too. An overwrite stores v.
+The output value of a data beat's lane is the value written.
+
+A fill burst (``fill`` = 1, ``ir`` = 1) carries no LLRs: the LLR bits of its
+data beats are ignored, and its beats walk the positions as data beats do.
+When it is not fresh, it reads and outputs the stored values and writes
+nothing. When it is fresh, it writes zero and outputs zero. This differs from
+a plain reading of "fill beats only read", because the positions that a new
+packet's first subpacket did not carry still hold the previous packet's
+values, or a power-up pattern, and would otherwise be output and later added
+to.
+
+The ``ir`` bit has no other effect on combining.
+
+Rule for fresh bursts
+~~~~~~~~~~~~~~~~~~~~~
+
+The block does not track which positions of a packet have been written. So
+every fresh burst that carries fewer than L values must be followed, before
+any later burst of that packet on the channel, by a fresh fill burst over
+exactly the positions that it left out: with C = 8 × (its number of data
+beats), the fill starts at (start + C) mod L and has (L - C) / 8 beats. Then
+every position of the packet has been written once since ``first``.
+
+This is an interface rule, and the block cannot detect a breach. The
+outcome of each breach is fixed by the rules above:
+
+- With no fill pass, a later non-fresh burst adds to whatever the left-out
+  positions held: the previous packet's values, or the power-up pattern.
+- With a fill pass that overlaps the positions of the fresh data burst, the
+  overlap is set to zero and the values just written there are lost.
+
+A chase packet (``ir`` = 0) cannot use a fill burst. Its later transmissions
+must carry no position that its fresh burst left out.
+
+Soft buffer
+-----------
+
+A buffer word holds four consecutive positions of one channel: word w holds
+positions 4w to 4w+3, with position 4w+k in byte k (bits 8k+7:8k). Word w of a
+channel lies in bank (w + s) mod 8, at row base + floor(w / 8), where base is
+the channel's base row from its table entry and the skew s is 2 for the last
+two words (w = W-2 and W-1) when W mod 8 = 2, and 0 otherwise. Only N_EP = 216
+(W = 162) has the skew.
+
+A data beat's eight positions cover three consecutive words, counting the wrap
+from word W-1 to word 0, or two when it starts on a word boundary. Without the
+skew, words 160, 161 and 0 of size 216 would fall in banks 0, 1 and 0. With
+it they are in banks 2, 3 and 0. For every other size W mod 8 is 0, 4 or 6,
+and any three consecutive words lie in three banks. The skewed words stay in
+row base + 20, where banks 2 and 3 have no other word of the channel.
+
+A channel uses R = ceil(W / 8) rows from its base, 45 at the most. The 1,024
+rows of eight banks hold 32,768 values. Channels' row ranges may overlap: the
+block does not check it, and overlapping channels share values.
+
+Pipeline and latency
+--------------------
+
+A beat goes through eight stages, one cycle each, and no stage stalls. A beat
+that is at the LLR pins when a rising edge of ``clk_core`` samples it leaves
+the output register eight cycles later: if it is sampled at edge e, its
+output beat is on the ``out_`` pins from edge e+8 to edge e+9. This latency is
+the same for every accepted beat.
+
+=====  ============  ==============================================================
+stage  name          work
+=====  ============  ==============================================================
+1      in            input register at the west pins
+2      weight        header decode and checks, channel table look-up, burst
+                     context, weight and clamp, lane-0 position
+3      steer         lane positions to words, banks and rows; byte shift by
+                     position mod 4; word slots to the banks' request registers
+4      read          request drives the SRAM's read port; row matches against
+                     the writes in flight
+5      access        SRAM read; read data into a register beside the SRAM pins
+6      combine       forward select, add or overwrite, clamp, into the write
+                     register
+7      write         write register drives the SRAM's write port; bytes steer
+                     back to lanes
+8      out           output register with tags and channel, at the east pins
+=====  ============  ==============================================================
+
+The tag unit runs beside stages 3 to 7 and meets the values at stage 8.
+
+Forwarding window
+~~~~~~~~~~~~~~~~~
+
+Each bank sees at most one word of each beat. Counting in cycles, let the beat
+that reaches stage 4 in cycle t be X, and X-d the beat d cycles ahead of it
+(idle cycles count). The SRAM takes X's read at the end of cycle t. It takes
+the write of X-3 at the end of cycle t too, the write of X-2 one cycle later
+and that of X-1 two cycles later. So:
+
+- a bank writes every word that its beat touches, whole (all four bytes), and
+  only data beats and fresh fill beats write;
+- when X-3 writes the same row in the same bank, the bank does not issue X's
+  read at all, because the SRAM has no conflict handling and a read and a
+  write of one address at one edge give undefined data;
+- when X-1, X-2 or X-3 writes the same row in the same bank, the combine stage
+  takes the youngest such write's word in place of the read data;
+- a write by X-4 or earlier has reached the SRAM before X's read.
+
+Row matches depend only on addresses, so they are computed in stage 4 and
+registered. The loop from the write register through the forward select, the
+byte add and the clamp back to the write register closes in one cycle.
+
+Output
+------
+
+Each accepted data or fill beat gives one output beat with ``out_valid`` = 1.
+``out_value`` lane i holds the value for lane i's position (the value written
+by a data beat or fresh fill beat, the stored value for a non-fresh fill
+beat), ``out_pos`` lane i its tag, and ``out_chan`` the burst's channel.
+``out_start`` is 1 on the output beat of the first data or fill beat after an
+accepted header, and 0 otherwise. Headers and discarded beats give no output
+beat.
+
+In a cycle with ``out_valid`` = 0, ``out_start`` is 0 and ``out_value``,
+``out_pos`` and ``out_chan`` keep the values of the last output beat (zero
+after reset).
+
+The output holds one beat per cycle, eight values: 848 M values/s at 106 MHz.
+A burst costs one cycle for its header, so a frame of bursts averages less.
+
+Register ring
+-------------
+
+The chip's registers are reached over a ring. Every node registers each
+ring beat and passes it to the next node one ``clk_ring`` cycle later. A beat
+is a command, a node number, a register address and 32 data bits
+(``doc/interface.rst``). The ring master, outside this block, sends requests
+and takes answers.
+
+A node takes a request (read or write) whose node number equals
+``ring_node_id``, and passes every other beat unchanged, answers of other
+nodes included. What it does with a request depends on its state:
+
+==========================  ===================================================
+state                       what a request for this node gives
+==========================  ===================================================
+idle, core out of reset     the slot leaves empty; the request goes to the core
+                            domain and its answer waits for an empty slot
+idle, core in reset         an error answer (code 2) in the same slot
+a request outstanding       an error answer (code 3, busy) in the same slot;
+                            the outstanding request goes on
+==========================  ===================================================
+
+A node holds at most one request. It is outstanding from the cycle in which
+the node takes it until its answer leaves on ``ring_out``, and until the
+crossing to the core domain has returned to idle. The answer leaves in the
+first empty slot (``ring_in_valid`` = 0) after it is ready. If the core domain
+goes into reset before the answer has come back, the answer is an error with
+code 2. Reads and writes of an unmapped address, and writes of a read-only
+register, give an error answer with code 1 and change nothing.
+
+The request crosses to ``clk_core`` by a four-phase handshake: the ring side
+raises a request level with the command, address and data held steady, the
+core side performs the access in one ``clk_core`` cycle after seeing the
+request through a two-flop synchronizer and raises its acknowledge with the
+answer held steady, and both levels return to zero the same way.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_ring_n`` are active low. Each is asserted
+asynchronously and released through a two-flop synchronizer in its own
+clock domain, which ``scan_mode`` bypasses. Assertion takes effect at once.
+The internal reset ends at the second rising edge of the domain's clock after
+the pin rises, so the first edge at which the domain accepts anything is the
+third one.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+While ``rst_core_n`` is low, and until its internal reset ends:
+
+- LLR beats are ignored, and ``out_valid`` is 0;
+- every beat in the pipeline is lost and gives no output;
+- the burst context, the channel table (every entry closed, base 0), the
+  counters, the last-header registers and the status register are cleared;
+- the SRAM contents are kept, so a channel's next packet must start with
+  ``first`` = 1;
+- the ring node goes on passing beats, and answers its requests with code 2.
+
+The first LLR beat that counts is the one sampled at the third rising edge
+of ``clk_core`` after ``rst_core_n`` rises.
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+While ``rst_ring_n`` is low, and until its internal reset ends, the node
+ignores ``ring_in`` and drives ``ring_out_valid`` = 0. An outstanding request
+is dropped without an answer. Its access may or may not have taken place in
+the core domain (the order is free), and the ring master's time-out must
+cover it. The core domain goes on with its traffic, and its registers keep
+their values.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+==============  =========================  ==========================================
+reset           minimum low time           because
+==============  =========================  ==========================================
+``rst_ring_n``  2 ``clk_ring`` periods      the core side sees the request fall and
+                (100 ns)                    drops its acknowledge within 4 ``clk_core``
+                                            cycles, before the ring side leaves reset
+``rst_core_n``  4 ``clk_ring`` periods      the ring side sees the core reset through
+                (200 ns)                    a two-flop synchronizer within 3
+                                            ``clk_ring`` edges and drops its request
+                                            at the 4th, before the core's request
+                                            synchronizer leaves reset
+==============  =========================  ==========================================
+
+Both clocks must run during reset for these figures. Both resets together
+need 200 ns.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is a scan flip-flop. The layout stitches them into eight
+chains: chains 0 to 6 on ``clk_core`` and chain 7 on ``clk_ring``, with chain
+i from ``scan_in[i]`` to ``scan_out[i]``. The RTL drives ``scan_out`` low; the
+chains replace those drivers. ``scan_en`` = 1 shifts and opens every clock
+gate. ``scan_mode`` = 1 bypasses both reset synchronizers, so the reset pins
+reach the flip-flops directly.
+
+Clock gates stop the banks' data registers, the channel table entries and the
+output data register when they have nothing to take.
+
+Revision A1
+-----------
+
+The second stepping changes only Metal1 to Metal5 and Via1 to Via4 of the
+routed A0 layout, using spare cells:
+
+1. Header bit 32 becomes ``lost_first``. A burst with ``lost_first`` = 1 is
+   fresh, so its first L values overwrite.
+2. Bit 8 of the status register becomes a sticky flag, set when any combine
+   clamps (a sum above 127 or below -127, the -128 case included) in a byte
+   that is added and written, and cleared by writing 1 to it.
+
+The A0 RTL prepares both: the header's reserved bits are captured with the
+burst context and read back, ``fresh`` is formed at the header decode, each
+byte combine unit keeps a clamp net qualified by the byte being added and
+written, and the status bit has a kept holding flop on an ungated clock leaf.
+In A0 that bit reads 0.
+
+Floorplan and clocking
+----------------------
+
+The outline is fixed at RTL freeze from 53% utilization of the core by
+standard cells, spares and macros. The macros stand in two rows of four that
+face each other across one central channel: the north row in orientation R0
+and the south row mirrored (MX), so that both turn their pins into the
+channel. Bank b lies in the north row for b = 0 to 3 and in the south row for
+b = 4 to 7, west to east. The input stage, channel table and ring node sit at
+the west end, the output stage at the east end, and each bank's logic along
+its macro's pin edge. Standard-cell rows lie only in the channel and at the
+two ends. The white space of the outline lies in bands north and south of the
+macro rows, without rows, so that spare cells cover the rows at an affordable
+area.
+
+Pins: ``llr_`` on the west edge, ``out_`` on the east edge, ``ring_`` on the
+north edge above the west end, and clocks, resets and scan on the south edge.
+Signals use Metal1 to Metal5. The power grid runs on Metal5 (horizontal) and
+TopMetal1 (vertical), with Metal5 straps across each macro's supply pins, and
+the block's supply pins are its TopMetal1 stripes. TopMetal2 belongs to the
+chip.
+
+Each clock has its own tree. The SRAMs' clock pins lead the register leaves by
+about 0.5 ns, which relieves the 7.4 ns read access at the slow corner and the
+1.0 ns hold on the SRAM inputs together. Spare flip-flops hang only on leaves
+that no clock gate stops, because the metal-only revision needs them to
+capture every cycle.
