@@ -1,0 +1,222 @@
+# Floorplan
+
+source [file join [file dirname [info script]] setup.tcl]
+read_libraries
+read_verilog $flow_dir/1_synth.v
+link_design $top
+read_sdc $env(FLOW_SDC)
+run_hook floorplan
+set block [ord::get_db_block]
+
+# Measure the netlist
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+if {[llength $macros] != 8} {
+    error "expected eight SRAM macros, found [llength $macros]"
+}
+set macro_master [[lindex $macros 0] getMaster]
+set macro_width [um [$macro_master getWidth]]
+set macro_height [um [$macro_master getHeight]]
+puts [format "netlist: %d instances, cells %.0f um2, macros %.0f um2" [llength [$block getInsts]] $cell_area $macro_area]
+
+# Area of one spare cluster and the lattice pitch that keeps each of its cells in reach
+proc cluster_size {rows} {
+    set area 0.0
+    set offset 0.0
+    set height [expr {[llength $rows] * $::row_height}]
+    set y [expr {-$height / 2 + $::row_height / 2}]
+    foreach row $rows {
+        set widths [lmap name $row { um [[[ord::get_db] findMaster $name] getWidth] }]
+        set width [tcl::mathop::+ {*}$widths]
+        set x [expr {-$width / 2}]
+        foreach cell_width $widths {
+            set offset [expr {max($offset, abs($x + $cell_width / 2) + abs($y))}]
+            set area [expr {$area + $cell_width * $::row_height}]
+            set x [expr {$x + $cell_width}]
+        }
+        set y [expr {$y + $::row_height}]
+    }
+    return [list $area $offset]
+}
+lassign [cluster_size $spare_gate_rows] spare_cluster_area spare_offset
+set spare_pitch [expr {$spare_reach - $spare_offset - $site_width - $row_height}]
+
+# Size the core
+# The outline holds cells, spares and macros at the starting utilization, about twice as wide as
+# high. The spare count follows the rows, which follow the outline, so settle both in a few rounds.
+proc snap {value step} { expr {round($value / $step) * $step} }
+proc snap_down {value step} { expr {floor($value / $step + 1e-6) * $step} }
+proc snap_up {value step} { expr {ceil($value / $step - 1e-6) * $step} }
+set spare_area 0.0
+for {set round 0} {$round < 4} {incr round} {
+    set core_area [expr {($cell_area + $spare_area + $macro_area) / $utilization}]
+    set core_width [snap [expr {sqrt($core_area * $aspect_ratio)}] $site_width]
+    set core_height [snap [expr {$core_area / $core_width}] $row_height]
+
+    # Macro rows face each other across the channel, with their ends in line.
+    set row_span [expr {4 * $macro_width + 3 * $macro_gap}]
+    set end_width [snap_down [expr {($core_width - $row_span) / 2}] $site_width]
+    set block_height [expr {2 * $macro_height + $channel_height}]
+    set band_height [snap_down [expr {($core_height - $block_height) / 2}] $row_height]
+    if {$end_width < 40 || $band_height < 0} {
+        error "macros do not fit a core of $core_width by $core_height um"
+    }
+    set x0 $core_margin_x
+    set y0 $core_margin_y
+    set x1 [expr {$x0 + $core_width}]
+    set y1 [expr {$y0 + $core_height}]
+    set south_y [expr {$y0 + $band_height}]
+    set north_y [expr {$south_y + $macro_height + [snap $channel_height $row_height]}]
+    set west_x [expr {$x0 + $end_width}]
+    set east_x [expr {$west_x + $row_span}]
+
+    # Rows in the channel and at both ends, clear of the keep-outs
+    set channel_y0 [expr {$y0 + [snap_up [expr {$south_y + $macro_height + $macro_halo - $y0}] $row_height]}]
+    set channel_y1 [expr {$y0 + [snap_down [expr {$north_y - $macro_halo - $y0}] $row_height]}]
+    set block_y0 $south_y
+    set block_y1 [expr {$y0 + [snap_down [expr {$north_y + $macro_height - $y0}] $row_height]}]
+    set west_x1 [expr {$x0 + [snap_down [expr {$west_x - $macro_halo - $x0}] $site_width]}]
+    set east_x0 [expr {$x0 + [snap_up [expr {$east_x + $macro_halo - $x0}] $site_width]}]
+    set row_rects [list \
+        [list $x0 $channel_y0 $x1 $channel_y1] \
+        [list $x0 $block_y0 $west_x1 $channel_y0] [list $x0 $channel_y1 $west_x1 $block_y1] \
+        [list $east_x0 $block_y0 $x1 $channel_y0] [list $east_x0 $channel_y1 $x1 $block_y1]]
+    set spare_sites [llength [cover_sites $row_rects $spare_pitch]]
+    set spare_area [expr {$spare_sites * $spare_cluster_area}]
+}
+set row_area 0.0
+foreach rect $row_rects {
+    lassign $rect rx0 ry0 rx1 ry1
+    set row_area [expr {$row_area + ($rx1 - $rx0) * ($ry1 - $ry0)}]
+}
+
+# Die and core
+initialize_floorplan -site $site \
+    -die_area [list 0 0 [expr {$x1 + $core_margin_x}] [expr {$y1 + $core_margin_y}]] \
+    -core_area [list $x0 $y0 $x1 $y1]
+
+# Tracks on the cells' own grid, 0.48 um across and 0.42 um up, which the kit's defaults miss
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch $site_width -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Replace the full rows of the floorplan by rows in the channel and at the ends. Rows keep the
+# orientation of their place in the core, so that rails line up across the gaps.
+foreach row [$block getRows] {
+    odb::dbRow_destroy $row
+}
+set site_master [[lindex [[ord::get_db] getLibs] 0] findSite $site]
+if {$site_master eq "NULL"} {
+    foreach lib [[ord::get_db] getLibs] {
+        set found [$lib findSite $site]
+        if {$found ne "NULL"} { set site_master $found }
+    }
+}
+set row_number 0
+foreach rect $row_rects {
+    lassign $rect rx0 ry0 rx1 ry1
+    set sites [expr {round(($rx1 - $rx0) / $site_width)}]
+    for {set y $ry0} {$y < $ry1 - 1e-6} {set y [expr {$y + $row_height}]} {
+        set index [expr {round(($y - $y0) / $row_height)}]
+        set orient [expr {$index % 2 ? "MX" : "R0"}]
+        odb::dbRow_create $block ROW_$row_number $site_master [dbu $rx0] [dbu $y] $orient HORIZONTAL \
+            $sites [dbu $site_width]
+        incr row_number
+    }
+}
+
+# Place the banks
+# Banks 0 to 3 stand in the north row and 4 to 7 in the south row, west to east. The north row
+# keeps R0 and the south row is mirrored, so that both turn their pins to the channel.
+foreach inst $macros {
+    if {![regexp {u_bank_(\d+)} [$inst getName] -> bank]} {
+        error "macro [$inst getName] belongs to no bank"
+    }
+    set column [expr {$bank % 4}]
+    set x [expr {$west_x + $column * ($macro_width + $macro_gap)}]
+    if {$bank < 4} {
+        set orient R0
+        set y $north_y
+    } else {
+        set orient MX
+        set y $south_y
+    }
+    $inst setOrient $orient
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus FIRM
+    odb::dbBox_create $inst [dbu -$macro_halo] [dbu -$macro_halo] \
+        [dbu [expr {$macro_width + $macro_halo}]] [dbu [expr {$macro_height + $macro_halo}]]
+    puts [format "bank %d: %s at (%.2f, %.2f) %s" $bank [$inst getName] $x $y $orient]
+}
+
+# Pins
+# LLRs enter west and results leave east, both level with the channel. Ring pins stand on the
+# north edge above the west end, where the ring node sits. Clocks, resets and scan come from the
+# south through the gaps between the south banks: clk_core at the middle gap, clk_ring at the
+# west end beside the ring node, and each chain's pins in the corridor nearest its part of the core.
+set corridors [list [list $x0 $west_x1]]
+for {set gap 0} {$gap < 3} {incr gap} {
+    set gx [expr {$west_x + ($gap + 1) * $macro_width + $gap * $macro_gap}]
+    lappend corridors [list $gx [expr {$gx + $macro_gap}]]
+}
+lappend corridors [list $east_x0 $x1]
+proc pin_region {side range pins} {
+    lassign $range low high
+    set_io_pin_constraint -pin_names $pins -region $side:[format %.2f $low]-[format %.2f $high]
+}
+pin_region left [list $channel_y0 $channel_y1] [get_ports {llr_*}]
+pin_region right [list $channel_y0 $channel_y1] [get_ports {out_*}]
+pin_region top [list $x0 $west_x1] [get_ports {ring_*}]
+pin_region bottom [lindex $corridors 2] [get_ports {clk_core rst_core_n scan_en scan_mode}]
+pin_region bottom [lindex $corridors 0] [get_ports {clk_ring rst_ring_n scan_in[7] scan_out[7]}]
+for {set chain 0} {$chain < 7} {incr chain} {
+    set corridor [lindex $corridors [expr {int(($chain + 0.5) * 5 / 7)}]]
+    pin_region bottom $corridor [get_ports [list scan_in\[$chain\] scan_out\[$chain\]]]
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -min_distance 1 -min_distance_in_tracks -corner_avoidance 20
+
+# Check the pins and the macros
+foreach bterm [$block getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+        error "pin [$bterm getName] was not placed"
+    }
+}
+
+# Record the outline
+set die_box [$block getDieArea]
+set core_box [$block getCoreArea]
+set report [open $flow_dir/reports/floorplan.txt w]
+puts $report [format "die_um %.2f x %.2f" [um [$die_box dx]] [um [$die_box dy]]]
+puts $report [format "die_um2 %.0f" [expr {[um [$die_box dx]] * [um [$die_box dy]]}]]
+puts $report [format "core_um %.2f x %.2f" $core_width $core_height]
+puts $report [format "core_um2 %.0f" [expr {$core_width * $core_height}]]
+puts $report [format "channel_um %.2f" [expr {$channel_y1 - $channel_y0}]]
+puts $report [format "end_width_um %.2f" $end_width]
+puts $report [format "band_um %.2f" $band_height]
+puts $report [format "row_area_um2 %.0f" $row_area]
+puts $report [format "cell_area_um2 %.0f" $cell_area]
+puts $report [format "macro_area_um2 %.0f" $macro_area]
+puts $report [format "spare_sites %d" $spare_sites]
+puts $report [format "spare_pitch_um %.2f" $spare_pitch]
+puts $report [format "spare_area_um2 %.0f" $spare_area]
+puts $report [format "utilization %.4f" [expr {($cell_area + $spare_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "row_density %.4f" [expr {($cell_area + $spare_area) / $row_area}]]
+close $report
+puts [read [open $flow_dir/reports/floorplan.txt]]
+
+save_stage 2_floorplan
+write_def $flow_dir/2_floorplan.def

@@ -1,0 +1,36 @@
+# Repair and detailed placement
+
+source [file join [file dirname [info script]] setup.tcl]
+open_stage 7_scan_stitch
+run_hook place_detail
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers
+
+# Repair slew, load and fanout; scan_en and the resets get their buffer trees here
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+
+# Legalize around the fixed spares, then repair setup on the legal placement
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# Timing at the slow corner, clocks ideal
+estimate_parasitics -placement
+set reports $flow_dir/reports
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $reports/place_setup.txt
+report_checks -path_delay min -group_path_count 5 > $reports/place_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
+report_worst_slack -max > $reports/place_summary.txt
+report_tns >> $reports/place_summary.txt
+report_worst_slack -min >> $reports/place_summary.txt
+report_design_area >> $reports/place_summary.txt
+puts [read [open $reports/place_summary.txt]]
+
+save_stage 8_place
+write_def $flow_dir/8_place.def
+write_verilog $flow_dir/8_place.v

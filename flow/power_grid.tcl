@@ -1,0 +1,53 @@
+# Power grid
+
+source [file join [file dirname [info script]] setup.tcl]
+open_stage 3_scan_swap
+run_hook power_grid
+set block [ord::get_db_block]
+
+# Supply connections
+# The SRAM's periphery (VDD!) and array (VDDARRAY!) share the core supply.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# Metal1 rails under the rows and TopMetal1 up and down. The TopMetal1 stripes are the block's
+# supply pins; TopMetal2 is left to the chip. Metal5 straps across the rows would stop the rails'
+# stacked vias at the narrow row ends (PDN-0179), so Metal5 carries supply over the banks only.
+define_pdn_grid -name core -voltage_domains CORE -pins $strap_layer_v
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer $strap_layer_v -width $strap_width_v -pitch $strap_pitch_v -offset [expr {$strap_pitch_v / 4}]
+add_pdn_connect -grid core -layers [list Metal1 $strap_layer_v]
+
+# SRAM grid
+# Metal5 straps cross the macro's Metal4 supply pins. The pitch leaves several straps over the
+# short VDD! pins at the pin edge as well as over VDDARRAY!.
+set sram_masters [lsort -unique [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : [continue]}
+}]]
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo $macro_halo
+add_pdn_stripe -grid sram -layer $strap_layer_h -width $macro_strap_width -pitch $macro_strap_pitch -offset [expr {$macro_strap_pitch / 4}]
+add_pdn_connect -grid sram -layers [list Metal4 $strap_layer_h]
+add_pdn_connect -grid sram -layers [list $strap_layer_h $strap_layer_v]
+
+pdngen
+
+# Check the grid
+check_power_grid -net VDD
+check_power_grid -net VSS
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire getTechLayer] ne "NULL" && [[$wire getTechLayer] getName] eq "TopMetal2"} {
+                error "$net has a wire on TopMetal2"
+            }
+        }
+    }
+}
+
+save_stage 4_power_grid
