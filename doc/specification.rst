@@ -340,6 +340,13 @@ goes into reset before the answer has come back, the answer is an error with
 code 2. Reads and writes of an unmapped address, and writes of a read-only
 register, give an error answer with code 1 and change nothing.
 
+The ring side sees the core domain's reset through a two-flop synchronizer,
+so its view lags the core's by up to three ``clk_ring`` edges at both ends. A
+request taken just as ``rst_core_n`` falls is answered with code 2 in a later
+slot rather than in its own, and a request that arrives up to three
+``clk_ring`` edges after the core's internal reset has ended can still get
+code 2. The ring master should retry a code 2 answer after a core reset.
+
 The request crosses to ``clk_core`` by a four-phase handshake: the ring side
 raises a request level with the command, address and data held steady, the
 core side performs the access in one ``clk_core`` cycle after seeing the
