@@ -25,7 +25,7 @@ export FLOW_SDC := constraints/flow.sdc
 export SIGNOFF_SDC_DIR := /opt/signoff
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: all flow place ci-flow check-floorplan equiv early clean FORCE
+.PHONY: all place ci-flow ci-constraints check-floorplan equiv early clean FORCE
 all: place
 
 include tools/flow.mk
@@ -85,6 +85,39 @@ define layout
 endef
 
 place: $(FLOW_DIR)/8_place.odb
+
+# Checks of the placed design
+# Constraints of each mode time every endpoint and name only what exists; macros are legal and
+# every supply pin is on the grid.
+CHECK_SDCS := $(FLOW_SDC) constraints/func.sdc constraints/shift.sdc
+ci-constraints: $(FLOW_DIR)/8_place.odb
+	@for sdc in $(CHECK_SDCS); do \
+	  log=$(FLOW_DIR)/logs/ci_checks_$$(basename $$sdc .sdc).log; \
+	  CHECK_STAGE=8_place CHECK_SDC=$$sdc $(RUN_LAYOUT) flow/ci_checks.tcl > $$log 2>&1; status=$$?; \
+	  grep -h "^FAIL\|ci_checks:" $$log; \
+	  if grep -q "not found" $$log; then grep "not found" $$log; echo "FAIL: $$sdc names objects that do not exist"; exit 1; fi; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
+# Own checks on the placed DEF
+CHECKS := floorplan spares scan layers
+check-floorplan: $(FLOW_DIR)/8_place.odb
+	@status=0; for check in $(CHECKS); do \
+	  echo "== check_$$check"; \
+	  CHECK_DEF=$(FLOW_DIR)/8_place.def openroad -no_splash -exit scripts/check_$$check.tcl > $(FLOW_DIR)/logs/check_$$check.log 2>&1 || status=1; \
+	  grep -v "^\[INFO\|^$$" $(FLOW_DIR)/logs/check_$$check.log | tail -25; \
+	done; exit $$status
+
+# Early sign-off of the placed design
+early: $(FLOW_DIR)/8_place.odb
+	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/8_place.def
+
+# Continuous integration: flow to placement, checks, equivalence and early sign-off
+ci-flow: place
+	$(MAKE) ci-constraints
+	$(MAKE) check-floorplan
+	$(MAKE) equiv
+	$(MAKE) early
 
 clean:
 	rm -rf $(FLOW_DIR)

@@ -31,26 +31,8 @@ set macro_height [um [$macro_master getHeight]]
 puts [format "netlist: %d instances, cells %.0f um2, macros %.0f um2" [llength [$block getInsts]] $cell_area $macro_area]
 
 # Area of one spare cluster and the lattice pitch that keeps each of its cells in reach
-proc cluster_size {rows} {
-    set area 0.0
-    set offset 0.0
-    set height [expr {[llength $rows] * $::row_height}]
-    set y [expr {-$height / 2 + $::row_height / 2}]
-    foreach row $rows {
-        set widths [lmap name $row { um [[[ord::get_db] findMaster $name] getWidth] }]
-        set width [tcl::mathop::+ {*}$widths]
-        set x [expr {-$width / 2}]
-        foreach cell_width $widths {
-            set offset [expr {max($offset, abs($x + $cell_width / 2) + abs($y))}]
-            set area [expr {$area + $cell_width * $::row_height}]
-            set x [expr {$x + $cell_width}]
-        }
-        set y [expr {$y + $::row_height}]
-    }
-    return [list $area $offset]
-}
-lassign [cluster_size $spare_gate_rows] spare_cluster_area spare_offset
-set spare_pitch [expr {$spare_reach - $spare_offset - $site_width - $row_height}]
+set spare_cluster_area [lindex [cluster_extent $spare_gate_rows] 3]
+set spare_pitch [cluster_pitch $spare_gate_rows]
 
 # Size the core
 # The outline holds cells, spares and macros at the starting utilization, about twice as wide as
@@ -157,8 +139,8 @@ foreach inst $macros {
     $inst setOrient $orient
     $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus FIRM
-    odb::dbBox_create $inst [dbu -$macro_halo] [dbu -$macro_halo] \
-        [dbu [expr {$macro_width + $macro_halo}]] [dbu [expr {$macro_height + $macro_halo}]]
+    set halo [dbu $macro_halo]
+    odb::dbBox_create $inst $halo $halo $halo $halo
     puts [format "bank %d: %s at (%.2f, %.2f) %s" $bank [$inst getName] $x $y $orient]
 }
 

@@ -34,3 +34,36 @@ puts [read [open $reports/place_summary.txt]]
 save_stage 8_place
 write_def $flow_dir/8_place.def
 write_verilog $flow_dir/8_place.v
+
+# Write a functional netlist for the equivalence check, without the scan outputs that the RTL
+# ties low and without the spare cells, which no output shows
+foreach bterm [$block getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+        $bterm disconnect
+        odb::dbBTerm_destroy $bterm
+    }
+}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+
+    # Splice spare flops out of their chains, so that no chain net is left without a driver.
+    set scan_in [$inst findITerm SCD]
+    set scan_out [$inst findITerm Q]
+    if {$scan_in ne "NULL" && [$scan_in getNet] ne "NULL" && [$scan_out getNet] ne "NULL"} {
+        set source [$scan_in getNet]
+        foreach iterm [[$scan_out getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $source
+            }
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            [$iterm getNet] setDoNotTouch 0
+        }
+    }
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+}
+write_verilog $flow_dir/8_place_functional.v

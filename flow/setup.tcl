@@ -65,9 +65,9 @@ proc row_rectangles {} {
 }
 
 # Sites of a checkerboard lattice of pitch a, whose points cover every point of the rectangles
-# within a Manhattan distance of a. Lattice points just outside a rectangle are pulled onto its
+# within a Manhattan distance of a. A shift of 1 takes the other colour of the board. Lattice points just outside a rectangle are pulled onto its
 # edge, which keeps them in reach of every point inside it.
-proc cover_sites {rects a} {
+proc cover_sites {rects a {shift 0}} {
     set sites {}
     foreach rect $rects {
         lassign $rect x0 y0 x1 y1
@@ -77,7 +77,7 @@ proc cover_sites {rects a} {
         set j1 [expr {int(ceil(($y1 + $a) / $a))}]
         for {set j $j0} {$j <= $j1} {incr j} {
             for {set i $i0} {$i <= $i1} {incr i} {
-                if {($i + $j) % 2} continue
+                if {($i + $j + $shift) % 2} continue
                 set x [expr {$i * $a}]
                 set y [expr {$j * $a}]
                 if {$x < $x0 - $a || $x > $x1 + $a || $y < $y0 - $a || $y > $y1 + $a} continue
@@ -158,4 +158,33 @@ proc behind_gate {net} {
 
 proc is_scan_flop {inst} {
     regexp {^sg13g2_sdf} [[$inst getMaster] getName]
+}
+
+# Width, height, largest Manhattan offset of a cell centre from the middle, and area of a spare
+# cluster given as rows of masters
+proc cluster_extent {rows} {
+    set width 0.0
+    set offset 0.0
+    set area 0.0
+    set height [expr {[llength $rows] * $::row_height}]
+    set y [expr {-$height / 2 + $::row_height / 2}]
+    foreach row $rows {
+        set widths [lmap name $row { um [[[ord::get_db] findMaster $name] getWidth] }]
+        set row_width [tcl::mathop::+ {*}$widths]
+        set width [expr {max($width, $row_width)}]
+        set x [expr {-$row_width / 2}]
+        foreach cell_width $widths {
+            set offset [expr {max($offset, abs($x + $cell_width / 2) + abs($y))}]
+            set area [expr {$area + $cell_width * $::row_height}]
+            set x [expr {$x + $cell_width}]
+        }
+        set y [expr {$y + $::row_height}]
+    }
+    return [list $width $height $offset $area]
+}
+
+# Lattice pitch that keeps every cell of a cluster in reach, after snapping to sites and rows
+proc cluster_pitch {rows} {
+    lassign [cluster_extent $rows] width height offset
+    expr {$::spare_reach - $offset - ($::site_width + $::row_height) / 2 - 0.1}
 }

@@ -21,14 +21,14 @@ set ring_clock [port_net clk_ring]
 set scan_enable [port_net scan_en]
 
 # Ring domain
-# Its rows are those under the bounding box of the placed clk_ring flops.
+# Its rows are those under the bounding box of the placed clk_ring flops' centres.
 set ring_box {}
 foreach inst [$block getInsts] {
     if {![is_scan_flop $inst]} continue
     if {[clock_root [[$inst findITerm CLK] getNet]] ne "clk_ring"} continue
-    lassign [$inst getLocation] x y
-    set x [um $x]
-    set y [um $y]
+    set box [$inst getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
     if {![llength $ring_box]} {
         set ring_box [list $x $y $x $y]
     }
@@ -38,6 +38,9 @@ foreach inst [$block getInsts] {
 if {![llength $ring_box]} {
     error "no flop on clk_ring"
 }
+# Widen the box by a margin for the moves of legalization.
+lassign $ring_box bx0 by0 bx1 by1
+set ring_box [list [expr {$bx0 - 10}] [expr {$by0 - 10}] [expr {$bx1 + 10}] [expr {$by1 + 10}]]
 puts [format "ring domain box: %.1f %.1f %.1f %.1f" {*}$ring_box]
 
 # Row rectangles and the row each height belongs to
@@ -60,26 +63,6 @@ foreach rect $rects {
     }
 }
 
-# Cluster geometry
-proc cluster_extent {rows} {
-    set width 0.0
-    set offset 0.0
-    set height [expr {[llength $rows] * $::row_height}]
-    set y [expr {-$height / 2 + $::row_height / 2}]
-    foreach row $rows {
-        set widths [lmap name $row { um [[[ord::get_db] findMaster $name] getWidth] }]
-        set row_width [tcl::mathop::+ {*}$widths]
-        set width [expr {max($width, $row_width)}]
-        set x [expr {-$row_width / 2}]
-        foreach cell_width $widths {
-            set offset [expr {max($offset, abs($x + $cell_width / 2) + abs($y))}]
-            set x [expr {$x + $cell_width}]
-        }
-        set y [expr {$y + $::row_height}]
-    }
-    return [list $width $height $offset]
-}
-
 # Place one cluster near a site, inside the rectangle that holds the site and clear of
 # clusters already placed. Returns the cluster's box or nothing.
 set taken {}
@@ -93,12 +76,38 @@ proc place_cluster {number rows rect x y clock} {
     set ly [expr {min(max($ly, $ry0), $ry1 - $height)}]
     set lx [expr {ceil($lx / $site_width - 1e-6) * $site_width}]
     set ly [expr {ceil($ly / $row_height - 1e-6) * $row_height}]
-    set box [list $lx $ly [expr {$lx + $width}] [expr {$ly + $height}]]
-    foreach other $taken {
-        lassign $other ox0 oy0 ox1 oy1
-        if {$lx < $ox1 && [lindex $box 2] > $ox0 && $ly < $oy1 && [lindex $box 3] > $oy0} {
-            return {}
+    set box {}
+    set moves {}
+    foreach step_y {0 1 -1 2 -2 3 -3 4 -4} {
+        foreach step_x {0 1 -1} {
+            lappend moves [list $step_x $step_y]
         }
+    }
+    foreach move $moves {
+        lassign $move step_x step_y
+        set try_x [expr {$lx + $step_x * ceil($width / $site_width) * $site_width}]
+        set try_y [expr {$ly + $step_y * $row_height}]
+        if {$try_x < $rx0 - 1e-6 || $try_x + $width > $rx1 + 1e-6} continue
+        if {$try_y < $ry0 - 1e-6 || $try_y + $height > $ry1 + 1e-6} continue
+        set candidate [list $try_x $try_y [expr {$try_x + $width}] [expr {$try_y + $height}]]
+        set free 1
+        foreach other $taken {
+            lassign $other ox0 oy0 ox1 oy1
+            if {$try_x < $ox1 && [lindex $candidate 2] > $ox0 && $try_y < $oy1 && [lindex $candidate 3] > $oy0} {
+                set free 0
+                break
+            }
+        }
+        if {$free} {
+            set box $candidate
+            set lx $try_x
+            set ly $try_y
+            break
+        }
+    }
+    if {![llength $box]} {
+        puts [format "no room for a cluster at (%.1f, %.1f)" $x $y]
+        return {}
     }
     lappend taken $box
 
@@ -143,29 +152,85 @@ proc place_cluster {number rows rect x y clock} {
     return $box
 }
 
-# Lay clusters on a lattice that keeps every cell within reach of every row point
-proc lay_clusters {rows rects clock first} {
-    global spare_reach site_width row_height
+# The row point farthest from every cluster centre, by buckets of the reach, and its distance
+proc farthest_point {rects centres} {
+    set size $::spare_reach
+    foreach centre $centres {
+        lassign $centre x y
+        lappend bucket([expr {int(floor($x / $size))}],[expr {int(floor($y / $size))}]) $centre
+    }
+    set worst 0.0
+    set where {}
+    foreach rect $rects {
+        lassign $rect rx0 ry0 rx1 ry1
+        for {set y $ry0} {$y <= $ry1 + 1e-6} {set y [expr {$y + $::row_height}]} {
+            for {set x $rx0} {$x <= $rx1 + 1e-6} {set x [expr {min($x + 4.0, $rx1 + ($x < $rx1 ? 0 : 1))}]} {
+                set bx [expr {int(floor($x / $size))}]
+                set by [expr {int(floor($y / $size))}]
+                set best 1e9
+                for {set i -1} {$i <= 1} {incr i} {
+                    for {set j -1} {$j <= 1} {incr j} {
+                        if {![info exists bucket([expr {$bx + $i}],[expr {$by + $j}])]} continue
+                        foreach centre $bucket([expr {$bx + $i}],[expr {$by + $j}]) {
+                            lassign $centre cx cy
+                            set best [expr {min($best, abs($cx - $x) + abs($cy - $y))}]
+                        }
+                    }
+                }
+                if {$best > $worst} {
+                    set worst $best
+                    set where [list $x $y $rect]
+                }
+            }
+        }
+    }
+    list $worst $where
+}
+
+# Lay clusters on a lattice that keeps every cell within reach of every row point. Clusters that
+# had to stand aside, or that sit pressed against a row end, can leave gaps: fill those with
+# further clusters until every row point is in reach.
+proc lay_clusters {rows rects clock first shift margin} {
     lassign [cluster_extent $rows] width height offset
-    set pitch [expr {$spare_reach - $offset - $site_width - $row_height}]
+    set pitch [expr {[cluster_pitch $rows] - $margin}]
     set number $first
-    foreach site [cover_sites $rects $pitch] {
+    set centres {}
+    foreach site [cover_sites $rects $pitch $shift] {
         lassign $site x y
         foreach rect $rects {
             lassign $rect rx0 ry0 rx1 ry1
             if {$x >= $rx0 - 1e-6 && $x <= $rx1 + 1e-6 && $y >= $ry0 - 1e-6 && $y <= $ry1 + 1e-6} {
-                if {[llength [place_cluster $number $rows $rect $x $y $clock]]} {
+                set box [place_cluster $number $rows $rect $x $y $clock]
+                if {[llength $box]} {
+                    lassign $box bx0 by0 bx1 by1
+                    lappend centres [list [expr {($bx0 + $bx1) / 2}] [expr {($by0 + $by1) / 2}]]
                     incr number
                 }
                 break
             }
         }
     }
-    puts [format "%d clusters at a pitch of %.2f um" [expr {$number - $first}] $pitch]
+    set lattice [expr {$number - $first}]
+    set radius [expr {$::spare_reach - $offset}]
+    for {set round 0} {$round < 100} {incr round} {
+        lassign [farthest_point $rects $centres] worst where
+        if {$worst <= $radius} break
+        lassign $where x y rect
+        set box [place_cluster $number $rows $rect $x $y $clock]
+        if {![llength $box]} break
+        lassign $box bx0 by0 bx1 by1
+        lappend centres [list [expr {($bx0 + $bx1) / 2}] [expr {($by0 + $by1) / 2}]]
+        incr number
+    }
+    puts [format "%d clusters at a pitch of %.2f um, %d more to fill gaps; farthest row point %.1f um from a centre, %.1f allowed" \
+        $lattice $pitch [expr {$number - $first - $lattice}] $worst $radius]
     return $number
 }
-set next [lay_clusters $spare_gate_rows $rects $core_clock 0]
-set next [lay_clusters $spare_ring_rows $ring_rects $ring_clock $next]
+set next [lay_clusters $spare_gate_rows $rects $core_clock 0 0 0]
+
+# The ring flops take the other colour of the board, between the gate clusters, and a closer
+# pitch, since a crowded corner can push one of them a cluster's width aside.
+set next [lay_clusters $spare_ring_rows $ring_rects $ring_clock $next 1 10]
 
 # Report the spare area
 set spare_area 0.0

@@ -1,0 +1,163 @@
+# Spare cell check: kinds, clocks, coverage within 60 um and area share
+
+source [file join [file dirname [info script]] layout.tcl]
+set reach 60.0
+set share_goal 2.0
+set step 3.0
+
+# The clock port behind a clock pin, through buffers and inverters; empty behind a clock gate
+proc ungated_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [driver_of $net]
+        if {$driver eq "" || ![is_repeater [$driver getInst]]} {
+            return ""
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+}
+proc clock_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm CLK]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Spares by kind, and the ring domain's box from its own flops
+set kinds {inv_1 inv nand2_1 nand2 nor2_1 nor2 mux2_1 mux2 a21oi_1 aoi21 buf_4 buffer}
+set sites {}
+set spare_area 0.0
+set cell_area 0.0
+set ring_box {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {fill|decap} [$master getName]]} continue
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    set flop [regexp {^sg13g2_sdf} [$master getName]]
+    set spare [string match spare_* [$inst getName]]
+    if {$flop && !$spare && [clock_root [[$inst findITerm CLK] getNet]] eq "clk_ring"} {
+        lassign [center $inst] x y
+        if {![llength $ring_box]} {
+            set ring_box [list $x $y $x $y]
+        }
+        lassign $ring_box x0 y0 x1 y1
+        set ring_box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+    }
+    if {!$spare} continue
+    set spare_area [expr {$spare_area + $area}]
+    regsub {^sg13g2_} [$master getName] {} cell
+    if {$flop} {
+        set clock [ungated_root [[$inst findITerm CLK] getNet]]
+        if {$clock eq ""} {
+            fail "spare flop [$inst getName] is not on an ungated leaf of a clock"
+            continue
+        }
+        set kind flop_$clock
+    } elseif {[dict exists $kinds $cell]} {
+        set kind [dict get $kinds $cell]
+    } else {
+        continue
+    }
+    dict lappend sites $kind [center $inst]
+}
+foreach kind {inv nand2 nor2 mux2 aoi21 buffer flop_clk_core flop_clk_ring} {
+    if {![dict exists $sites $kind]} {
+        fail "no spare of kind $kind"
+        dict set sites $kind {}
+    }
+    puts "$kind: [llength [dict get $sites $kind]] spares"
+}
+
+# Sample points of every row, and of the rows in the ring domain's box
+proc row_points {box} {
+    set points {}
+    foreach row [$::block getRows] {
+        set rect [$row getBBox]
+        set x0 [um [$rect xMin]]
+        set x1 [um [$rect xMax]]
+        set y0 [um [$rect yMin]]
+        set y1 [um [$rect yMax]]
+        if {[llength $box]} {
+            lassign $box bx0 by0 bx1 by1
+            if {$y1 < $by0 || $y0 > $by1 || $x1 < $bx0 || $x0 > $bx1} continue
+            set x0 [expr {max($x0, $bx0)}]
+            set x1 [expr {min($x1, $bx1)}]
+        }
+        foreach y [list $y0 $y1] {
+            for {set x $x0} {$x < $x1} {set x [expr {$x + $::step}]} {
+                lappend points [list $x $y]
+            }
+            lappend points [list $x1 $y]
+        }
+    }
+    return $points
+}
+
+# Farthest Manhattan distance from a point to its nearest site, by buckets of the reach
+proc worst_distance {points sites} {
+    set size $::reach
+    foreach site $sites {
+        lassign $site x y
+        lappend bucket([expr {int(floor($x / $size))}],[expr {int(floor($y / $size))}]) $site
+    }
+    set worst 0.0
+    set where {}
+    foreach point $points {
+        lassign $point px py
+        set bx [expr {int(floor($px / $size))}]
+        set by [expr {int(floor($py / $size))}]
+        set best 1e9
+        for {set i -1} {$i <= 1} {incr i} {
+            for {set j -1} {$j <= 1} {incr j} {
+                if {![info exists bucket([expr {$bx + $i}],[expr {$by + $j}])]} continue
+                foreach site $bucket([expr {$bx + $i}],[expr {$by + $j}]) {
+                    lassign $site sx sy
+                    set best [expr {min($best, abs($sx - $px) + abs($sy - $py))}]
+                }
+            }
+        }
+        if {$best > $worst} {
+            set worst $best
+            set where $point
+        }
+    }
+    list $worst $where
+}
+
+set all_points [row_points {}]
+set ring_points [row_points $ring_box]
+puts "[llength $all_points] row points, [llength $ring_points] in the ring domain"
+foreach kind {inv nand2 nor2 mux2 aoi21 buffer flop_clk_core flop_clk_ring} {
+    set points [expr {$kind eq "flop_clk_ring" ? $ring_points : $all_points}]
+    lassign [worst_distance $points [dict get $sites $kind]] worst where
+    puts [format "%s: farthest row point %.1f um away, at %s" $kind $worst $where]
+    if {$worst > $reach} {
+        fail [format "%s leaves a row point %.1f um from its nearest spare" $kind $worst]
+    }
+}
+
+# Area share, a goal that coverage may override
+set share [expr {100 * $spare_area / $cell_area}]
+puts [format "spare area %.0f um2 of %.0f um2, %.2f%% (goal %.1f%%%s)" $spare_area $cell_area $share $share_goal \
+    [expr {$share > $share_goal ? ", missed" : ""}]]
+
+finish check_spares
