@@ -1,17 +1,17 @@
-harq_sync.sv
-harq_reset_sync.sv
-harq_clock_gate.sv
-harq_sram_bank.sv
-harq_sat_add.sv
-harq_combine.sv
-harq_bank.sv
-harq_channel_table.sv
-harq_input.sv
-harq_position.sv
-harq_tag.sv
-harq_steer_in.sv
-harq_steer_out.sv
-harq_ring_node.sv
-harq_ring_bridge.sv
-harq_regs.sv
-harq_combiner.sv
+rtl/harq_sync.sv
+rtl/harq_reset_sync.sv
+rtl/harq_clock_gate.sv
+rtl/harq_sram_bank.sv
+rtl/harq_sat_add.sv
+rtl/harq_combine.sv
+rtl/harq_bank.sv
+rtl/harq_channel_table.sv
+rtl/harq_input.sv
+rtl/harq_position.sv
+rtl/harq_tag.sv
+rtl/harq_steer_in.sv
+rtl/harq_steer_out.sv
+rtl/harq_ring_node.sv
+rtl/harq_ring_bridge.sv
+rtl/harq_regs.sv
+rtl/harq_combiner.sv
