@@ -60,7 +60,6 @@ module harq_combiner #(
   logic         beat_overwrite;
   logic [63:0]  beat_values;
 
-  logic [3:0]   lane_size;
   logic [87:0]  lane_position;
   logic [87:0]  tag;
 
@@ -158,17 +157,15 @@ module harq_combiner #(
   harq_position u_position (
     .clk(clk_core),
     .rst_n(core_rst_n),
-    .beat_size(beat_size),
     .beat_length(beat_length),
     .beat_position(beat_position),
-    .lane_size(lane_size),
     .lane_position(lane_position)
   );
 
   harq_tag u_tag (
     .clk(clk_core),
     .rst_n(core_rst_n),
-    .lane_size(lane_size),
+    .beat_size(beat_size),
     .lane_position(lane_position),
     .tag(tag)
   );
@@ -182,12 +179,10 @@ module harq_combiner #(
     .beat_channel(beat_channel),
     .beat_length(beat_length),
     .beat_base(beat_base),
+    .beat_position(beat_position),
     .beat_write(beat_write),
     .beat_overwrite(beat_overwrite),
     .beat_values(beat_values),
-    .position_lane_0(lane_position[10:0]),
-    .word_lane_4(lane_position[54:46]),
-    .word_lane_7(lane_position[87:79]),
     .steer_busy(steer_busy),
     .request_valid(request_valid),
     .request_row(request_row),

@@ -3,10 +3,8 @@
 module harq_position (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic [3:0]  beat_size,
   input  logic [10:0] beat_length,
   input  logic [10:0] beat_position,
-  output logic [3:0]  lane_size,
   output logic [87:0] lane_position
 );
 
@@ -26,10 +24,8 @@ module harq_position (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lane_size <= '0;
       lane_position <= '0;
     end else begin
-      lane_size <= beat_size;
       lane_position <= wrapped;
     end
   end

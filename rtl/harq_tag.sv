@@ -3,7 +3,7 @@
 module harq_tag (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic [3:0]   lane_size,
+  input  logic [3:0]   beat_size,
   input  logic [87:0]  lane_position,
   output logic [87:0]  tag
 );
@@ -98,10 +98,13 @@ module harq_tag (
 
   localparam address_rom_t ADDRESS_ROM = build_address_rom();
 
+  logic [3:0]  lane_size_q;
+  logic [7:0]  lane_couples_q [LANES];
   logic [3:0]  index_size_q;
+  logic [7:0]  index_couples_q;
   logic [2:0]  index_subblock_q [LANES];
   logic [7:0]  index_q [LANES];
-  logic [3:0]  address_size_q;
+  logic [7:0]  address_couples_q;
   logic [2:0]  address_subblock_q [LANES];
   logic [7:0]  address_q [LANES];
   logic [10:0] natural_q [LANES];
@@ -109,11 +112,35 @@ module harq_tag (
   logic [87:0] relay_q;
   logic [87:0] tag_q;
 
-  logic [7:0]  lane_couples;
-  logic [7:0]  address_couples;
+  logic [10:0] subblock_starts [6];
 
-  assign lane_couples = couples(lane_size);
-  assign address_couples = couples(address_size_q);
+  // Decode N a cycle ahead of the lanes
+  // Each lane gets its own copy, so that the compares against N, 2N and 4N start from a register
+  // with a small fan-out.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_size_q <= '0;
+      index_size_q <= '0;
+      index_couples_q <= '0;
+      address_couples_q <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_couples_q[lane] <= '0;
+      end
+    end else begin
+      lane_size_q <= beat_size;
+      index_size_q <= lane_size_q;
+      index_couples_q <= couples(lane_size_q);
+      address_couples_q <= index_couples_q;
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_couples_q[lane] <= couples(beat_size);
+      end
+    end
+  end
+
+  // Form s times N once for all lanes
+  for (genvar subblock = 0; subblock < 6; subblock++) begin : g_start
+    assign subblock_starts[subblock] = 11'(subblock) * {3'd0, address_couples_q};
+  end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [10:0] position;
@@ -128,18 +155,18 @@ module harq_tag (
 
     // Split the position into subblock and index
     // Halving first is exact because 2N and 4N are even, and it keeps the subtractions at 8 bits.
-    assign index_b = position[7:0] - lane_couples;
-    assign index_y = position[8:1] - lane_couples;
-    assign index_w = position[8:1] - {lane_couples[6:0], 1'b0};
+    assign index_b = position[7:0] - lane_couples_q[lane];
+    assign index_y = position[8:1] - lane_couples_q[lane];
+    assign index_w = position[8:1] - {lane_couples_q[lane][6:0], 1'b0};
 
     always_comb begin
-      if (position >= {1'd0, lane_couples, 2'b0}) begin
+      if (position >= {1'd0, lane_couples_q[lane], 2'b0}) begin
         subblock = {2'b10, position[0]};
         index = index_w;
-      end else if (position >= {2'd0, lane_couples, 1'b0}) begin
+      end else if (position >= {2'd0, lane_couples_q[lane], 1'b0}) begin
         subblock = {2'b01, position[0]};
         index = index_y;
-      end else if (position >= {3'd0, lane_couples}) begin
+      end else if (position >= {3'd0, lane_couples_q[lane]}) begin
         subblock = 3'd1;
         index = index_b;
       end else begin
@@ -163,8 +190,17 @@ module harq_tag (
       end
     end
 
-    // Add the subblock's start, s times N
-    assign subblock_start = 11'(address_subblock_q[lane]) * 11'(address_couples);
+    // Add the subblock's start
+    always_comb begin
+      case (address_subblock_q[lane])
+        3'd1: subblock_start = subblock_starts[1];
+        3'd2: subblock_start = subblock_starts[2];
+        3'd3: subblock_start = subblock_starts[3];
+        3'd4: subblock_start = subblock_starts[4];
+        3'd5: subblock_start = subblock_starts[5];
+        default: subblock_start = subblock_starts[0];
+      endcase
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -175,17 +211,6 @@ module harq_tag (
     end
 
     assign natural_tags[11*lane+:11] = natural_q[lane];
-  end
-
-  // Carry the size with the lanes
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      index_size_q <= '0;
-      address_size_q <= '0;
-    end else begin
-      index_size_q <= lane_size;
-      address_size_q <= index_size_q;
-    end
   end
 
   // Relay the positions east to meet the values
