@@ -243,31 +243,34 @@ block does not check it, and overlapping channels share values.
 Pipeline and latency
 --------------------
 
-A beat goes through eight stages, one cycle each, and no stage stalls. A beat
-that is at the LLR pins when a rising edge of ``clk_core`` samples it leaves
-the output register eight cycles later: if it is sampled at edge e, its
-output beat is on the ``out_`` pins from edge e+8 to edge e+9. This latency is
-the same for every accepted beat.
+A beat goes through the stages below, one cycle each, and no stage stalls. A
+beat that is at the LLR pins when a rising edge e of ``clk_core`` samples it
+is in the input register from edge e and in the output register from edge
+e+8, so its output beat is on the ``out_`` pins from edge e+8 to edge e+9.
+This latency of eight cycles is the same for every accepted beat.
 
-=====  ============  ==============================================================
-stage  name          work
-=====  ============  ==============================================================
-1      in            input register at the west pins
-2      weight        header decode and checks, channel table look-up, burst
-                     context, weight and clamp, lane-0 position
-3      steer         lane positions to words, banks and rows; byte shift by
-                     position mod 4; word slots to the banks' request registers
-4      read          request drives the SRAM's read port; row matches against
-                     the writes in flight
-5      access        SRAM read; read data into a register beside the SRAM pins
-6      combine       forward select, add or overwrite, clamp, into the write
-                     register
-7      write         write register drives the SRAM's write port; bytes steer
-                     back to lanes
-8      out           output register with tags and channel, at the east pins
-=====  ============  ==============================================================
+=====  ==========  ==============  ==========================================================
+stage  edge        name            work
+=====  ==========  ==============  ==========================================================
+1      e           in              input register at the west pins
+2      e+1         weight          header decode and checks, channel table look-up, burst
+                                   context, weight and clamp, lane-0 position
+3      e+2, e+3    steer           lane positions to words, banks and rows, byte shift by
+                                   position mod 4 (e+2); word slots across the channel to
+                                   the banks' request registers (e+3)
+4      e+4         read            request drives the SRAM's read port, which takes it at
+                                   e+4; row matches against the writes in flight
+5      e+5         access          SRAM read data into a register beside the SRAM pins
+6      e+6         combine         forward select, add or overwrite, clamp, into the write
+                                   register
+7      e+7         write           the SRAM takes the write register's word at e+7; bytes
+                                   steer back to lanes
+8      e+8         out             output register with tags and channel, at the east pins
+=====  ==========  ==============  ==========================================================
 
-The tag unit runs beside stages 3 to 7 and meets the values at stage 8.
+The steer stage takes two cycles so that the second holds only a three-way
+select and the wire across the channel. The tag unit runs beside stages 3 to
+7 and meets the values at stage 8.
 
 Forwarding window
 ~~~~~~~~~~~~~~~~~
