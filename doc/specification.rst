@@ -183,7 +183,10 @@ A data burst with ``fresh`` = 1 starts a new packet on its channel. Its first
 L values overwrite the buffer, and any later repetition adds to them. So a
 data beat overwrites when ``fresh`` = 1 and 8b < L, and adds otherwise. L is
 a multiple of 8 for every size, so this choice is the same for all lanes of a
-beat. An add saturates: the new value is clamp(old + v, -127, +127). A sum of
+beat. The bytes of a written word that the beat does not
+carry are written back as the combine stage selected them (forwarded or
+read), so every beat reads its words, overwrites included. An add saturates:
+the new value is clamp(old + v, -127, +127). A sum of
 -128, which fits eight bits, is clamped to -127 too. An overwrite stores v.
 The output value of a data beat's lane is the value written.
 
@@ -290,8 +293,11 @@ and that of X-1 two cycles later. So:
   takes the youngest such write's word in place of the read data;
 - a write by X-4 or earlier has reached the SRAM before X's read.
 
-Row matches depend only on addresses, so they are computed in stage 4 and
-registered. The loop from the write register through the forward select, the
+The in-flight table holds the write register and the words written at the
+two edges before, each with its row and a write flag. An idle cycle, a beat
+that does not touch the bank and a non-fresh fill beat fill their entry as
+"no write". Row matches depend only on addresses, so they are computed in
+stage 4 and registered. The loop from the write register through the forward select, the
 byte add and the clamp back to the write register closes in one cycle.
 
 Output
@@ -355,6 +361,26 @@ raises a request level with the command, address and data held steady, the
 core side performs the access in one ``clk_core`` cycle after seeing the
 request through a two-flop synchronizer and raises its acknowledge with the
 answer held steady, and both levels return to zero the same way.
+
+Crossing details
+~~~~~~~~~~~~~~~~
+
+These follow from the model checking of the protocol and fix what the text
+above leaves open:
+
+- The ring side's held request (command, address and data) is not cleared by
+  ``rst_ring_n``, because the core side can still see the request level and
+  perform the access after the ring reset asserts. The core side's held
+  answer is not cleared by ``rst_core_n``, because an acknowledge that is
+  already in the ring side's synchronizer when the core reset asserts is
+  still taken, and the answer it carries must be the access's own.
+- The ring side takes the acknowledge and the core's reset state through
+  two-flop synchronizers of equal depth. When it sees the core reset and the
+  acknowledge in the same ``clk_ring`` cycle, the answer is error 2.
+- The synchronized copy of the core's reset state is not cleared by
+  ``rst_ring_n``, so a ring reset alone does not make the node answer code 2.
+- An answer waits for an empty slot without limit, so the ring master must
+  leave empty slots while it waits for an answer.
 
 Resets
 ------
