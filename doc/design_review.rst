@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan of the combiner was reviewed before design work by readers who had no
+part in it and had only the requirements and the plan. Each worked concrete
+cases through it and reported the faults that it could show. The plan was then
+fixed. A second reading of the plan, against the requirements, found three
+more cases (C1 to C3). The model checking of the ring protocol and of the
+combine pipeline added its own findings (M rows). This table keeps the
+result, with the test or run that covers each row.
+
+Severity is high where the decoder would get wrong values with no error, medium
+where the fault needs an unusual sequence or only weakens a later revision, and
+low where it costs margin only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - N_EP 48 (L = 144), ``first`` = 1, start 0, 36 beats: beats 18 to 35
+       reach positions 0 to 143 again and overwrite the first copy, so the
+       repetition gain is lost. A start of 100 with 200 values fails the same
+       way.
+     - high
+     - The overwrite select is ``fresh`` and 8b < L: only the first pass
+       overwrites, and repetitions add (specification, Combining).
+     - bench run ``test=repeat``: fresh bursts with repetition of two and
+       three, full and partial wrap, every block size
+   * - R2
+     - N_EP 480: packet P0 is combined, then P1's first subpacket (start 0,
+       960 values) overwrites 0 to 959. A fill pass would output P0's W parity
+       as P1's, and P1's second subpacket from 960 would add to P0's values.
+       After reset the SRAM's power-up contents leak the same way.
+     - high
+     - A fresh fill burst writes zero and outputs zero, and its beats forward
+       as writers. The deviation from "fill beats only read" is stated with
+       its reason (specification, Combining).
+     - bench run ``test=packets``: two packets on one channel, first
+       subpacket, fresh fill, second subpacket; the same right after reset
+   * - R3
+     - Beat n writes word 240 (bank 0) at stage 7. An idle cycle and a fill
+       header later, fill beat n+3 reads word 240 at the same edge. The SRAM
+       has no conflict handling, so the read is undefined and the write may be
+       disturbed.
+     - medium
+     - The bank drops its read when the write of the beat three cycles ahead
+       hits the same row at that edge, and takes the word from forwarding. The
+       bench's SRAM model stops with an error on a read and write of one
+       address at one edge.
+     - bench run ``test=forward``: data, idle, header, fill at distances 1 to
+       4 for every bank; the SRAM model's error seen on a scratch copy without
+       the read drop
+   * - R4
+     - The A1 sticky flag as an OR tree of raw overflow nets: idle byte units
+       see stale operands, a power-up 0x80 sets it with no combine, -100 + -28
+       = -128 does not overflow eight bits but is clamped, and an unbuffered OR
+       tree across 2.7 mm does not close in one cycle.
+     - medium
+     - Each ``harq_combine`` keeps a clamp net qualified by the byte being
+       added and written, the -128 case included. The revision registers each
+       bank's OR beside the bank and ORs the eight bits one cycle later, with
+       spare buffers on the long routes.
+     - A0: kept nets present in the netlist (synthesis run); A1 tests come
+       with the revision
+   * - R5
+     - The 48-bit last header needs two 32-bit ring reads at least about
+       220 ns apart. Bursts as short as 7 cycles replace the header in between,
+       so the two words can come from different headers.
+     - medium
+     - Reading the low word latches the high word of the same header. The
+       last discarded header is held until it is read.
+     - bench run ``test=ring``: wide register reads during bursts of 6 data
+       beats
+   * - R6
+     - Spares at 60 um cover at most about 7,200 um² of rows per site, and a
+       site of all kinds is about 120 um². Over the 2.85 mm² outside the
+       macros that is 8% to 13% of cell area, not 2%.
+     - high
+     - Rows only in one compact channel and at the two ends, white space in
+       bands without rows, ``clk_ring`` spare flops only over the ring
+       domain's rows. Coverage takes precedence over the area share.
+     - the spare check script on the first placement (see the runs table)
+   * - C1
+     - The plan's table of m and J was wrong in six rows. For N_EP 96 (N = 48)
+       the standard gives m = 4, J = 3, so AD starts 0, 16, 32, 8; the plan's
+       m = 5, J = 2 gives 0, 32, 16, 8, and the value at index 1 would be
+       tagged as couple 32 instead of 16. Both pairs meet the bound
+       (J-1)·2^m < N ≤ J·2^m, so that check could not find it. The rows for
+       N_EP 192, 216, 360, 384 and 432 were wrong the same way.
+     - high
+     - The specification's table takes m and J from the standard: 96 (4, 3),
+       192 (5, 3), 216 (5, 4), 360 (6, 3), 384 (6, 3), 432 (6, 4). The
+       reference model compares the start of its AD sequences with values
+       worked out by hand from the standard.
+     - reference model start-up check (every run); bench run ``test=sizes``:
+       tags of every size against the model
+   * - C2
+     - Spare flops hung on a gated clock leaf: in A1 the bank's saturation bit
+       goes into such a spare. The last beat of a burst saturates, the spare
+       captures 1 and the gate closes, so the spare holds 1 while the bank is
+       idle and the sticky flag sets again after every clear. On a leaf gated
+       by an unrelated enable the event is missed.
+     - medium
+     - Spare flops are clocked only from leaves that no clock gate stops, and
+       only those count in the 60 um coverage check. The status register's
+       holding flop sits on an ungated clock too.
+     - spare insertion and the spare check script (fails on a spare flop
+       behind a gate); ``harq_regs`` has no clock gate
+   * - C3
+     - A fresh IR burst shorter than L with no fill pass: the retransmission
+       of the left-out positions adds to the previous packet's values with no
+       error. A fill pass over the whole codeword instead erases the values
+       just written.
+     - high
+     - The specification states the rule: every fresh burst shorter than L is
+       followed, before any later burst of the packet, by a fresh fill over
+       exactly the left-out positions. It gives the outcome of both breaches.
+     - bench run ``test=packets``: the rule kept, and each breach against its
+       stated outcome
+   * - M1
+     - Ring model: a read's acknowledge is already in both ring-side
+       synchronizer flops when ``rst_core_n`` falls. The ring side then takes
+       its answer from a register that the core reset has just cleared, and
+       returns a wrong value as a good answer.
+     - medium
+     - The core side's held answer is not reset by ``rst_core_n``
+       (specification, Crossing details).
+     - ``make model``; bench case from the trace
+       ``tests/cases/murphi_ring_answer_core_reset.txt``
+   * - M2
+     - Ring model: the core has seen the request level when ``rst_ring_n``
+       falls. If the ring reset cleared the held request, the core would
+       carry out a request with a cleared address and data (a write to
+       ``CHAN[5]`` becomes a write to address 0x00).
+     - medium
+     - The ring side's held request is not reset by ``rst_ring_n``
+       (specification, Crossing details).
+     - ``make model``; bench case from the trace
+       ``tests/cases/murphi_ring_request_ring_reset.txt``
+   * - M3
+     - Combine model: one bank, stages 4 to 7, two rows, data add, overwrite,
+       fresh fill and non-fresh fill with idle cycles, against a sequential
+       reference. No counterexample to the specification's pipeline, read
+       drop or forwarding. Its broken variants (forwarding from the oldest
+       match, no read drop) fail as expected.
+     - none
+     - Decisions written into the specification: the in-flight table's
+       entries and the bytes a beat does not carry.
+     - ``make model``
