@@ -34,8 +34,8 @@ module harq_tb;
   realtime core_high = 4.716;
   logic clk_core = 1'b0;
   logic clk_ring = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_ring_n = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_ring_n = 1'b1;
   logic llr_valid = 1'b0;
   logic llr_head = 1'b0;
   logic [47:0] llr_data = '0;
@@ -93,11 +93,9 @@ module harq_tb;
   longint answers_checked = 0;
   longint output_run = 0;
   longint longest_run = 0;
-  longint output_beats = 0;
 
-  // Channel set-up as written by the testbench
+  // Channel bases as written by the testbench
   int channel_base [64];
-  bit channel_open [64];
 
   //--------------------------------------------------------------------------
   // Helpers
@@ -137,30 +135,30 @@ module harq_tb;
     if (errors >= ERROR_LIMIT) end_run();
   endfunction
 
-  // Split a line into integers; hexadecimal where hex is set, # starts a comment
+  // Split a line into numbers at white space, read in base 16 where hex is set; # starts a comment
   function automatic void split_line(string line, bit hex, ref longint values [$]);
     longint value = 0;
     bit in_token = 0;
     values.delete();
-    for (int i = 0; i < line.len(); i++) begin
-      byte character = line.getc(i);
-      int digit = -1;
-      if (character == "#") break;
-      if (character >= "0" && character <= "9") digit = character - "0";
-      if (hex && character >= "a" && character <= "f") digit = character - "a" + 10;
-      if (digit >= 0) begin
-        value = value * (hex ? 16 : 10) + digit;
-        in_token = 1;
-      end else if (in_token) begin
-        values.push_back(value);
+    for (int i = 0; i <= line.len(); i++) begin
+      byte character = i < line.len() ? line.getc(i) : " ";
+      if (character == "#") character = " ";
+      if (character == " " || character == "\t" || character == "\n" || character == "\r") begin
+        if (in_token) values.push_back(value);
         value = 0;
         in_token = 0;
+        if (i < line.len() && line.getc(i) == "#") break;
+      end else begin
+        int digit = 0;
+        if (character >= "0" && character <= "9") digit = character - "0";
+        if (character >= "a" && character <= "f") digit = character - "a" + 10;
+        value = value * (hex ? 16 : 10) + digit;
+        in_token = 1;
       end
     end
-    if (in_token) values.push_back(value);
   endfunction
 
-  // Keep 1 ns from every edge of both clocks
+  // Tell whether t is 1 ns clear of every edge of both clocks
   function automatic bit clear_of_edges(realtime t);
     real period = core_low + core_high;
     real core_phase = t - period * $floor(t / period);
@@ -205,9 +203,9 @@ module harq_tb;
   output_beat_t expected [16];
   longint core_edge = 0;
   int core_release_edges = 0;
-  bit [63:0] held_value = '0;
-  bit [87:0] held_pos = '0;
-  bit [5:0] held_chan = '0;
+  logic [63:0] held_value = '0;
+  logic [87:0] held_pos = '0;
+  logic [5:0] held_chan = '0;
   longint figure_first_edge = -1;
   longint figure_last_edge = -1;
   longint figure_beats = 0;
@@ -241,7 +239,6 @@ module harq_tb;
     if (core_checking) check_output(want);
     if (out_valid === 1'b1) begin
       output_run++;
-      output_beats++;
       if (output_run > longest_run) longest_run = output_run;
     end else begin
       output_run = 0;
@@ -265,9 +262,9 @@ module harq_tb;
     if (!want.valid) begin
       if (out_valid !== 1'b0) report_error("out_valid is 1 with no beat due");
       if (out_start !== 1'b0) report_error("out_start is 1 while out_valid is 0");
-      if (out_value !== held_value || out_pos !== held_pos || out_chan !== held_chan) begin
-        report_error($sformatf("outputs changed while out_valid is 0: value %h pos %h chan %0d", out_value, out_pos, out_chan));
-      end
+      if (out_value !== held_value) report_error($sformatf("out_value changed from %h to %h while out_valid is 0", held_value, out_value));
+      if (out_pos !== held_pos) report_error($sformatf("out_pos changed from %h to %h while out_valid is 0", held_pos, out_pos));
+      if (out_chan !== held_chan) report_error($sformatf("out_chan changed from %0d to %0d while out_valid is 0", held_chan, out_chan));
       return;
     end
     beats_checked++;
@@ -398,14 +395,16 @@ module harq_tb;
     if (node_state != NODE_OUTSTANDING || request_command != COMMAND_READ) return;
     model.register_values(request_address, error, value, care);
     candidate_error = error;
-    if (candidate_value.size() == 0 || candidate_value[$] != value || candidate_care[$] != care) begin
-      candidate_value.push_back(value);
-      candidate_care.push_back(care);
+    add_candidate(value, care);
+    if (maybe_write_valid && maybe_write_address == request_address) add_candidate(maybe_write_value(), '1);
+  endfunction
+
+  function automatic void add_candidate(bit [31:0] value, bit [31:0] care);
+    foreach (candidate_value[i]) begin
+      if (candidate_value[i] == value && candidate_care[i] == care) return;
     end
-    if (maybe_write_valid && maybe_write_address == request_address) begin
-      candidate_value.push_back(maybe_write_value());
-      candidate_care.push_back('1);
-    end
+    candidate_value.push_back(value);
+    candidate_care.push_back(care);
   endfunction
 
   // The core registers lag the model by a stage or two, so a read may see recent values
@@ -427,10 +426,7 @@ module harq_tb;
     candidate_value.delete();
     candidate_care.delete();
     if (request_command == COMMAND_READ && request_address < 8) begin
-      for (int slot = 0; slot < 8; slot++) begin
-        candidate_value.push_back(history_value[slot][request_address]);
-        candidate_care.push_back(history_care[slot][request_address]);
-      end
+      for (int slot = 0; slot < 8; slot++) add_candidate(history_value[slot][request_address], history_care[slot][request_address]);
     end
     collect_candidates();
   endfunction
@@ -633,7 +629,6 @@ module harq_tb;
   task automatic set_channel(int channel, int base, bit open = 1'b1);
     ring_write(REGISTER_CHAN + 8'(channel), {open, 21'h0, 10'(base)});
     channel_base[channel] = base;
-    channel_open[channel] = open;
   endtask
 
   //--------------------------------------------------------------------------
@@ -1006,9 +1001,9 @@ module harq_tb;
       header.reserved = hex[7];
       for (int n = 0; n < 6; n++) want[n] = (values[8] / (10 ** (5 - n))) % 10;
       reasons = model.header_reasons(header);
-      if (reasons != want) report_error($sformatf("model gives reasons %b for table row %0d, table %b", reasons, rows, want));
-      $display("  header channel %0d size %0d start %0d ir %0d first %0d fill %0d: reasons %b", header.channel, header.size,
-               header.start, header.ir, header.first, header.fill, want);
+      if (reasons != want) report_error($sformatf("model gives reasons %b (6 to 1) for table row %0d, table %06d", reasons, rows, values[8]));
+      $display("  header channel %0d size %0d start %0d ir %0d first %0d fill %0d: reasons %06d", header.channel, header.size,
+               header.start, header.ir, header.first, header.fill, values[8]);
       push_burst(header, 2);
       llr_wait();
       check_drop(want != 0);
@@ -1017,6 +1012,8 @@ module harq_tb;
       rows++;
     end
     $fclose(handle);
+    $display("  %0d header rows checked", rows);
+    if (rows == 0) report_error("tests/cases/invalid_headers.txt holds no header");
 
     $display("  the first of several discarded headers is held until read");
     push_burst(make_header(40, 0, 0, 1'b1, 1'b1, 1'b0, 32), 1);
@@ -1064,6 +1061,27 @@ module harq_tb;
     ring_check(REGISTER_LAST_HEAD_HI);
     ring_check(REGISTER_STATUS);
     ring_read(REGISTER_DISCARD_BEATS, value);
+
+    $display("  both counters run into 0xFFFF and hold");
+    ring_write(REGISTER_DISCARD_HEADS, 0);
+    ring_write(REGISTER_DISCARD_BEATS, 0);
+    for (int i = 0; i < 65540; i++) begin
+      push_beat(1'b1, 1'b1, pack_header(make_header(32 + i % 32, 0, 0, 1'b1, 1'b1, 1'b0, 32)));
+      push_beat(1'b1, 1'b0, random48());
+      if (i % 128 == 0) llr_throttle(256);
+      if (i == 65500) begin
+        llr_wait();
+        ring_check(REGISTER_DISCARD_HEADS);
+        ring_check(REGISTER_DISCARD_BEATS);
+      end
+    end
+    llr_wait();
+    ring_check(REGISTER_DISCARD_HEADS);
+    ring_check(REGISTER_DISCARD_BEATS);
+    check_drop(1'b1);
+    ring_write(REGISTER_DISCARD_BEATS, 0);
+    ring_check(REGISTER_DISCARD_BEATS);
+    ring_check(REGISTER_DISCARD_HEADS);
   endtask
 
   // Ring errors, busy answers, pass-through and a table write during a burst
@@ -1429,7 +1447,6 @@ module harq_tb;
     end
     for (int c = 0; c < 64; c++) begin
       channel_base[c] = 0;
-      channel_open[c] = 1'b0;
       packet_size[c] = 0;
       packet_ir[c] = 1'b0;
       packet_live[c] = 1'b0;
@@ -1454,6 +1471,10 @@ module harq_tb;
       end
     join_none
 
+    // Assert both resets after time 0, so that the reset flops see an edge
+    #1;
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
     check_model();
 
     // Hold both resets with the clocks running, then release
