@@ -9,16 +9,20 @@ export THREADS FLOW_DIR TOP
 DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || sed 's/\#.*//' rtl/files.f)
 
 # Kit views
-KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+# Cells and technology come from the flow platform's copy of the kit, which the sign-off reads
+# too (its generated via rules differ from the kit's own LEF); the SRAM comes from the kit.
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM := RM_IHPSG13_2P_1024x32_c2_bm_bist
-export TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
-export STD_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-export SRAM_LEF := $(KIT)/sg13g2_sram/lef/$(SRAM).lef
-export STD_LIB_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-export SRAM_LIB_SLOW := $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
-export STD_LIB_FAST := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-export SRAM_LIB_FAST := $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
-export RC_SETTINGS := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+export TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+export STD_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
+export SRAM_LEF := $(SRAM_KIT)/lef/$(SRAM).lef
+export STD_LIB_SLOW := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export SRAM_LIB_SLOW := $(SRAM_KIT)/lib/$(SRAM)_slow_1p08V_125C.lib
+export STD_LIB_FAST := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export SRAM_LIB_FAST := $(SRAM_KIT)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export RC_SETTINGS := $(PLATFORM)/setRC.tcl
+KIT_VIEWS := $(TECH_LEF) $(STD_LEF) $(SRAM_LEF) $(STD_LIB_SLOW) $(SRAM_LIB_SLOW) $(RC_SETTINGS)
 
 # Constraints
 export FLOW_SDC := constraints/flow.sdc
@@ -42,7 +46,7 @@ endef
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl
 
 $(FLOW_DIR)/synth.stamp: FORCE
-	$(call stamp,$(DESIGN_FILES) tools/synth.tcl $(SDC_FILES),$(TOOL_VERSIONS) $(THREADS))
+	$(call stamp,$(DESIGN_FILES) tools/synth.tcl $(SDC_FILES) $(KIT_VIEWS),$(TOOL_VERSIONS) $(THREADS))
 
 # Layout stages, each from the database of the one before
 $(FLOW_DIR)/2_floorplan.stamp: $(FLOW_DIR)/synth.stamp FORCE

@@ -43,18 +43,25 @@ set_output_delay {*}$ring_edge -max 20.0 $ring_outputs
 set_output_delay {*}$ring_edge -min 0.0 $ring_outputs
 
 # Scan data
-# Chains 0 to 6 shift on clk_core and chain 7 on clk_ring. Outside test the ports keep the shift
-# mode's quarter of the period.
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_edge -max 2.36 $core_scan_in
-set_input_delay {*}$core_edge -min 0.0 $core_scan_in
-set_output_delay {*}$core_edge -max 2.36 $core_scan_out
-set_output_delay {*}$core_edge -min 0.0 $core_scan_out
-set_input_delay {*}$ring_edge -max 12.5 [get_ports {scan_in[7]}]
-set_input_delay {*}$ring_edge -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$ring_edge -max 12.5 [get_ports {scan_out[7]}]
-set_output_delay {*}$ring_edge -min 0.0 [get_ports {scan_out[7]}]
+# Chains 0 to 6 shift on clk_core and chain 7 on clk_ring. While the flow leaves the scan
+# controls free, every scan port keeps a quarter of the core period, which also bounds the paths
+# from the scan controls to the ring chain's end.
+if {[info exists scan_controls_free] && $scan_controls_free} {
+    set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+    set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+    set_input_delay {*}$core_edge -max 2.36 $core_scan_in
+    set_input_delay {*}$core_edge -min 0.0 $core_scan_in
+    set_output_delay {*}$core_edge -max 2.36 $core_scan_out
+    set_output_delay {*}$core_edge -min 0.0 $core_scan_out
+    set_input_delay {*}$ring_edge -max 2.36 [get_ports {scan_in[7]}]
+    set_input_delay {*}$ring_edge -min 0.0 [get_ports {scan_in[7]}]
+    set_output_delay {*}$ring_edge -max 2.36 [get_ports {scan_out[7]}]
+    set_output_delay {*}$ring_edge -min 0.0 [get_ports {scan_out[7]}]
+} else {
+    # Hold scan_in low, since the chip ties it outside test. scan_out needs no budget here: each
+    # chain's end is gated by scan_mode, so it stays low.
+    set_case_analysis 0 [get_ports {scan_in[*]}]
+}
 
 # Scan controls
 # Only while they are left free for placement and repair. They reach registers of both clocks.
@@ -70,6 +77,9 @@ if {[info exists scan_controls_free] && $scan_controls_free} {
 # rst_core_n and rst_ring_n assert asynchronously and release through a two-flop synchronizer of
 # their own clock, so the raw port reaches only clear pins. Bound its spread to a core period,
 # clock latency aside, and leave hold unchecked, since the synchronizer takes care of release.
+# The zero input delays only give the bound its start.
+set_input_delay {*}$core_edge 0.0 [get_ports rst_core_n]
+set_input_delay {*}$ring_edge 0.0 [get_ports rst_ring_n]
 set resets [get_ports {rst_core_n rst_ring_n}]
 set_max_delay 9.433 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

@@ -42,6 +42,9 @@ set_output_delay {*}$ring_edge -min 0.0 $ring_outputs
 # With the synchronizers bypassed the reset pins reach every clear pin. Bound their spread to a
 # core period, clock latency aside, and leave hold unchecked: the tester releases them while the
 # clocks stand still.
+# The zero input delays only give the bound its start.
+set_input_delay {*}$core_edge 0.0 [get_ports rst_core_n]
+set_input_delay {*}$ring_edge 0.0 [get_ports rst_ring_n]
 set resets [get_ports {rst_core_n rst_ring_n}]
 set_max_delay 9.433 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

@@ -66,8 +66,10 @@ for {set round 0} {$round < 4} {incr round} {
     # Rows in the channel and at both ends, clear of the keep-outs
     set channel_y0 [expr {$y0 + [snap_up [expr {$south_y + $macro_height + $macro_halo - $y0}] $row_height]}]
     set channel_y1 [expr {$y0 + [snap_down [expr {$north_y - $macro_halo - $y0}] $row_height]}]
-    set block_y0 $south_y
-    set block_y1 [expr {$y0 + [snap_down [expr {$north_y + $macro_height - $y0}] $row_height]}]
+    # Rows at the ends reach only part way up and down the macro rows, since the end units are
+    # small and every row adds spare cells.
+    set block_y0 [expr {max($south_y, $channel_y0 - [snap $end_rows_reach $row_height])}]
+    set block_y1 [expr {min($y0 + [snap_down [expr {$north_y + $macro_height - $y0}] $row_height], $channel_y1 + [snap $end_rows_reach $row_height])}]
     set west_x1 [expr {$x0 + [snap_down [expr {$west_x - $macro_halo - $x0}] $site_width]}]
     set east_x0 [expr {$x0 + [snap_up [expr {$east_x + $macro_halo - $x0}] $site_width]}]
     set row_rects [list \

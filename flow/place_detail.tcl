@@ -18,6 +18,7 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement -verbose
+global_connect
 
 # Timing at the slow corner, clocks ideal
 estimate_parasitics -placement
@@ -41,6 +42,11 @@ foreach bterm [$block getBTerms] {
     if {[string match scan_out* [$bterm getName]]} {
         $bterm disconnect
         odb::dbBTerm_destroy $bterm
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match scan_out_gate_* [$inst getName]]} {
+        $inst setDoNotTouch 0
     }
 }
 foreach inst [$block getInsts] {

@@ -149,10 +149,22 @@ dict for {chain units} $chains {
             odb::dbNet_destroy $old
         }
     }
-    $out_term connect $net
+    # Gate the chain's end with scan_mode, so that scan_out stays low outside test as the RTL
+    # has it, and needs no budget in the functional mode.
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] scan_out_gate_$chain]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect [$block findNet scan_mode]
+    set out_net [odb::dbNet_create $block scan_out_$chain]
+    [$gate findITerm X] connect $out_net
+    $out_term connect $out_net
+    set box [[lindex [lindex $units end] 2 end] getBBox]
+    $gate setLocation [$box xMin] [$box yMin]
+    $gate setPlacementStatus PLACED
+    $gate setDoNotTouch 1
     puts $report "chain $chain [expr {$chain == $ring_chain ? "clk_ring" : "clk_core"}] $length flops"
 }
 close $report
 puts [read [open $flow_dir/reports/scan_chains.txt]]
 
+global_connect
 save_stage 7_scan_stitch

@@ -8,6 +8,7 @@ set core_margin_y 11.34
 set channel_height 260.0
 set macro_gap 40.0
 set macro_halo 10.0
+set end_rows_reach 120.0
 set site CoreSite
 set row_height 3.78
 set site_width 0.48

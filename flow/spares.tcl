@@ -232,6 +232,9 @@ set next [lay_clusters $spare_gate_rows $rects $core_clock 0 0 0]
 # pitch, since a crowded corner can push one of them a cluster's width aside.
 set next [lay_clusters $spare_ring_rows $ring_rects $ring_clock $next 1 10]
 
+# Join the new cells to the supplies
+global_connect
+
 # Report the spare area
 set spare_area 0.0
 set cell_area 0.0

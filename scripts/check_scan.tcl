@@ -47,6 +47,28 @@ proc loads_of {net {depth 0}} {
     }
     return $loads
 }
+# An AND gate that lets a chain's end out in scan mode only
+proc scan_mode_gate {inst} {
+    if {![string match sg13g2_and2* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set control [[$inst findITerm B] getNet]
+    expr {$control ne "NULL" && [reaches_from_port $control scan_mode]}
+}
+proc reaches_from_port {net name} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [expr {[$bterm getName] eq $name}]
+        }
+        set driver [driver_of $net]
+        if {$driver eq "" || ![is_repeater [$driver getInst]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
 proc reaches_port {net name} {
     foreach bterm [$net getBTerms] {
         if {[$bterm getName] eq $name} {
@@ -55,7 +77,7 @@ proc reaches_port {net name} {
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [is_repeater $inst]} {
+        if {[$iterm isInputSignal] && ([is_repeater $inst] || [scan_mode_gate $inst])} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [reaches_port [$out getNet] $name]} {
                     return 1
