@@ -171,11 +171,13 @@ module harq_tb;
   ring_beat_t ring_queue [$];
   int ring_noise = 0;
   longint ring_edge = 0;
+  longint ring_pop_edge = 0;
   int ring_release_edges = 0;
   int core_change_edges = 100;
   bit ring_sample_valid = 1'b0;
   bit [47:0] ring_sample_data = '0;
   bit ring_sample_accepting = 1'b0;
+  bit ring_sample_checked = 1'b0;
 
   node_state_t node_state = NODE_IDLE;
   int settle_count = 0;
@@ -193,6 +195,8 @@ module harq_tb;
   bit [31:0] maybe_write_data = '0;
   int ring_answers = 0;
   bit [47:0] last_answer = '0;
+  int writes_after_ring_reset = 0;
+  int writes_lost_in_ring_reset = 0;
   bit [31:0] history_value [8][8];
   bit [31:0] history_care [8][8];
 
@@ -359,20 +363,32 @@ module harq_tb;
     ring_sample_accepting = rst_ring_n && ring_release_edges >= 3;
     ring_sample_valid = ring_in_valid;
     ring_sample_data = ring_in_data;
+    ring_sample_checked = 1'b0;
     if (core_change_edges < 100) core_change_edges++;
   end
 
   always @(negedge clk_ring) begin
     if (ring_checking) check_ring();
+    ring_sample_checked = 1'b1;
     drive_ring();
   end
 
   // A ring reset drops the request; a write may or may not have taken place
   always @(negedge rst_ring_n) begin
+    bit [47:0] sample;
+    bit sampled_write;
+    sample = ring_sample_data;
+    sampled_write = ring_sample_accepting && !ring_sample_checked && ring_sample_valid && node_state != NODE_OUTSTANDING &&
+                    sample[47:44] == COMMAND_WRITE && sample[43:40] == ring_node_id;
     if (node_state == NODE_OUTSTANDING && request_command == COMMAND_WRITE && request_apply) begin
       maybe_write_valid = 1'b1;
       maybe_write_address = request_address;
       maybe_write_data = request_data;
+    end
+    if (sampled_write && rst_core_n) begin
+      maybe_write_valid = 1'b1;
+      maybe_write_address = sample[39:32];
+      maybe_write_data = sample[31:0];
     end
     node_state = NODE_IDLE;
   end
@@ -466,7 +482,12 @@ module harq_tb;
           bit [31:0] care;
           bit error;
           model.register_values(request_address, error, now_value, care);
-          if (data == maybe_write_value() && data != now_value) void'(model.register_write(maybe_write_address, maybe_write_data));
+          if (data == maybe_write_value() && data != now_value) begin
+            void'(model.register_write(maybe_write_address, maybe_write_data));
+            writes_after_ring_reset++;
+          end else begin
+            writes_lost_in_ring_reset++;
+          end
           maybe_write_valid = 1'b0;
         end
       end
@@ -569,6 +590,7 @@ module harq_tb;
     ring_beat_t next;
     if (ring_queue.size() != 0) begin
       next = ring_queue.pop_front();
+      ring_pop_edge = ring_edge;
       ring_in_valid = next.valid;
       ring_in_data = next.data;
     end else if (ring_noise > 0 && chance(ring_noise)) begin
@@ -820,6 +842,28 @@ module harq_tb;
     ring_check(REGISTER_DISCARD_HEADS);
   endtask
 
+  // Tags of every position of every size, at every lane alignment
+  task automatic test_sizes();
+    int base = 0;
+    $display("TEST sizes: tags and values of every position at every size and lane alignment");
+    for (int size = 0; size < SIZE_CODES; size++) begin
+      set_channel(size, base);
+      base += size_rows(size);
+    end
+    ring_noise = 10;
+    for (int size = 0; size < SIZE_CODES; size++) begin
+      int length = size_length(size);
+      $display("  N_EP %0d: fresh data over the codeword, then fills from starts 0 to 7 and L-7 to L-1", SIZE_N_EP[size]);
+      push_burst(make_header(size, size, random_range(0, length - 1), 1'b1, 1'b1, 1'b0, random_range(0, 255)), length / 8);
+      for (int start = 0; start < 8; start++) begin
+        push_burst(make_header(size, size, start, 1'b1, 1'b0, 1'b1, 0), length / 8);
+      end
+      for (int start = length - 7; start < length; start++) push_burst(make_header(size, size, start, 1'b1, 1'b0, 1'b1, 0), 2);
+      llr_throttle(256);
+    end
+    llr_wait();
+  endtask
+
   // Two packets on one channel, and both breaches of the rule for fresh bursts
   task automatic packet_pair(int channel, int size);
     int length = size_length(size);
@@ -965,8 +1009,7 @@ module harq_tb;
     string line;
     longint values [$];
     int rows = 0;
-    bit [31:0] value;
-    $display("TEST headers: discard reasons, counters, held header and wide reads");
+    $display("TEST headers: discard reasons, counters and the held header");
     ring_noise = 20;
 
     $display("  data beats before any header after reset");
@@ -1034,34 +1077,6 @@ module harq_tb;
     ring_write(REGISTER_DISCARD_BEATS, 0);
     ring_check(REGISTER_DISCARD_BEATS);
 
-    $display("  wide reads during bursts of 6 data beats");
-    for (int c = 8; c < 16; c++) set_channel(c, c * 40);
-    fork
-      begin
-        for (int i = 0; i < 900; i++) begin
-          header_t header = make_header(random_range(8, 15), random_range(0, 11), 0, 1'b1, 1'b0, 1'b0, i % 256);
-          header.start = random_range(0, size_length(header.size) - 1);
-          header.reserved = 16'(i);
-          push_burst(header, 6);
-          llr_throttle(32);
-        end
-        llr_wait();
-      end
-      begin
-        for (int i = 0; i < 40; i++) begin
-          ring_check(REGISTER_LAST_HEAD_LO);
-          repeat (random_range(0, 6)) @(negedge clk_ring);
-          ring_check(REGISTER_LAST_HEAD_HI);
-          ring_check(REGISTER_STATUS);
-        end
-      end
-    join
-    ring_check(REGISTER_LAST_HEAD_HI);
-    ring_check(REGISTER_LAST_HEAD_LO);
-    ring_check(REGISTER_LAST_HEAD_HI);
-    ring_check(REGISTER_STATUS);
-    ring_read(REGISTER_DISCARD_BEATS, value);
-
     $display("  both counters run into 0xFFFF and hold");
     ring_write(REGISTER_DISCARD_HEADS, 0);
     ring_write(REGISTER_DISCARD_BEATS, 0);
@@ -1089,7 +1104,7 @@ module harq_tb;
     bit [47:0] answer;
     bit [7:0] unmapped [] = '{8'h08, 8'h09, 8'h10, 8'h3F, 8'h60, 8'h61, 8'h7F, 8'h80, 8'hC0, 8'hFF};
     bit [7:0] read_only [] = '{REGISTER_ID, REGISTER_LAST_HEAD_LO, REGISTER_LAST_HEAD_HI, REGISTER_LAST_DROP_LO, REGISTER_LAST_DROP_HI};
-    $display("TEST ring: register map, errors, busy answers and beats of other nodes");
+    $display("TEST ring: register map, errors, busy answers, beats of other nodes and wide reads");
     ring_noise = 40;
 
     $display("  every mapped register, unmapped and read-only errors");
@@ -1158,6 +1173,34 @@ module harq_tb;
     push_burst(make_header(3, 2, 0, 1'b1, 1'b0, 1'b1, 0), 36);
     llr_wait();
     ring_check(REGISTER_DISCARD_HEADS);
+
+    $display("  wide reads during bursts of 6 data beats");
+    for (int c = 8; c < 16; c++) set_channel(c, c * 40);
+    ring_noise = 20;
+    fork
+      begin
+        for (int i = 0; i < 900; i++) begin
+          header_t header = make_header(random_range(8, 15), random_range(0, 11), 0, 1'b1, 1'b0, 1'b0, i % 256);
+          header.start = random_range(0, size_length(header.size) - 1);
+          header.reserved = 16'(i);
+          push_burst(header, 6);
+          llr_throttle(32);
+        end
+        llr_wait();
+      end
+      begin
+        for (int i = 0; i < 40; i++) begin
+          ring_check(REGISTER_LAST_HEAD_LO);
+          repeat (random_range(0, 6)) @(negedge clk_ring);
+          ring_check(REGISTER_LAST_HEAD_HI);
+          ring_check(REGISTER_STATUS);
+        end
+      end
+    join
+    ring_check(REGISTER_LAST_HEAD_HI);
+    ring_check(REGISTER_LAST_HEAD_LO);
+    ring_check(REGISTER_LAST_HEAD_HI);
+    ring_check(REGISTER_STATUS);
 
     $display("  requests while the core is in reset");
     wait_clear(0.0);
@@ -1275,6 +1318,60 @@ module harq_tb;
     llr_wait();
   endtask
 
+  // Wait for the ring edge that samples the last queued beat. Step past the
+  // current time first, because the driver may pop the queue after this task wakes.
+  task automatic ring_wait_sampled();
+    #0.001;
+    while (ring_queue.size() != 0) begin
+      @(negedge clk_ring);
+      #0.001;
+    end
+    while (ring_edge < ring_pop_edge + 1) begin
+      @(posedge clk_ring);
+      #0.001;
+    end
+  endtask
+
+  // Core reset while a read's acknowledge crosses back (tests/cases/murphi_ring_answer_core_reset.txt)
+  task automatic trace_answer_core_reset();
+    $display("  trace murphi_ring_answer_core_reset: core reset while the answer to a read of ID crosses");
+    for (int cycle = 0; cycle < 8; cycle++) begin
+      for (int offset = 3; offset < 50; offset += 12) begin
+        ring_wait_idle();
+        push_ring(1'b1, request_beat(COMMAND_READ, REGISTER_ID, 0));
+        ring_wait_sampled();
+        repeat (cycle) @(posedge clk_ring);
+        #(offset);
+        reset_pulse(1'b1, 1'b0, CORE_RESET_NS);
+        wait_out_of_reset();
+        ring_wait_idle();
+        ring_check(REGISTER_ID);
+      end
+    end
+  endtask
+
+  // Ring reset while the core takes a table write (tests/cases/murphi_ring_request_ring_reset.txt)
+  task automatic trace_request_ring_reset();
+    $display("  trace murphi_ring_request_ring_reset: ring reset while the core takes a write of CHAN[3]");
+    for (int offset = 1; offset < 120; offset += 4) begin
+      set_channel(0, 11);
+      set_channel(1, 22, 1'b0);
+      set_channel(2, 33);
+      set_channel(3, 5);
+      ring_wait_idle();
+      push_ring(1'b1, request_beat(COMMAND_WRITE, REGISTER_CHAN + 8'd3, 32'h8000_0009));
+      ring_wait_sampled();
+      #(offset);
+      reset_pulse(1'b0, 1'b1, RING_RESET_NS);
+      wait_out_of_reset();
+      ring_check(REGISTER_CHAN + 8'd3);
+      ring_check(REGISTER_ID);
+      ring_check(REGISTER_DISCARD_HEADS);
+      ring_check(REGISTER_DISCARD_BEATS);
+      for (int c = 0; c < 3; c++) ring_check(REGISTER_CHAN + 8'(c));
+    end
+  endtask
+
   // A reset in each ring cycle of a ring-to-core transfer
   task automatic test_crossing();
     string kinds [3] = '{"ring", "core", "both"};
@@ -1302,6 +1399,9 @@ module harq_tb;
         end
       end
     end
+    trace_answer_core_reset();
+    trace_request_ring_reset();
+    $display("  writes cut off by a ring reset: %0d took place, %0d did not", writes_after_ring_reset, writes_lost_in_ring_reset);
   endtask
 
   // Weighting corners and the saturating add
@@ -1435,7 +1535,7 @@ module harq_tb;
       "traffic": ring_node_id = 4'(seed * 7);
       "ring": ring_node_id = 4'hC;
       "workload": ring_node_id = 4'h0;
-      "crossing": ring_node_id = 4'hF;
+      "crossing": ring_node_id = 4'h3;
       default: ring_node_id = 4'h5;
     endcase
     model = new(NCHAN);
@@ -1490,6 +1590,7 @@ module harq_tb;
     case (test_name)
       "traffic": test_traffic();
       "repeat": test_repeat();
+      "sizes": test_sizes();
       "packets": test_packets();
       "forward": test_forward();
       "headers": test_headers();
