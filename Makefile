@@ -127,3 +127,13 @@ clean:
 	rm -rf $(FLOW_DIR)
 
 FORCE:
+
+# Function: lock, design, bench and mutants, as CI runs them
+test:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants
+
+# Murphi models of the ring protocol and the combine pipeline (outside CI)
+model:
+	$(MAKE) -C model/murphi
+
+.PHONY: test model
