@@ -324,7 +324,7 @@ package harq_model_pkg;
       return reasons;
     endfunction
 
-    // One rising cycle of clk_core; accepted is 0 for an idle or ignored cycle
+    // One rising edge of clk_core; accepted is 0 for an idle or ignored cycle
     function output_beat_t step(bit accepted, bit head, bit [47:0] data);
       output_beat_t beat = '0;
       int slot;

@@ -995,7 +995,7 @@ module harq_tb;
     llr_wait();
   endtask
 
-  // Invalid headers, discard counters, held header and wide reads
+  // Invalid headers, discard counters and the held header
   task automatic check_drop(bit expect_held);
     bit [31:0] low;
     bit [31:0] high;
@@ -1099,7 +1099,7 @@ module harq_tb;
     ring_check(REGISTER_DISCARD_HEADS);
   endtask
 
-  // Ring errors, busy answers, pass-through and a table write during a burst
+  // Ring errors, busy answers, pass-through, a table write during a burst and wide reads
   task automatic test_ring();
     bit [47:0] answer;
     bit [7:0] unmapped [] = '{8'h08, 8'h09, 8'h10, 8'h3F, 8'h60, 8'h61, 8'h7F, 8'h80, 8'hC0, 8'hFF};
