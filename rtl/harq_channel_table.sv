@@ -18,13 +18,15 @@ module harq_channel_table #(
   logic [10:0] entries [NCHAN];
 
   // Hold each entry on its own gated clock
+  // The gate also opens during reset, so that an entry clears on a clock edge even where the
+  // reset net is low from the start and never falls, as in a simulation from a random state.
   for (genvar channel = 0; channel < NCHAN; channel++) begin : g_entry
     logic        entry_clk;
     logic [10:0] entry_q;
 
     harq_clock_gate u_gate (
       .clk(clk),
-      .enable(write_enable && write_index == 6'(channel)),
+      .enable((write_enable && write_index == 6'(channel)) || !rst_n),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );

@@ -96,9 +96,11 @@ module harq_steer_out (
   end
 
   // Hold the output data between beats
+  // The gate also opens during reset, so that the held data clears on a clock edge even where
+  // the reset net is low from the start and never falls, as in a simulation from a random state.
   harq_clock_gate u_output_gate (
     .clk(clk),
-    .enable(lane_valid_q),
+    .enable(lane_valid_q || !rst_n),
     .test_enable(scan_en),
     .gated_clk(output_clk)
   );
