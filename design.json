@@ -51,9 +51,22 @@
    "tb/harq_tb.sv"
   ],
   "inc": [],
-  "data": [],
+  "data": [
+   "tests/cases"
+  ],
   "seconds": 40,
   "plusargs": [
+   "+test=traffic +seed=1",
+   "+test=traffic +seed=2",
+   "+test=repeat",
+   "+test=sizes",
+   "+test=packets",
+   "+test=forward",
+   "+test=headers",
+   "+test=ring",
+   "+test=resets",
+   "+test=crossing",
+   "+test=arith",
    "+test=workload"
   ]
  },

@@ -11,7 +11,7 @@ Parameters
 =========  =======  ======================================================
 name       value    meaning
 =========  =======  ======================================================
-NCHAN      32       channel table entries, 16 to 48; set at first synthesis
+NCHAN      48       channel table entries (16 to 48 accepted); 48 from the first synthesis
 =========  =======  ======================================================
 
 Ports

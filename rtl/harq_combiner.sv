@@ -1,7 +1,7 @@
 // HARQ combiner top
 
 module harq_combiner #(
-  parameter int NCHAN = 32
+  parameter int NCHAN = 48
 ) (
   input  logic        llr_valid,
   input  logic        llr_head,

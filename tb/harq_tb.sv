@@ -6,7 +6,7 @@ module harq_tb;
 
   import harq_model_pkg::*;
 
-  localparam int NCHAN = 32;
+  localparam int NCHAN = 48;
   localparam int ERROR_LIMIT = 10;
   localparam int ANSWER_DUE_CYCLES = 12;
   localparam int ANSWER_TIMEOUT_CYCLES = 200;
