@@ -33,6 +33,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 all: place
 
 include tools/flow.mk
+include tools/xcheck.mk
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a stage is redone on new
