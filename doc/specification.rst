@@ -468,6 +468,16 @@ byte combine unit keeps a clamp net qualified by the byte being added and
 written, and the status bit has a kept holding flop on an ungated clock leaf.
 In A0 that bit reads 0.
 
+Size
+----
+
+The requirements estimate about 30,000 cells. Synthesis of the complete RTL
+gives 23,796 cells at NCHAN = 32 and 24,356 at NCHAN = 48 (4,583 registers),
+so NCHAN is set to 48, the largest accepted table, which comes nearest the
+estimate. The planned size of the design is corrected to about 24,400 cells
+after synthesis. No logic is added to reach a size. The eight tag tables
+(AD of every size for each lane) are about half of the logic.
+
 Floorplan and clocking
 ----------------------
 
