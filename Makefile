@@ -23,17 +23,24 @@ export STD_LIB_FAST := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export SRAM_LIB_FAST := $(SRAM_KIT)/lib/$(SRAM)_fast_1p32V_m55C.lib
 export RC_SETTINGS := $(PLATFORM)/setRC.tcl
 KIT_VIEWS := $(TECH_LEF) $(STD_LEF) $(SRAM_LEF) $(STD_LIB_SLOW) $(SRAM_LIB_SLOW) $(RC_SETTINGS)
+export STD_LIB_TYP := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export SRAM_LIB_TYP := $(SRAM_KIT)/lib/$(SRAM)_typ_1p20V_25C.lib
+export RCX_RULES := $(PLATFORM)/rcx_patterns.rules
+LATE_VIEWS := $(STD_LIB_FAST) $(SRAM_LIB_FAST) $(RCX_RULES)
+GDS_TECH := $(PLATFORM)/sg13g2.lyt
+CELL_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM_KIT)/gds/$(SRAM).gds
 
 # Constraints
 export FLOW_SDC := constraints/flow.sdc
 export SIGNOFF_SDC_DIR := /opt/signoff
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: all place ci-flow ci-constraints check-floorplan equiv early clean FORCE
+.PHONY: all place route clocks-report ir-drop layout-images ci-flow ci-constraints check-floorplan equiv early clean FORCE
 all: place
 
 include tools/flow.mk
 include tools/xcheck.mk
+include tools/scan_sim.mk
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a stage is redone on new
@@ -81,6 +88,57 @@ $(FLOW_DIR)/8_place.odb: $(FLOW_DIR)/8_place.stamp $(FLOW_DIR)/7_scan_stitch.odb
 	$(call layout,place_detail)
 $(FLOW_DIR)/8_place.def $(FLOW_DIR)/8_place.v: $(FLOW_DIR)/8_place.odb
 
+# Stages behind the clock trees, at the slow and fast corners
+LATE_COMMON := flow/corners.tcl $(FLOW_COMMON) $(SDC_FILES) $(LATE_VIEWS)
+$(FLOW_DIR)/9_clock_tree.stamp: $(FLOW_DIR)/8_place.stamp FORCE
+	$(call stamp,$< flow/clock_tree.tcl $(LATE_COMMON))
+$(FLOW_DIR)/10_tree_repair.stamp: $(FLOW_DIR)/9_clock_tree.stamp FORCE
+	$(call stamp,$< flow/tree_repair.tcl $(LATE_COMMON))
+$(FLOW_DIR)/11_route_global.stamp: $(FLOW_DIR)/10_tree_repair.stamp FORCE
+	$(call stamp,$< flow/route_global.tcl $(LATE_COMMON))
+$(FLOW_DIR)/12_route_detail.stamp: $(FLOW_DIR)/11_route_global.stamp FORCE
+	$(call stamp,$< flow/route_detail.tcl $(LATE_COMMON))
+$(FLOW_DIR)/13_antennas.stamp: $(FLOW_DIR)/12_route_detail.stamp FORCE
+	$(call stamp,$< flow/antennas.tcl $(LATE_COMMON))
+$(FLOW_DIR)/14_fill.stamp: $(FLOW_DIR)/13_antennas.stamp FORCE
+	$(call stamp,$< flow/fill.tcl $(LATE_COMMON))
+
+$(FLOW_DIR)/9_clock_tree.odb: $(FLOW_DIR)/9_clock_tree.stamp $(FLOW_DIR)/8_place.odb
+	$(call layout,clock_tree)
+$(FLOW_DIR)/10_tree_repair.odb: $(FLOW_DIR)/10_tree_repair.stamp $(FLOW_DIR)/9_clock_tree.odb
+	$(call layout,tree_repair)
+$(FLOW_DIR)/11_route_global.odb: $(FLOW_DIR)/11_route_global.stamp $(FLOW_DIR)/10_tree_repair.odb
+	$(call layout,route_global)
+$(FLOW_DIR)/12_route_detail.odb: $(FLOW_DIR)/12_route_detail.stamp $(FLOW_DIR)/11_route_global.odb
+	$(call layout,route_detail)
+$(FLOW_DIR)/13_antennas.odb: $(FLOW_DIR)/13_antennas.stamp $(FLOW_DIR)/12_route_detail.odb
+	$(call layout,antennas)
+$(FLOW_DIR)/14_fill.odb: $(FLOW_DIR)/14_fill.stamp $(FLOW_DIR)/13_antennas.odb
+	$(call layout,fill)
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/14_fill.odb
+
+# Merged GDS with the kit's cells and SRAM, held to its top layers
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/stream_gds.py scripts/check_gds.py
+	@echo "== GDS"
+	klayout -zz -r flow/stream_gds.py -rd def_file=$(FLOW_DIR)/final.def -rd gds_file=$@ -rd top=$(TOP) \
+	  -rd tech_file=$(GDS_TECH) -rd lef_files="$(TECH_LEF) $(STD_LEF) $(SRAM_LEF)" -rd cell_gds="$(CELL_GDS)" \
+	  > $(FLOW_DIR)/logs/stream_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/stream_gds.log; rm -f $@; exit 1; }
+	klayout -zz -r scripts/check_gds.py -rd gds_file=$@ -rd top=$(TOP) > $(FLOW_DIR)/logs/check_gds.log 2>&1; \
+	  status=$$?; cat $(FLOW_DIR)/logs/check_gds.log; test $$status -eq 0 || { rm -f $@; exit 1; }
+
+# Timing of the routed design in each mode at each corner, one session each
+TIMING_RUNS := func_slow func_fast shift_slow shift_fast
+$(FLOW_DIR)/reports/final_timing.txt: $(FLOW_DIR)/final.odb flow/final_timing.tcl $(SDC_FILES)
+	@echo "== timing after routing"
+	@for run in $(TIMING_RUNS); do \
+	  TIMING_MODE=$${run%_*} TIMING_CORNER=$${run#*_} $(RUN_LAYOUT) flow/final_timing.tcl > $(FLOW_DIR)/logs/final_timing_$$run.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/final_timing_$$run.log; exit 1; }; \
+	done
+	cat $(patsubst %,$(FLOW_DIR)/reports/final_%_summary.txt,$(TIMING_RUNS)) > $@
+	@cat $@
+
+route: $(FLOW_DIR)/final.gds $(FLOW_DIR)/reports/final_timing.txt
+
 # Run one layout script with its log, and keep nothing of a failed stage.
 define layout
 	@echo "== $(1)"
@@ -112,6 +170,34 @@ check-floorplan: $(FLOW_DIR)/8_place.odb
 	  CHECK_DEF=$(FLOW_DIR)/8_place.def openroad -no_splash -exit scripts/check_$$check.tcl > $(FLOW_DIR)/logs/check_$$check.log 2>&1 || status=1; \
 	  grep -v "^\[INFO\|^$$" $(FLOW_DIR)/logs/check_$$check.log | tail -25; \
 	done; exit $$status
+
+# Insertion delay and skew of each clock at each corner, registers and SRAMs apart
+CLOCK_DEF ?= $(FLOW_DIR)/final.def
+clocks-report:
+	@test -f $(CLOCK_DEF) || { echo "FAIL: no $(CLOCK_DEF)"; exit 1; }
+	@for corner in slow fast; do \
+	  if [ $$corner = slow ]; then std=$(STD_LIB_SLOW); sram=$(SRAM_LIB_SLOW); else std=$(STD_LIB_FAST); sram=$(SRAM_LIB_FAST); fi; \
+	  CHECK_DEF=$(CLOCK_DEF) CLOCK_CORNER=$$corner CLOCK_SDC=constraints/func.sdc STD_LIB=$$std SRAM_LIB=$$sram \
+	    openroad -no_splash -threads $(THREADS) -exit scripts/report_clocks.tcl > $(FLOW_DIR)/logs/clocks_$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/clocks_$$corner.log; exit 1; }; \
+	  grep -v "^\[\|^$$" $(FLOW_DIR)/logs/clocks_$$corner.log | tee $(FLOW_DIR)/reports/clocks_$$corner.txt; \
+	done
+
+# Static IR drop of each rail at the typical corner
+ir-drop: $(FLOW_DIR)/final.def
+	CHECK_DEF=$(FLOW_DIR)/final.def IR_SDC=constraints/func.sdc IR_REPORT=$(FLOW_DIR)/reports/ir_drop.txt \
+	  openroad -no_splash -threads $(THREADS) -exit scripts/check_ir_drop.tcl > $(FLOW_DIR)/logs/ir_drop.log 2>&1; \
+	  status=$$?; grep "^FAIL\|^VDD\|^VSS\|check_ir_drop" $(FLOW_DIR)/logs/ir_drop.log; exit $$status
+
+# Pictures of the placed and the routed layout
+layout-images: $(FLOW_DIR)/8_place.def $(FLOW_DIR)/final.def
+	@for stage in 8_place final; do \
+	  CHECK_DEF=$(FLOW_DIR)/$$stage.def IMAGE=$(FLOW_DIR)/reports/$$stage.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit scripts/layout_image.tcl > $(FLOW_DIR)/logs/image_$$stage.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/image_$$stage.log; exit 1; }; \
+	  test -s $(FLOW_DIR)/reports/$$stage.png || { echo "FAIL: no picture of $$stage"; exit 1; }; \
+	  echo "wrote $(FLOW_DIR)/reports/$$stage.png"; \
+	done
 
 # Early sign-off of the placed design
 early: $(FLOW_DIR)/8_place.odb

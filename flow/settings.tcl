@@ -48,3 +48,30 @@ set spare_ring_rows {
 set scan_chains 8
 set ring_chain 7
 set sync_first_pattern {(^|[./])sync_first(\[\d+\])?($|\$)}
+
+# Clock trees
+# The SRAMs' clock pins lead the registers' mean arrival at the slow corner, to relieve their read
+# access and the hold on their inputs together. Placement estimates read the clock wires slower than
+# extraction does, which took 0.1 ns off a lead of 0.5 ns, so the trees aim at 0.6 ns.
+set tree_fanout 8
+set sram_clock_pins {A_CLK B_CLK}
+set sram_clock_lead 0.6
+set sram_trunk_buffer sg13g2_buf_8
+set sram_clock_buffer sg13g2_buf_4
+set sram_tap_strength 4
+set sram_stage_delay 0.12
+set sram_wire_delay 0.0002
+# Hold repair keeps a margin everywhere, and more into the SRAMs, whose 1 ns hold time at the slow
+# corner left them 0.34 ns short of the estimates once the routes were extracted.
+set hold_margin 0.1
+set sram_hold_margin 0.35
+
+# Routing
+# Metal2 and Metal3 carry the pin access of the rows, so global routing leaves them more room.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+
+# Fill
+# Plain fill cells only, since the decap cells break the kit's rule M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

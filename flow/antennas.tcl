@@ -1,0 +1,24 @@
+# Antenna repair
+
+source [file join [file dirname [info script]] corners.tcl]
+open_corner_stage 12_route_detail
+run_hook antennas
+set reports $flow_dir/reports
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# Check the routed nets, and add diodes and route again where any fails
+set violations [check_antennas -report_file $reports/antennas_routed.txt]
+puts "antenna violations after routing: $violations"
+if {$violations} {
+    repair_antennas $antenna_cell -ratio_margin $antenna_margin
+    check_placement -verbose
+    global_connect
+    detailed_route -output_drc $reports/antennas_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5
+    set violations [check_antennas -report_file $reports/antennas_repaired.txt]
+    puts "antenna violations after repair: $violations"
+}
+if {$violations} {
+    error "$violations antenna violations are left"
+}
+
+save_stage 13_antennas

@@ -1,0 +1,164 @@
+# Clock trees
+
+source [file join [file dirname [info script]] corners.tcl]
+open_corner_stage 8_place 0
+set tree_options {}
+run_hook clock_tree
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers
+estimate_parasitics -placement
+
+# Take the SRAM clock pins off the clock
+set srams [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+foreach inst $srams {
+    foreach pin $sram_clock_pins {
+        set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne "clk_core"} {
+            error "[$inst getName]/$pin is not on clk_core"
+        }
+        $iterm disconnect
+    }
+}
+
+# Build a tree for each clock
+clock_tree_synthesis -sink_clustering_size $tree_fanout {*}$tree_options
+
+# Time the trees, with the port budgets at their mean arrival
+set ::clock_tree_built 1
+read_sdc $env(FLOW_SDC)
+estimate_parasitics -placement
+set register_mean [mean_clock_arrival clk_core slow]
+set sram_target [expr {$register_mean - $sram_clock_lead}]
+puts [format "clk_core registers at %.3f ns, SRAM clock pins aimed at %.3f ns" $register_mean $sram_target]
+
+# Tree nets that may feed an SRAM: ungated, on clk_core, from a strong cell with room for one more load
+proc tree_drivers {} {
+    set drivers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set net [$output getNet]
+        if {[$net getSigType] ne "CLOCK" || [string match sram_clock_* [$inst getName]]} continue
+        if {![regexp {_(\d+)$} [[$inst getMaster] getName] -> strength] || $strength < $::sram_tap_strength} continue
+        if {[llength [$net getITerms]] - 1 >= $::tree_fanout} continue
+        if {[clock_root $net] ne "clk_core" || [behind_gate $net]} continue
+        lappend drivers $inst
+    }
+    return $drivers
+}
+
+proc centre {box} {
+    list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Place of a buffer just outside an SRAM's pin edge, between its clock pins
+proc sram_buffer_site {inst} {
+    set xs {}
+    foreach pin $::sram_clock_pins {
+        lassign [centre [[$inst findITerm $pin] getBBox]] x y
+        lappend xs $x
+    }
+    set box [$inst getBBox]
+    set offset [expr {$::macro_halo + $::row_height}]
+    if {[$inst getOrient] eq "MX"} {
+        set y [expr {[um [$box yMax]] + $offset}]
+    } else {
+        set y [expr {[um [$box yMin]] - $offset}]
+    }
+    list [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}] $y
+}
+
+proc add_buffer {master name input output x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [dbu $x] [dbu $y]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# Hang the SRAM clock pins on earlier points of the tree
+# Each SRAM gets two buffers of its own: one beside a strong tree cell, so that the tree net gains
+# no wire, and one beside the SRAM's clock pins. The tree cell is the one whose arrival, with the
+# two buffers and the wire between them, comes nearest the aim.
+set report [open $flow_dir/reports/sram_clocks.txt w]
+set drivers [tree_drivers]
+foreach inst $srams {
+    regexp {u_bank_(\d+)} [$inst getName] -> bank
+    lassign [sram_buffer_site $inst] x y
+    set best {}
+    foreach driver $drivers {
+        lassign [centre [$driver getBBox]] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        set arrival [clock_arrival [get_pins [$driver getName]/X] slow]
+        set estimate [expr {$arrival + 2 * $sram_stage_delay + $sram_wire_delay * $distance}]
+        set miss [expr {abs($estimate - $sram_target)}]
+        if {![llength $best] || $miss < [lindex $best 0]} {
+            set best [list $miss $driver $distance $estimate]
+        }
+    }
+    if {![llength $best]} {
+        error "no tree net can feed [$inst getName]"
+    }
+    lassign $best miss driver distance estimate
+    if {[llength [[[$driver findITerm X] getNet] getITerms]] >= $tree_fanout} {
+        set drivers [lsearch -all -inline -not -exact $drivers $driver]
+    }
+
+    set trunk [odb::dbNet_create $block sram_clock_trunk_$bank]
+    set leaf [odb::dbNet_create $block sram_clock_$bank]
+    $trunk setSigType CLOCK
+    $leaf setSigType CLOCK
+    lassign [centre [$driver getBBox]] dx dy
+    set tap_y [um [[$driver getBBox] yMin]]
+    add_buffer $sram_trunk_buffer sram_clock_trunk_buffer_$bank [[$driver findITerm X] getNet] $trunk $dx $tap_y
+    add_buffer $sram_clock_buffer sram_clock_buffer_$bank $trunk $leaf $x $y
+    foreach pin $sram_clock_pins {
+        [$inst findITerm $pin] connect $leaf
+    }
+    puts $report [format "bank %d: from %s, %.0f um away, estimated at %.3f ns" $bank [$driver getName] $distance $estimate]
+}
+global_connect
+
+# Legalize the new buffers and keep them, so that repair leaves the lead in place
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[string match sram_clock_buffer_* [$inst getName]]} {
+        set_dont_touch [$inst getName]
+    }
+}
+check_placement -verbose
+
+# Check the spare flops
+# They must hang on ungated leaves, so that a metal revision finds them clocked every cycle.
+set gated_spares 0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || ![is_scan_flop $inst]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {[behind_gate $net] || [clock_root $net] ni {clk_core clk_ring}} {
+        puts "spare flop [$inst getName] hangs on [$net getName] behind a clock gate"
+        incr gated_spares
+    }
+}
+if {$gated_spares} {
+    error "$gated_spares spare flops hang behind clock gates"
+}
+
+# Report the SRAM lead and the trees
+estimate_parasitics -placement
+set register_mean [mean_clock_arrival clk_core slow]
+foreach inst $srams {
+    foreach pin $sram_clock_pins {
+        set arrival [clock_arrival [get_pins [$inst getName]/$pin] slow]
+        puts $report [format "%s/%s at %.3f ns, %.3f ns ahead of the registers" \
+            [$inst getName] $pin $arrival [expr {$register_mean - $arrival}]]
+    }
+}
+close $report
+puts [read [open $flow_dir/reports/sram_clocks.txt]]
+report_clock_latency > $flow_dir/reports/clock_tree_latency.txt
+report_worst_slack -max
+report_worst_slack -min
+
+save_stage 9_clock_tree

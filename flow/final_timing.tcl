@@ -1,0 +1,38 @@
+# Timing of the routed design
+
+source [file join [file dirname [info script]] setup.tcl]
+set mode $env(TIMING_MODE)
+set corner $env(TIMING_CORNER)
+set reports $flow_dir/reports
+
+# Read one corner's views, as the sign-off times them
+read_lef $env(TECH_LEF)
+read_lef $env(STD_LEF)
+read_lef $env(SRAM_LEF)
+if {$corner eq "slow"} {
+    read_liberty $env(STD_LIB_SLOW)
+    read_liberty $env(SRAM_LIB_SLOW)
+} else {
+    read_liberty $env(STD_LIB_FAST)
+    read_liberty $env(SRAM_LIB_FAST)
+}
+read_db $flow_dir/final.odb
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+
+# Extract the routed wires
+extract_parasitics -ext_model_file $env(RCX_RULES)
+
+# Report the worst paths and the totals
+set prefix $reports/final_${mode}_$corner
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > ${prefix}_setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > ${prefix}_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_electrical.txt
+set setup_wns [sta::format_time [sta::worst_slack_cmd max] 3]
+set hold_wns [sta::format_time [sta::worst_slack_cmd min] 3]
+set setup_tns [sta::format_time [sta::total_negative_slack_cmd max] 3]
+set hold_tns [sta::format_time [sta::total_negative_slack_cmd min] 3]
+set summary [open ${prefix}_summary.txt w]
+puts $summary [format "%-6s %-5s setup WNS %7s TNS %8s  hold WNS %7s TNS %8s" $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+close $summary
+puts [read [open ${prefix}_summary.txt]]
