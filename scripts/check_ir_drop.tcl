@@ -20,7 +20,7 @@ extract_parasitics -ext_model_file $env(RCX_RULES)
 
 # Feed each rail over its TopMetal1 stripes, the block's supply pins
 set supply 1.2
-set limit_pct 3.0
+set limit_pct [expr {[info exists env(IR_LIMIT_PCT)] ? $env(IR_LIMIT_PCT) : 3.0}]
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 set failures 0
