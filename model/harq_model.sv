@@ -163,6 +163,7 @@ package harq_model_pkg;
     longint cycle;
     longint last_beat_cycle;
     longint last_output_cycle;
+    longint busy_since;
     int flight_bank [8][8];
     int flight_row [8][8];
     int flight_byte [8][8];
@@ -295,6 +296,7 @@ package harq_model_pkg;
       drop_high_care = '1;
       last_beat_cycle = -100;
       last_output_cycle = -100;
+      busy_since = 0;
       foreach (flight_write[i]) flight_write[i] = 0;
       head_history.delete();
     endfunction
@@ -332,6 +334,7 @@ package harq_model_pkg;
       slot = int'(cycle % 8);
       flight_write[slot] = 0;
       if (!accepted) return beat;
+      if (last_beat_cycle != cycle - 1) busy_since = cycle;
       last_beat_cycle = cycle;
       if (head) begin
         take_header(data);
@@ -423,6 +426,7 @@ package harq_model_pkg;
     // Pipeline bit of STATUS: 1 or 0 when certain, 2 when it may be either
     function int pipeline_state();
       if (cycle - last_beat_cycle >= 10) return 0;
+      if (cycle - last_beat_cycle <= 1 && cycle - busy_since >= 16) return 1;
       if (cycle - last_output_cycle >= 1 && cycle - last_output_cycle <= 5) return 1;
       return 2;
     endfunction

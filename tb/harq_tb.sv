@@ -222,7 +222,7 @@ module harq_tb;
     core_edge++;
     if (!rst_core_n) core_release_edges = 0;
     else if (core_release_edges < 3) core_release_edges++;
-    accepted = rst_core_n && core_release_edges >= 3 && llr_valid;
+    accepted = rst_core_n && core_release_edges >= (scan_mode ? 1 : 3) && llr_valid;
     beat = model.step(accepted, llr_head, llr_data);
     expected[(core_edge + 8) % 16] = beat;
     record_history();
@@ -294,6 +294,9 @@ module harq_tb;
 
   // Beats in the pipeline are lost at once, and the held outputs clear
   always @(negedge rst_core_n) begin
+    fork
+      check_outputs_cleared();
+    join_none
     model.core_reset_assert();
     foreach (expected[i]) expected[i] = '0;
     held_value = '0;
@@ -307,6 +310,16 @@ module harq_tb;
   end
 
   always @(posedge rst_core_n) core_change_edges = 0;
+
+  // Check that a core reset clears the outputs before the next clock edge
+  task automatic check_outputs_cleared();
+    #0.5;
+    if (rst_core_n !== 1'b0) return;
+    if (out_valid !== 1'b0 || out_start !== 1'b0 || out_value !== '0 || out_pos !== '0 || out_chan !== '0) begin
+      report_error($sformatf("core reset did not clear the outputs at once: valid %b start %b value %h pos %h chan %0d",
+                             out_valid, out_start, out_value, out_pos, out_chan));
+    end
+  endtask
 
   function automatic void push_beat(bit valid, bit head, bit [47:0] data);
     llr_beat_t beat;
@@ -360,7 +373,7 @@ module harq_tb;
     ring_edge++;
     if (!rst_ring_n) ring_release_edges = 0;
     else if (ring_release_edges < 3) ring_release_edges++;
-    ring_sample_accepting = rst_ring_n && ring_release_edges >= 3;
+    ring_sample_accepting = rst_ring_n && ring_release_edges >= (scan_mode ? 1 : 3);
     ring_sample_valid = ring_in_valid;
     ring_sample_data = ring_in_data;
     ring_sample_checked = 1'b0;
@@ -1118,9 +1131,20 @@ module harq_tb;
     ring_write(REGISTER_STATUS, 32'hFFFF_FFFF);
     ring_check(REGISTER_STATUS);
     for (int c = 0; c < NCHAN; c++) begin
+      set_channel(c, (c * 37) ^ 10'h2AA, 1'b1);
+      ring_check(REGISTER_CHAN + 8'(c));
+      set_channel(c, ~((c * 37) ^ 10'h2AA) & 10'h3FF, 1'b0);
+      ring_check(REGISTER_CHAN + 8'(c));
       set_channel(c, random_range(0, 1023), random32() % 2);
       ring_check(REGISTER_CHAN + 8'(c));
     end
+
+    $display("  the pipeline bit of STATUS during a long burst");
+    set_channel(0, 0);
+    push_burst(make_header(0, 11, 0, 1'b1, 1'b1, 1'b0, 32), 400);
+    repeat (60) @(negedge clk_core);
+    repeat (3) ring_check(REGISTER_STATUS);
+    llr_wait();
     ring_write(REGISTER_CHAN + 8'd7, 32'hFFFF_FFFF);
     ring_check(REGISTER_CHAN + 8'd7);
     ring_write(REGISTER_CHAN + 8'd7, 32'h7FFF_FC00);
@@ -1316,6 +1340,26 @@ module harq_tb;
     for (int c = 0; c < 4; c++) set_channel(c, c * 100);
     for (int c = 0; c < 4; c++) push_fresh(c, 2, 7, 20, 1'b1, 32);
     llr_wait();
+
+    $display("  scan_mode = 1: the core reset pin reaches the registers directly");
+    scan_mode = 1'b1;
+    reset_pulse(1'b1, 1'b0, CORE_RESET_NS);
+    @(posedge clk_core);
+    push_beat(1'b1, 1'b1, pack_header(make_header(63, 0, 0, 1'b1, 1'b1, 1'b0, 32)));
+    push_beat(1'b1, 1'b1, pack_header(make_header(62, 0, 0, 1'b1, 1'b1, 1'b0, 32)));
+    llr_wait();
+    wait_out_of_reset();
+    ring_check(REGISTER_DISCARD_HEADS);
+
+    $display("  scan_mode = 1: the ring reset pin reaches the registers directly");
+    ring_wait_idle();
+    reset_pulse(1'b0, 1'b1, RING_RESET_NS);
+    @(posedge clk_ring);
+    push_ring(1'b1, noise_beat());
+    push_ring(1'b1, request_beat(COMMAND_READ, REGISTER_ID, 0));
+    ring_wait_idle();
+    ring_read(REGISTER_ID, value);
+    scan_mode = 1'b0;
   endtask
 
   // Wait for the ring edge that samples the last queued beat. Step past the

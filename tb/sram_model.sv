@@ -56,8 +56,21 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
     $finish;
   endtask
 
+  // Check that both ports run on one clock, as the bank wrapper ties them
+  realtime a_rise_time = -1.0;
+  realtime b_rise_time = -1.0;
+
+  always @(posedge B_CLK) b_rise_time = $realtime;
+
+  always @(negedge A_CLK) begin
+    if (a_rise_time >= 0.0 && a_rise_time != b_rise_time) begin
+      stop_run($sformatf("A_CLK rose at %0t and B_CLK at %0t", a_rise_time, b_rise_time));
+    end
+  end
+
   // Write on port A with the bit mask
   always @(posedge A_CLK) begin
+    a_rise_time = $realtime;
     if (A_DLY !== 1'b1 || A_BIST_EN !== 1'b0) begin
       stop_run($sformatf("A_DLY = %b, A_BIST_EN = %b", A_DLY, A_BIST_EN));
     end
