@@ -20,8 +20,34 @@ read_db $flow_dir/final.odb
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
-# Extract the routed wires
+# Extract the routed wires and hand them to the timer
+# The timer sees an extraction only once it is read back from a SPEF, so without write_spef and
+# read_spef every net would be timed with no wire at all.
 extract_parasitics -ext_model_file $env(RCX_RULES)
+write_spef $flow_dir/final_$corner.spef
+read_spef $flow_dir/final_$corner.spef
+
+# Check that every net with a load has its wires
+set bare_nets 0
+with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+foreach line [split $text \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    set driver [get_pins -quiet $name]
+    if {![llength $driver]} {
+        set driver [get_ports -quiet $name]
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {![llength $net]} continue
+    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    if {$loads && [incr bare_nets] <= 5} {
+        puts "no parasitics on [get_full_name $net]"
+    }
+}
+if {$bare_nets} {
+    error "$bare_nets loaded nets have no parasitics"
+}
 
 # Report the worst paths and the totals
 set prefix $reports/final_${mode}_$corner
