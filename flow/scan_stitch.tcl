@@ -125,6 +125,21 @@ proc output_net {inst} {
 set report [open $flow_dir/reports/scan_chains.txt w]
 dict for {chain units} $chains {
     set net [port_net scan_in\[$chain\]]
+
+    # Put a delay cell between scan_in and the first flop, beside the flop
+    # The port budget counts from the registers' mean clock arrival, so a port that feeds a flop
+    # straight has no more hold margin than that flop's lateness against the mean, which a flop
+    # behind a clock gate lacks. The delay cell carries the margin on every chain.
+    set first [lindex [lindex $units 0] 2 0]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $scan_in_delay_cell] scan_in_delay_$chain]
+    [$delay findITerm A] connect $net
+    set net [odb::dbNet_create $block scan_in_delayed_$chain]
+    [$delay findITerm X] connect $net
+    set box [$first getBBox]
+    $delay setLocation [$box xMin] [$box yMin]
+    $delay setPlacementStatus PLACED
+    $delay setDoNotTouch 1
+
     set length 0
     foreach unit $units {
         foreach inst [lindex $unit 2] {

@@ -48,6 +48,7 @@ set spare_ring_rows {
 set scan_chains 8
 set ring_chain 7
 set sync_first_pattern {(^|[./])sync_first(\[\d+\])?($|\$)}
+set scan_in_delay_cell sg13g2_dlygate4sd3_1
 
 # Clock trees
 # The SRAMs' clock pins lead the registers' mean arrival at the slow corner, to relieve their read
