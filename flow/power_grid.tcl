@@ -16,13 +16,21 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# Metal1 rails under the rows and TopMetal1 up and down. The TopMetal1 stripes are the block's
-# supply pins; TopMetal2 is left to the chip. Metal5 straps across the rows would stop the rails'
-# stacked vias at the narrow row ends (PDN-0179), so Metal5 carries supply over the banks only.
+# Metal1 rails under the rows, Metal5 across and TopMetal1 up and down. The TopMetal1 stripes are
+# the block's supply pins; TopMetal2 is left to the chip.
 define_pdn_grid -name core -voltage_domains CORE -pins $strap_layer_v
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+
+# Lay each Metal5 strap along the middle of a row, clear of the rails
+# A strap over a rail would cover the landing of that rail's stacked vias to TopMetal1. Over a
+# rail of the other net that is a short, and over its own rail the vias merge into one along the
+# whole strap, a wall across Metal2 to Metal4. The grid generator can't mend either with a
+# horizontal layer, so the straps join TopMetal1 alone.
+add_pdn_stripe -grid core -layer $strap_layer_h -width $strap_width_h -pitch $strap_pitch_h \
+    -offset [expr {2.5 * $row_height}] -spacing [expr {$strap_pitch_h / 2 - $strap_width_h}] -starts_with GROUND
 add_pdn_stripe -grid core -layer $strap_layer_v -width $strap_width_v -pitch $strap_pitch_v -offset [expr {$strap_pitch_v / 4}]
 add_pdn_connect -grid core -layers [list Metal1 $strap_layer_v]
+add_pdn_connect -grid core -layers [list $strap_layer_h $strap_layer_v]
 
 # SRAM grid
 # Metal5 straps cross the macro's Metal4 supply pins. The pitch leaves several straps over the

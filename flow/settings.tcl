@@ -21,6 +21,8 @@ set pin_layer_horizontal Metal3
 set rail_width 0.44
 set strap_layer_h Metal5
 set strap_layer_v TopMetal1
+set strap_width_h 1.6
+set strap_pitch_h [expr {16 * $row_height}]
 set strap_width_v 2.2
 set strap_pitch_v 37.8
 set macro_strap_width 2.0
