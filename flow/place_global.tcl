@@ -8,7 +8,13 @@ set_routing_layers -signal $signal_layers
 
 # Drop the buffers of synthesis, which were chosen before the cells had places
 remove_buffers
-global_placement -density $place_density -pad_left 1 -pad_right 1
+
+# Spread the cells, and more where the routes crowd
+# The wide multiplexer trees pack four-input cells so closely that their pins alone fill the
+# horizontal tracks above them, so those cells keep two more sites free on each side.
+set_placement_padding -masters $padded_cells -left 2 -right 2
+global_placement -density $place_density -pad_left 1 -pad_right 1 \
+    -routability_driven -routability_target_rc_metric $routability_target
 
 # Report where the units landed
 estimate_parasitics -placement

@@ -30,6 +30,8 @@ set macro_strap_pitch 16.0
 
 # Placement
 set place_density 0.70
+set padded_cells {sg13g2_a22oi_1 sg13g2_nand4_1}
+set routability_target 0.9
 set signal_layers Metal2-Metal5
 
 # Spares
@@ -71,7 +73,9 @@ set sram_hold_margin 0.35
 
 # Routing
 # Metal2 and Metal3 carry the pin access of the rows, so global routing leaves them more room.
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal3 gives up less than the usual half, because the supply straps over the rows already take
+# part of Metal5, the other horizontal layer.
+set route_adjustments {Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 
