@@ -11,8 +11,8 @@ remove_buffers
 
 # Spread the cells, and more where the routes crowd
 # The wide multiplexer trees pack four-input cells so closely that their pins alone fill the
-# horizontal tracks above them, so those cells keep two more sites free on each side.
-set_placement_padding -masters $padded_cells -left 2 -right 2
+# horizontal tracks above them, so those cells keep three sites free on each side.
+set_placement_padding -masters $padded_cells -left 3 -right 3
 global_placement -density $place_density -pad_left 1 -pad_right 1 \
     -routability_driven -routability_target_rc_metric $routability_target
 

@@ -31,7 +31,7 @@ set macro_strap_pitch 16.0
 # Placement
 set place_density 0.70
 set padded_cells {sg13g2_a22oi_1 sg13g2_nand4_1}
-set routability_target 0.9
+set routability_target 0.7
 set signal_layers Metal2-Metal5
 
 # Spares
