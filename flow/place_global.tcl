@@ -9,6 +9,9 @@ set_routing_layers -signal $signal_layers
 # Drop the buffers of synthesis, which were chosen before the cells had places
 remove_buffers
 
+# Put a buffer at each input and output port, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
 # Spread the cells, and more where the routes crowd
 # The wide multiplexer trees pack four-input cells so closely that their pins alone fill the
 # horizontal tracks above them, so those cells keep three sites free on each side.

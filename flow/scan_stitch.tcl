@@ -169,13 +169,22 @@ dict for {chain units} $chains {
     set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] scan_out_gate_$chain]
     [$gate findITerm A] connect $net
     [$gate findITerm B] connect [$block findNet scan_mode]
-    set out_net [odb::dbNet_create $block scan_out_$chain]
-    [$gate findITerm X] connect $out_net
-    $out_term connect $out_net
+    set gated_net [odb::dbNet_create $block scan_out_gated_$chain]
+    [$gate findITerm X] connect $gated_net
     set box [[lindex [lindex $units end] 2 end] getBBox]
     $gate setLocation [$box xMin] [$box yMin]
     $gate setPlacementStatus PLACED
     $gate setDoNotTouch 1
+
+    # Drive the port from a buffer, as every other output port is
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] scan_out_buffer_$chain]
+    [$buffer findITerm A] connect $gated_net
+    set out_net [odb::dbNet_create $block scan_out_$chain]
+    [$buffer findITerm X] connect $out_net
+    $out_term connect $out_net
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
     puts $report "chain $chain [expr {$chain == $ring_chain ? "clk_ring" : "clk_core"}] $length flops"
 }
 close $report
