@@ -217,7 +217,7 @@ FORCE:
 
 # Function: lock, design, bench and mutants, as CI runs them
 test:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 
 # Murphi models of the ring protocol and the combine pipeline (outside CI)
 model:
