@@ -66,8 +66,9 @@ low where it costs margin only.
        added and written, the -128 case included. The revision registers each
        bank's OR beside the bank and ORs the eight bits one cycle later, with
        spare buffers on the long routes.
-     - A0: kept nets present in the netlist (synthesis run); A1 tests come
-       with the revision
+     - A0: the 32 kept clamp nets and the holding flop are in the routed
+       netlist of run ``route-2``, each net driven; A1 tests come with the
+       revision
    * - R5
      - The 48-bit last header needs two 32-bit ring reads at least about
        220 ns apart. Bursts as short as 7 cycles replace the header in between,
@@ -110,8 +111,9 @@ low where it costs margin only.
      - Spare flops are clocked only from leaves that no clock gate stops, and
        only those count in the 60 um coverage check. The status register's
        holding flop sits on an ungated clock too.
-     - spare insertion and the spare check script (fails on a spare flop
-       behind a gate); ``harq_regs`` has no clock gate
+     - the spare check script, which fails on a copy of the placed layout
+       with one spare flop moved behind a clock gate; ``harq_regs`` has no
+       clock gate
    * - C3
      - A fresh IR burst shorter than L with no fill pass: the retransmission
        of the left-out positions adds to the previous packet's values with no
@@ -131,7 +133,7 @@ low where it costs margin only.
      - medium
      - The core side's held answer is not reset by ``rst_core_n``
        (specification, Crossing details).
-     - ``make model``; bench case from the trace
+     - ``make model``; bench run ``test=crossing`` replays the trace
        ``tests/cases/murphi_ring_answer_core_reset.txt``
    * - M2
      - Ring model: the core has seen the request level when ``rst_ring_n``
@@ -141,7 +143,7 @@ low where it costs margin only.
      - medium
      - The ring side's held request is not reset by ``rst_ring_n``
        (specification, Crossing details).
-     - ``make model``; bench case from the trace
+     - ``make model``; bench run ``test=crossing`` replays the trace
        ``tests/cases/murphi_ring_request_ring_reset.txt``
    * - M3
      - Combine model: one bank, stages 4 to 7, two rows, data add, overwrite,

@@ -1,0 +1,75 @@
+Integration notes
+=================
+
+``harq_combiner`` is a hard block for the uplink chip, which places six
+copies, one per sector-carrier. This page tells you what the chip must give
+each copy and what it can rely on. Ports and registers are in
+``doc/interface.rst``.
+
+Placement and pins
+------------------
+
+The block is a rectangle of 3129.6 x 1576.3 um (run ``route-2``), to be
+placed with its long side west to east. Its signal pins are on Metal2 at the
+north and south edges and on Metal3 at the west and east edges:
+
+=====  ==========================================================
+edge   pins
+=====  ==========================================================
+west   ``llr_*``, from the detector, which should abut this edge
+east   ``out_*``, to the CTC decoder
+north  ``ring_*`` and ``ring_node_id``, above the west end
+south  ``clk_core``, ``clk_ring``, ``rst_core_n``, ``rst_ring_n``,
+       ``scan_*``
+=====  ==========================================================
+
+Tie ``ring_node_id`` to the copy's node number with tie cells beside the
+block. The ring enters at ``ring_in_*`` and leaves at ``ring_out_*``, so the
+copies are chained north of the row of blocks.
+
+Power
+-----
+
+The block's supply pins are its TopMetal1 stripes, ``VDD`` and ``VSS``, which
+run north to south over the whole block. Join them from the chip's TopMetal2
+grid, which must cross every stripe. The block draws nothing on TopMetal2,
+and signals stay on Metal1 to Metal5. Static drop inside the block is 0.04%
+on each rail when every stripe is fed (run ``signoff-1``), so almost all of
+the 3% budget is left to the chip's grid.
+
+Clocks, resets and timing
+-------------------------
+
+``clk_core`` runs at 106 MHz and ``clk_ring`` at 20 MHz, asynchronous to each
+other. Each has its own tree inside the block, so the chip delivers each to
+its pin with the latency that its own tree plans. Port budgets count from the
+mean arrival of the clock at the registers inside the block.
+
+=========  ==============================================
+ports      budget
+=========  ==============================================
+``llr_*``  arrive at most 3.4 ns after ``clk_core``
+``out_*``  valid at most 3.8 ns after ``clk_core``
+``ring_*`` 20 ns against ``clk_ring``, both directions
+=========  ==============================================
+
+Both resets are active low and asynchronous. Hold ``rst_core_n`` low for at
+least 200 ns and ``rst_ring_n`` for at least 100 ns, with both clocks running
+(specification, Resets). After a core reset, program the channel table
+before sending bursts.
+
+Scan
+----
+
+Eight chains: ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 6 on
+``clk_core`` and chain 7 on ``clk_ring``. Shift with ``scan_en`` = 1 and
+``scan_mode`` = 1 and both clocks at 25 MHz. In functional mode tie
+``scan_en`` and ``scan_mode`` low.
+
+Views
+-----
+
+``make route`` writes the GDS, the DEF and the netlist of the routed block
+under ``build/flow/``. The sign-off run writes the extracted parasitics for
+each corner under its output folder. A LEF abstract and timing views for the
+chip's own timing are not yet produced by the flow.
