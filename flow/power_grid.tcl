@@ -29,7 +29,10 @@ add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer $strap_layer_h -width $strap_width_h -pitch $strap_pitch_h \
     -offset [expr {2.5 * $row_height}] -spacing [expr {$strap_pitch_h / 2 - $strap_width_h}] -starts_with GROUND
 add_pdn_stripe -grid core -layer $strap_layer_v -width $strap_width_v -pitch $strap_pitch_v -offset [expr {$strap_pitch_v / 4}]
-add_pdn_connect -grid core -layers [list Metal1 $strap_layer_v]
+# Keep the rails' stacked vias one cut wide
+# A stack as wide as the TopMetal1 stripe closes four Metal2 and Metal4 tracks at every rail, and
+# along each stripe those columns left the vertical routes short of room.
+add_pdn_connect -grid core -layers [list Metal1 $strap_layer_v] -max_columns 1
 add_pdn_connect -grid core -layers [list $strap_layer_h $strap_layer_v]
 
 # SRAM grid
