@@ -73,9 +73,10 @@ set sram_hold_margin 0.35
 
 # Routing
 # Metal2 and Metal3 carry the pin access of the rows, so global routing leaves them more room.
-# Metal3 gives up less than the usual half, because the supply straps over the rows already take
-# part of Metal5, the other horizontal layer.
-set route_adjustments {Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+# Metal3 is held back by 0.3 only, the kit's general figure, because the supply straps over the
+# rows take part of Metal5 and the lane multiplexers in the middle of the channel need the
+# horizontal tracks that remain.
+set route_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 
