@@ -81,3 +81,13 @@ beside this file.
      - 0
      - 56%
      - ``route-1.rst``
+   * - signoff-1
+     - 1660bd0, flow 13852e7
+     - full sign-off
+     - +0.590
+     - 0
+     - +0.008 (fast)
+     - 38 tracks
+     - 0
+     - 56%
+     - ``signoff-1.rst``
