@@ -91,3 +91,53 @@ beside this file.
      - 0
      - 56%
      - ``signoff-1.rst``
+   * - route-2t
+     - 1660bd0, flow 61f9fa5
+     - extracted timing of route-2
+     - +0.994
+     - 0
+     - +0.290 (shift, fast +0.022)
+     - 38 tracks
+     - 0
+     - 56%
+     - ``route-3.rst``
+   * - route-3
+     - 1835f0e
+     - GDS
+     - +1.097
+     - 0
+     - +0.223 (fast +0.049)
+     - 39 tracks
+     - 0
+     - 56%
+     - ``route-3.rst``
+   * - grid-1
+     - 1835f0e, grid trial
+     - GDS
+     - +1.017
+     - 0
+     - +0.228 (fast +0.052)
+     - 164 tracks
+     - 0
+     - 56%
+     - ``grid-1.rst``
+   * - route-4
+     - 0c0eec8
+     - GDS
+     - +0.924
+     - 0
+     - +0.293 (fast +0.090)
+     - 0
+     - 0
+     - 56%
+     - ``route-4.rst``
+   * - ci-1
+     - 0c0eec8
+     - CI flow, early sign-off
+     - +0.59 (ideal)
+     - 0
+     - -
+     - -
+     - -
+     - 55%
+     - ``ci-1.rst``
