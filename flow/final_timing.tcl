@@ -38,7 +38,7 @@ foreach line [split $text \n] {
         set driver [get_ports -quiet $name]
     }
     set net [get_nets -quiet -of_objects $driver]
-    if {![llength $net]} continue
+    if {![llength $net] || $net eq "NULL"} continue
     set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
     incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
     if {$loads && [incr bare_nets] <= 5} {
