@@ -3,7 +3,7 @@ CI flow time
 
 Run ``ci-1`` timed ``make ci-flow`` on a fresh clone of commit 0c0eec8, with
 a build folder of its own and nothing built before, at 4 threads on the
-shared 15-core machine. CI aims at 20 minutes for all its jobs.
+15-core build machine. CI aims at 20 minutes for all its jobs.
 
 ===================  =======  ==============================================
 step                 seconds  what runs
@@ -24,6 +24,6 @@ passed: the three constraint sets, the four own checks, the equivalence check
 (``EQUIVALENT``) and the early sign-off (3 checks passed). The placed design
 meets setup by +0.59 ns with ideal clocks at the slow corner.
 
-The time was taken while a DRC run and other layout runs shared the machine,
+The time was taken while a DRC run and other layout runs used the machine,
 so a quiet machine will be faster. The rest of CI (lock, design,
 bench, mutants and coverage) was not timed here.
