@@ -44,6 +44,21 @@ proc next_stops {net inverted depth} {
     return $stops
 }
 
+# Ports behind a net, through the buffers that drive the port
+proc ports_behind {net depth} {
+    set ports [lmap term [$net getBTerms] { $term getName }]
+    if {[llength $ports] || $depth > 8} {
+        return $ports
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match *buf* [[$inst getMaster] getName]]} continue
+        lappend ports {*}[ports_behind [[$inst findITerm X] getNet] [expr {$depth + 1}]]
+    }
+    return $ports
+}
+
 # Follow each chain from scan_in to scan_out, counting the flops on the way
 set args {}
 set failures 0
@@ -63,7 +78,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
         set inst [$iterm getInst]
         if {[string match scan_out_gate_* [$inst getName]]} {
             set ended 1
-            set ports [lmap term [[[$inst findITerm X] getNet] getBTerms] { $term getName }]
+            set ports [ports_behind [[$inst findITerm X] getNet] 0]
             if {"scan_out\[$chain\]" ni $ports} {
                 puts "FAIL: chain $chain ends on $ports"
                 incr failures
