@@ -46,6 +46,13 @@ for {set round 0} {$round < 4} {incr round} {
     set core_width [snap [expr {sqrt($core_area * $aspect_ratio)}] $site_width]
     set core_height [snap [expr {$core_area / $core_width}] $row_height]
 
+    # Keep the outline that was frozen at RTL freeze, and show what the netlist alone would give
+    if {[llength $frozen_core_um]} {
+        puts [format "outline from the netlist: %.2f x %.2f um; frozen: %.2f x %.2f um" \
+            $core_width $core_height {*}$frozen_core_um]
+        lassign $frozen_core_um core_width core_height
+    }
+
     # Macro rows face each other across the channel, with their ends in line.
     set row_span [expr {4 * $macro_width + 3 * $macro_gap}]
     set end_width [snap_down [expr {($core_width - $row_span) / 2}] $site_width]

@@ -3,6 +3,9 @@
 # Floorplan
 set utilization 0.53
 set aspect_ratio 2.0
+
+# Core outline frozen at RTL freeze, from 53% utilization of the frozen netlist (run route-5)
+set frozen_core_um {3109.44 1553.58}
 set core_margin_x 10.08
 set core_margin_y 11.34
 set channel_height 260.0
