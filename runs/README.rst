@@ -141,3 +141,13 @@ beside this file.
      - -
      - 55%
      - ``ci-1.rst``
+   * - route-5
+     - 893fb44 (RTL 1660bd0)
+     - GDS
+     - +0.924
+     - 0
+     - +0.293 (fast +0.090)
+     - 0
+     - 0
+     - 55.3%
+     - ``route-5.rst``
