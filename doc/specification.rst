@@ -493,6 +493,24 @@ two ends. The white space of the outline lies in bands north and south of the
 macro rows, without rows, so that spare cells cover the rows at an affordable
 area.
 
+The sizes follow from the frozen netlist (run ``route-5``):
+
+==============================  =================================================
+item                            derivation
+==============================  =================================================
+SRAM                            685.49 x 385.37 um, 0.264 mm² each
+macro rows                      4 x 685.49 + 3 gaps of 40 = 2,862 um wide
+macro block height              2 x 385.37 + a 260 um channel = 1,031 um
+core area                       (0.412 mm² cells + 0.037 mm² spares + 2.113 mm²
+                                SRAMs) / 0.53 = 4.83 mm²
+core                            3109.44 x 1553.58 um at 2:1, on the row and site
+                                grid
+end columns                     (3109.44 - 2862) / 2 = 123.4 um of rows at each end
+bands without rows              (1553.58 - 1031) / 2 = 260.8 um, north and south
+rows                            238 um of the channel (10 um keep-outs round the
+                                SRAMs) plus the end columns: 0.795 mm²
+==============================  =================================================
+
 Pins: ``llr_`` on the west edge, ``out_`` on the east edge, ``ring_`` on the
 north edge above the west end, and clocks, resets and scan on the south edge.
 Signals use Metal1 to Metal5. The power grid runs on Metal5 (horizontal) and
