@@ -6,9 +6,39 @@ run_hook place_detail
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers
 
+# Hang every load of an input port behind the port's buffer, then keep the port nets as they are
+# Spares and scan stitching join scan_en and scan_mode at their ports, and repair would otherwise
+# move loads back onto a port net too, where they meet the port with no buffer between.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [string match clk_* [$bterm getName]]} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+        set buffer NULL
+        foreach iterm [$net getITerms] {
+            if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+                set buffer [$iterm getInst]
+            }
+        }
+        if {$buffer ne "NULL"} {
+            set buffered [[$buffer findITerm X] getNet]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {$inst ne $buffer && [$iterm isInputSignal]} {
+                    set kept [$inst isDoNotTouch]
+                    $inst setDoNotTouch 0
+                    $iterm disconnect
+                    $iterm connect $buffered
+                    $inst setDoNotTouch $kept
+                }
+            }
+        }
+    }
+    $net setDoNotTouch 1
+}
+
 # Repair slew, load and fanout; scan_en and the resets get their buffer trees here
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 
@@ -40,6 +70,7 @@ write_verilog $flow_dir/8_place.v
 # ties low and without the spare cells, which no output shows
 foreach bterm [$block getBTerms] {
     if {[string match scan_out* [$bterm getName]]} {
+        [$bterm getNet] setDoNotTouch 0
         $bterm disconnect
         odb::dbBTerm_destroy $bterm
     }

@@ -16,7 +16,7 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 # Repair timing on the global routes
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
 sram_hold_uncertainty
 repair_timing -hold -hold_margin $hold_margin

@@ -73,6 +73,10 @@ set sram_wire_delay 0.0002
 # corner left them 0.34 ns short of the estimates once the routes were extracted.
 set hold_margin 0.1
 set sram_hold_margin 0.35
+# Slew and load repair keeps 20% in hand, because sign-off times the slow corner with 12% more
+# wire capacitance than the flow's own extraction.
+set slew_margin 20
+set cap_margin 20
 
 # Routing
 # Metal2 and Metal3 carry the pin access of the rows, so global routing leaves them more room.

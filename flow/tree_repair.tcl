@@ -8,7 +8,7 @@ set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
 # Repair setup at the slow corner, then hold at both
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
 sram_hold_uncertainty
 repair_timing -hold -hold_margin $hold_margin
