@@ -151,3 +151,23 @@ beside this file.
      - 0
      - 55.3%
      - ``route-5.rst``
+   * - signoff-2
+     - 893fb44
+     - full sign-off, stopped in DRC
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 55.3%
+     - ``signoff-2.rst``
+   * - route-6
+     - e6c7bd3
+     - GDS
+     - +0.873
+     - 0
+     - +0.294 (fast +0.098)
+     - 0
+     - 0
+     - 55.3%
+     - ``signoff-2.rst``
