@@ -12,6 +12,7 @@ set_routing_layers -signal $signal_layers
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [string match clk_* [$bterm getName]]} continue
+    if {[$net getSigType] in {POWER GROUND}} continue
     if {[$bterm getIoType] eq "INPUT"} {
         set buffer NULL
         foreach iterm [$net getITerms] {
