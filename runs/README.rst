@@ -171,3 +171,23 @@ beside this file.
      - 0
      - 55.3%
      - ``signoff-2.rst``
+   * - signoff-3
+     - e6c7bd3
+     - full sign-off, stopped in DRC
+     - +0.797
+     - 0
+     - +0.098
+     - 0
+     - -
+     - 55.3%
+     - ``signoff-3.rst``
+   * - route-7
+     - c40610a
+     - GDS
+     - +0.843
+     - 0
+     - +0.285 (fast +0.094)
+     - 0
+     - 0
+     - 55.3%
+     - ``signoff-3.rst``
