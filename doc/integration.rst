@@ -69,7 +69,54 @@ Eight chains: ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 6 on
 Views
 -----
 
-``make route`` writes the GDS, the DEF and the netlist of the routed block
-under ``build/flow/``. The sign-off run writes the extracted parasitics for
-each corner under its output folder. A LEF abstract and timing views for the
-chip's own timing are not yet produced by the flow.
+``make handoff`` writes the views of the routed block to ``build/flow/handoff/``
+and checks them. It reads ``final.odb``, ``final.def`` and ``final.gds`` from
+``FLOW_DIR`` (``build/flow`` by default), and ``HANDOFF_DIR`` moves the output.
+
+==============================  ===============================================
+file                            contents
+==============================  ===============================================
+``harq_combiner.gds``           merged layout with the kit's cells and SRAMs
+``harq_combiner.lef``           abstract: die size, signal pins on Metal2 and
+                                Metal3, ``VDD`` and ``VSS`` on TopMetal1, every
+                                layer from Metal1 to TopMetal1 blocked over the
+                                die, nothing on TopMetal2
+``harq_combiner.v``             routed netlist
+``harq_combiner_power.v``       routed netlist with the supply connections
+``harq_combiner_func.sdc``      functional constraints in one file
+``harq_combiner_CORNER.lib``    timing view, cell ``harq_combiner``
+``harq_combiner_CORNER.spef``   extracted parasitics
+==============================  ===============================================
+
+The corners are these:
+
+======  ============================  ====================
+CORNER  cells                         wire capacitance
+======  ============================  ====================
+slow    1.08 V, 125 C                 1.12 x nominal
+typ     1.20 V, 25 C                  nominal
+fast    1.32 V, -40 C (SRAMs -55 C)   0.88 x nominal
+======  ============================  ====================
+
+The kit's extraction rules have one nominal model, so each SPEF states its
+corner's capacitance in its ``C_UNIT`` line, as the sign-off extraction does.
+
+Each timing view is written in a session of its own with only its corner's
+Liberty loaded, because with several corners loaded the fast view would take
+the slow clock-to-output and hide hold misses at the chip. The views are timed
+from the functional constraints without ``set_driving_cell``, so their arcs
+start at the block's pins and your own cells drive them. They describe
+functional mode only: ``scan_en``, ``scan_mode`` and ``scan_in`` are held low,
+so there are no scan arcs. Time the scan shift from the netlist and the SPEF
+with the shift constraints. Paths between ``clk_core`` and ``clk_ring`` stay
+inside the block and are not part of the views.
+
+``harq_combiner_func.sdc`` still sources the sign-off's clock arrival helper
+(``/opt/signoff/sdc.tcl``), which picks the reference register of the port
+budgets at each corner.
+
+The target ends with a check that fails when a view is missing or empty, when
+the abstract's size differs from the DEF's die or its pins from the ports,
+when a supply pin is off TopMetal1 or a shape is on TopMetal2, or when the
+clock-to-output delay does not fall from the slow view to the typical and the
+fast one.
