@@ -152,8 +152,13 @@ inline_common = awk -v drop='$(1)' '/^source constraints\/common\.sdc/ { \
 	  while ((getline line < "constraints/common.sdc") > 0) if (drop == "" || line !~ drop) print line; next } \
 	  { print }' constraints/func.sdc
 
-$(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
+# The fill stage writes final.odb, so make sees a new layout in the same run only through the fill
+# stage's own database. A GDS older than the DEF is refused, since the two come from one run.
+HANDOFF_LAYOUT := $(FLOW_DIR)/final.odb $(FLOW_DIR)/14_fill.odb
+
+$(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds $(HANDOFF_LAYOUT)
 	@mkdir -p $(@D)
+	@test $< -nt $(FLOW_DIR)/final.def || { echo "FAIL: $< is older than $(FLOW_DIR)/final.def, run make route again"; exit 1; }
 	cp $< $@
 
 $(HANDOFF_DIR)/$(TOP)_func.sdc: constraints/func.sdc constraints/common.sdc
@@ -167,14 +172,14 @@ $(MODEL_SDC): constraints/func.sdc constraints/common.sdc
 	$(call inline_common,^[ \t]*set_driving_cell) > $@
 	@! grep -n set_driving_cell $@ || { echo "FAIL: $@ still drives the ports"; rm -f $@; exit 1; }
 
-$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_power.v &: $(FLOW_DIR)/final.odb flow/handoff_abstract.tcl
+$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_power.v &: $(HANDOFF_LAYOUT) flow/handoff_abstract.tcl
 	@echo "== abstract and netlists"
 	@mkdir -p $(HANDOFF_DIR)/logs
 	$(RUN_LAYOUT) flow/handoff_abstract.tcl > $(HANDOFF_DIR)/logs/abstract.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/logs/abstract.log; rm -f $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_power.v; exit 1; }
 
 # One session a corner, with only that corner's Liberty loaded
-$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/final.odb $(MODEL_SDC) flow/handoff_timing.tcl
+$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_LAYOUT) $(MODEL_SDC) flow/handoff_timing.tcl
 	@echo "== timing view, $* corner"
 	@mkdir -p $(HANDOFF_DIR)/logs $(HANDOFF_DIR)/work
 	HANDOFF_CORNER=$* HANDOFF_SDC=$(MODEL_SDC) $(RUN_LAYOUT) flow/handoff_timing.tcl > $(HANDOFF_DIR)/logs/timing_$*.log 2>&1 \
