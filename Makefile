@@ -118,7 +118,7 @@ $(FLOW_DIR)/14_fill.odb: $(FLOW_DIR)/14_fill.stamp $(FLOW_DIR)/13_antennas.odb
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/14_fill.odb
 
 # Merged GDS with the kit's cells and SRAM, held to its top layers
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/stream_gds.py scripts/check_gds.py
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/14_fill.odb $(FLOW_DIR)/final.def flow/stream_gds.py scripts/check_gds.py
 	@echo "== GDS"
 	klayout -zz -r flow/stream_gds.py -rd def_file=$(FLOW_DIR)/final.def -rd gds_file=$@ -rd top=$(TOP) \
 	  -rd tech_file=$(GDS_TECH) -rd lef_files="$(TECH_LEF) $(STD_LEF) $(SRAM_LEF)" -rd cell_gds="$(CELL_GDS)" \
