@@ -45,13 +45,13 @@ other. Each has its own tree inside the block, so the chip delivers each to
 its pin with the latency that its own tree plans. Port budgets count from the
 mean arrival of the clock at the registers inside the block.
 
-=========  ==============================================
-ports      budget
-=========  ==============================================
-``llr_*``  arrive at most 3.4 ns after ``clk_core``
-``out_*``  valid at most 3.8 ns after ``clk_core``
-``ring_*`` 20 ns against ``clk_ring``, both directions
-=========  ==============================================
+==========  ==============================================
+ports       budget
+==========  ==============================================
+``llr_*``   arrive at most 3.4 ns after ``clk_core``
+``out_*``   valid 3.8 ns before the next ``clk_core`` edge
+``ring_*``  20 ns against ``clk_ring``, both directions
+==========  ==============================================
 
 Both resets are active low and asynchronous. Hold ``rst_core_n`` low for at
 least 200 ns and ``rst_ring_n`` for at least 100 ns, with both clocks running

@@ -157,15 +157,16 @@ burst of channel c is in flight        saw at stage 2 for all its beats. A heade
                                        the ports, so for you the order of a
                                        header and a write that overlap in time is
                                        free.
-``LAST_HEAD_LO`` then ``LAST_HEAD_HI``  Both words come from one header, whatever
-while headers keep arriving            headers arrive between the two reads. A
+``LAST_HEAD_LO`` then                  Both words come from one header, whatever
+``LAST_HEAD_HI`` while headers keep    headers arrive between the two reads. A
+arriving
                                        header accepted in the cycle of the LO read
                                        is not the one latched.
 ``LAST_HEAD_HI`` with no LO read       The bits latched by the last LO read (0
                                        after reset).
-``LAST_DROP_LO`` and a discarded       If the hold is free, the header is kept
-header in one cycle                    from that cycle on; the LO read returns
-                                       what was held before it.
+``LAST_DROP_LO`` and a discarded       The read releases the hold in that cycle,
+header in one cycle                    so the header discarded then is kept; the
+                                       LO read returns what was held before it.
 A write to a counter and an event in   The write wins: the counter reads 0 after.
 one core cycle
 A second request while one is          Answered at once with error 3; the first

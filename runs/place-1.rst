@@ -8,20 +8,20 @@ stitching and detailed placement.
 Figures
 -------
 
-==================================  ===========================
-die                                 3121.92 x 1572.48 um
-core                                3101.76 x 1549.80 um (2.00)
-channel height (rows)               238 um
-end columns                         119.5 um
-bands without rows, north and south 257 um each
-row area                            0.79 mm²
-utilization after placement         55.2%
-setup WNS, slow, ideal clocks       +0.65 ns, TNS 0
-hold WNS (no tree, no repair)       -0.53 ns
-spare sites                         265 clusters, 29 clk_ring flops
-spare coverage, farthest row point  59.5 um (limit 60)
-spare area share                    7.3% of cell area
-==================================  ===========================
+===================================  ===============================
+die                                  3121.92 x 1572.48 um
+core                                 3101.76 x 1549.80 um (2.00)
+channel height (rows)                238 um
+end columns                          119.5 um
+bands without rows, north and south  257 um each
+row area                             0.79 mm²
+utilization after placement          55.2%
+setup WNS, slow, ideal clocks        +0.65 ns, TNS 0
+hold WNS (no tree, no repair)        -0.53 ns
+spare sites                          265 clusters, 29 clk_ring flops
+spare coverage, farthest row point   59.5 um (limit 60)
+spare area share                     7.3% of cell area
+===================================  ===============================
 
 Worst paths
 -----------

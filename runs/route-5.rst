@@ -14,20 +14,20 @@ Outline and area
 The figures come from the floorplan's report and the project's own checks
 (``make check-floorplan``) on this run.
 
-======================================  ===============================
-netlist after synthesis                 24,377 cells, 4,583 registers
-die                                     3129.60 x 1576.26 um, 4.933 mm²
-core                                    3109.44 x 1553.58 um, 4.831 mm²
-channel (rows between the SRAM rows)    238 um
-end columns                             123.4 um
-bands without rows, north and south     260.8 um each
-row area                                0.795 mm²
-utilization at the floorplan            53.0%
-utilization after placement             55.3%
-spare area share                        7.04% of cell area
-spare coverage, gates and clk_core flop 51.6 um at the worst row point
-spare coverage, clk_ring flop           46.9 um
-======================================  ===============================
+=======================================  ===============================
+netlist after synthesis                  24,377 cells, 4,583 registers
+die                                      3129.60 x 1576.26 um, 4.933 mm²
+core                                     3109.44 x 1553.58 um, 4.831 mm²
+channel (rows between the SRAM rows)     238 um
+end columns                              123.4 um
+bands without rows, north and south      260.8 um each
+row area                                 0.795 mm²
+utilization at the floorplan             53.0%
+utilization after placement              55.3%
+spare area share                         7.04% of cell area
+spare coverage, gates and clk_core flop  51.6 um at the worst row point
+spare coverage, clk_ring flop            46.9 um
+=======================================  ===============================
 
 Timing, routing and clocks
 --------------------------
