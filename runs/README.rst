@@ -191,3 +191,13 @@ beside this file.
      - 0
      - 55.3%
      - ``signoff-3.rst``
+   * - signoff-4
+     - c40610a
+     - full sign-off, SIGNOFF PASS
+     - +0.782
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 55.3%
+     - ``signoff-4.rst``
