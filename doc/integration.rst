@@ -9,7 +9,7 @@ each copy and what it can rely on. Ports and registers are in
 Placement and pins
 ------------------
 
-The block is a rectangle of 3129.6 x 1576.3 um (run ``route-2``), to be
+The block is a rectangle of 3129.6 x 1576.3 um (run ``route-7``), to be
 placed with its long side west to east. Its signal pins are on Metal2 at the
 north and south edges and on Metal3 at the west and east edges:
 
@@ -33,9 +33,9 @@ Power
 The block's supply pins are its TopMetal1 stripes, ``VDD`` and ``VSS``, which
 run north to south over the whole block. Join them from the chip's TopMetal2
 grid, which must cross every stripe. The block draws nothing on TopMetal2,
-and signals stay on Metal1 to Metal5. Static drop inside the block is 0.04%
-on each rail when every stripe is fed (run ``signoff-1``), so almost all of
-the 3% budget is left to the chip's grid.
+and signals stay on Metal1 to Metal5. Static drop inside the block is 0.20%
+on VDD and 0.21% on VSS when every stripe is fed (run ``signoff-4``), so
+almost all of the 3% budget is left to the chip's grid.
 
 Clocks, resets and timing
 -------------------------

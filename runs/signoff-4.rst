@@ -3,9 +3,8 @@ Fourth full sign-off: A0 signed off
 
 Run ``signoff-4`` was the whole ``signoff run signoff/harq_combiner.toml
 --record`` on the layout of run ``route-7`` (commit c40610a, RTL of commit
-1660bd0), in both modes at the slow, typical and fast corners. It took 45
-minutes, 45 of them in the DRC deck with its extra rules, which ran in
-parallel with the other checks.
+1660bd0), in both modes at the slow, typical and fast corners. It took 47
+minutes, most of them in the DRC deck with its extra rules.
 
 ::
 
