@@ -1,6 +1,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 60000
+# Twice the planned size of about 24,400 cells
+cells = 48800
 
 [limits]
 ir_drop_pct = 3
@@ -64,3 +65,8 @@ min = 848.0
 [[goal]]
 figure = "bench_frame_msps"
 min = 520.0
+
+# Outline fixed at RTL freeze, 3129.60 x 1576.26 um from 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4934000
