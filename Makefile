@@ -41,6 +41,7 @@ all: place
 include tools/flow.mk
 include tools/xcheck.mk
 include tools/scan_sim.mk
+include make/revisions.mk
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a stage is redone on new
