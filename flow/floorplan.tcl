@@ -30,9 +30,8 @@ set macro_width [um [$macro_master getWidth]]
 set macro_height [um [$macro_master getHeight]]
 puts [format "netlist: %d instances, cells %.0f um2, macros %.0f um2" [llength [$block getInsts]] $cell_area $macro_area]
 
-# Area of one spare cluster and the lattice pitch that keeps each of its cells in reach
-set spare_cluster_area [lindex [cluster_extent $spare_gate_rows] 3]
-set spare_pitch [cluster_pitch $spare_gate_rows]
+# Area of one spare cluster
+set spare_cluster_area [lindex [cluster_cells $spare_gate_rows] 2]
 
 # Size the core
 # The outline holds cells, spares and macros at the starting utilization, about twice as wide as
@@ -83,7 +82,7 @@ for {set round 0} {$round < 4} {incr round} {
         [list $x0 $channel_y0 $x1 $channel_y1] \
         [list $x0 $block_y0 $west_x1 $channel_y0] [list $x0 $channel_y1 $west_x1 $block_y1] \
         [list $east_x0 $block_y0 $x1 $channel_y0] [list $east_x0 $channel_y1 $x1 $block_y1]]
-    set spare_sites [llength [cover_sites $row_rects $spare_pitch]]
+    set spare_sites [llength [lattice_sites $row_rects $spare_gate_rows]]
     set spare_area [expr {$spare_sites * $spare_cluster_area}]
 }
 set row_area 0.0
@@ -202,7 +201,6 @@ puts $report [format "row_area_um2 %.0f" $row_area]
 puts $report [format "cell_area_um2 %.0f" $cell_area]
 puts $report [format "macro_area_um2 %.0f" $macro_area]
 puts $report [format "spare_sites %d" $spare_sites]
-puts $report [format "spare_pitch_um %.2f" $spare_pitch]
 puts $report [format "spare_area_um2 %.0f" $spare_area]
 puts $report [format "utilization %.4f" [expr {($cell_area + $spare_area + $macro_area) / ($core_width * $core_height)}]]
 puts $report [format "row_density %.4f" [expr {($cell_area + $spare_area) / $row_area}]]

@@ -64,36 +64,6 @@ proc row_rectangles {} {
     return $rects
 }
 
-# Sites of a checkerboard lattice of pitch a, whose points cover every point of the rectangles
-# within a Manhattan distance of a. A shift of 1 takes the other colour of the board. Lattice points just outside a rectangle are pulled onto its
-# edge, which keeps them in reach of every point inside it.
-proc cover_sites {rects a {shift 0}} {
-    set sites {}
-    foreach rect $rects {
-        lassign $rect x0 y0 x1 y1
-        set i0 [expr {int(floor(($x0 - $a) / $a))}]
-        set i1 [expr {int(ceil(($x1 + $a) / $a))}]
-        set j0 [expr {int(floor(($y0 - $a) / $a))}]
-        set j1 [expr {int(ceil(($y1 + $a) / $a))}]
-        for {set j $j0} {$j <= $j1} {incr j} {
-            for {set i $i0} {$i <= $i1} {incr i} {
-                if {($i + $j + $shift) % 2} continue
-                set x [expr {$i * $a}]
-                set y [expr {$j * $a}]
-                if {$x < $x0 - $a || $x > $x1 + $a || $y < $y0 - $a || $y > $y1 + $a} continue
-                set x [expr {min(max($x, $x0), $x1)}]
-                set y [expr {min(max($y, $y0), $y1)}]
-                set key [format "%.1f,%.1f" $x $y]
-                if {![info exists seen($key)]} {
-                    set seen($key) 1
-                    lappend sites [list $x $y]
-                }
-            }
-        }
-    }
-    return $sites
-}
-
 # Name the clock port that a clock net comes from, through buffers, inverters and clock gates.
 proc clock_root {net} {
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
@@ -160,31 +130,194 @@ proc is_scan_flop {inst} {
     regexp {^sg13g2_sdf} [[$inst getMaster] getName]
 }
 
-# Width, height, largest Manhattan offset of a cell centre from the middle, and area of a spare
-# cluster given as rows of masters
-proc cluster_extent {rows} {
-    set width 0.0
-    set offset 0.0
-    set area 0.0
-    set height [expr {[llength $rows] * $::row_height}]
-    set y [expr {-$height / 2 + $::row_height / 2}]
+# Cells of a spare cluster given as rows of masters, bottom up, each row centred on the widest:
+# width, height, area, and each cell as {master x y} of its centre from the lower left corner
+proc cluster_cells {rows} {
+    set widths {}
     foreach row $rows {
-        set widths [lmap name $row { um [[[ord::get_db] findMaster $name] getWidth] }]
-        set row_width [tcl::mathop::+ {*}$widths]
-        set width [expr {max($width, $row_width)}]
-        set x [expr {-$row_width / 2}]
-        foreach cell_width $widths {
-            set offset [expr {max($offset, abs($x + $cell_width / 2) + abs($y))}]
-            set area [expr {$area + $cell_width * $::row_height}]
+        lappend widths [lmap name $row { um [[[ord::get_db] findMaster $name] getWidth] }]
+    }
+    set width [tcl::mathfunc::max {*}[lmap list $widths { tcl::mathop::+ {*}$list }]]
+    set cells {}
+    set area 0.0
+    set y [expr {$::row_height / 2}]
+    foreach row $rows list $widths {
+        set x [expr {floor(($width - [tcl::mathop::+ {*}$list]) / 2 / $::site_width + 1e-6) * $::site_width}]
+        foreach name $row cell_width $list {
+            lappend cells [list $name [expr {$x + $cell_width / 2}] $y]
             set x [expr {$x + $cell_width}]
+            set area [expr {$area + $cell_width * $::row_height}]
         }
         set y [expr {$y + $::row_height}]
     }
-    return [list $width $height $offset $area]
+    list $width [expr {[llength $rows] * $::row_height}] $area $cells
 }
 
-# Lattice pitch that keeps every cell of a cluster in reach, after snapping to sites and rows
-proc cluster_pitch {rows} {
-    lassign [cluster_extent $rows] width height offset
-    expr {$::spare_reach - $offset - ($::site_width + $::row_height) / 2 - 0.1}
+# Cells that the coverage counts: all but the tie cells
+proc covered_cells {cells} {
+    lmap cell $cells { if {[regexp {tie(lo|hi)} [lindex $cell 0]]} continue; set cell }
+}
+
+# Largest half spacing h that lines of clusters at the given positions across a strip allow,
+# for cells at the given offsets across. Sites of a line lie 2h apart and neighbouring lines are
+# staggered by h, so a point at an edge lies h + e from the nearest centre, e being the outer
+# line's distance from that edge, and a point between lines d apart lies (h + d) / 2 from it.
+proc line_limit {positions span low_offset high_offset} {
+    set reach $::spare_reach
+    set limit [expr {$reach - [lindex $positions 0] - $high_offset}]
+    set limit [expr {min($limit, $reach - ($span - [lindex $positions end] - $low_offset))}]
+    foreach a [lrange $positions 0 end-1] b [lrange $positions 1 end] {
+        set limit [expr {min($limit, 2 * $reach - ($b - $a))}]
+    }
+    return $limit
+}
+
+# Lines of clusters across a strip: the count and positions that need the fewest sites per
+# length, as {h positions}, with positions on the grid across and h on the grid along
+proc strip_lines {span grid size offsets along_grid} {
+    set reach $::spare_reach
+    set low_offset [tcl::mathfunc::min {*}$offsets]
+    set high_offset [tcl::mathfunc::max {*}$offsets]
+    set middle [expr {($low_offset + $high_offset) / 2}]
+    set last [expr {int(floor(($span - $size) / $grid + 1e-6))}]
+    set gap [expr {int(ceil($size / $grid - 1e-6))}]
+    set best {}
+    set best_density 1e9
+    for {set count 1} {$count <= 8 && $count * $size <= $span + 1e-6} {incr count} {
+        # Start from the continuous optimum, edges e and spacing r + e
+        set edge [expr {max(0.0, ($span - ($count - 1) * $reach) / ($count + 1))}]
+        set slots {}
+        for {set i 0} {$i < $count} {incr i} {
+            if {$count == 1} {
+                set centre [expr {$span / 2}]
+            } else {
+                set centre [expr {$edge + $i * ($span - 2 * $edge) / ($count - 1)}]
+            }
+            lappend slots [expr {min(max(round(($centre - $middle) / $grid), 0), $last)}]
+        }
+
+        # Move single lines a site or a row at a time while the limit grows
+        set limit [line_limit [lmap slot $slots { expr {$slot * $grid} }] $span $low_offset $high_offset]
+        set improved 1
+        while {$improved} {
+            set improved 0
+            for {set i 0} {$i < $count} {incr i} {
+                foreach step {-1 1} {
+                    set slot [expr {[lindex $slots $i] + $step}]
+                    if {$slot < 0 || $slot > $last} continue
+                    if {$i > 0 && $slot - [lindex $slots [expr {$i - 1}]] < $gap} continue
+                    if {$i < $count - 1 && [lindex $slots [expr {$i + 1}]] - $slot < $gap} continue
+                    set trial [lreplace $slots $i $i $slot]
+                    set value [line_limit [lmap slot $trial { expr {$slot * $grid} }] $span $low_offset $high_offset]
+                    if {$value > $limit + 1e-9} {
+                        set slots $trial
+                        set limit $value
+                        set improved 1
+                    }
+                }
+            }
+        }
+        set half [expr {floor($limit / $along_grid + 1e-6) * $along_grid}]
+        if {$half <= 0} continue
+        set density [expr {$count / (2.0 * $half)}]
+        if {$density < $best_density} {
+            set best_density $density
+            set best [list $half [lmap slot $slots { expr {$slot * $grid} }]]
+        }
+    }
+    return $best
+}
+
+# Lower left corners of clusters over one row rectangle, in staggered lines along its longer side
+proc strip_sites {rect width height cells} {
+    lassign $rect x0 y0 x1 y1
+    set covered [covered_cells $cells]
+    if {$x1 - $x0 >= $y1 - $y0} {
+        set offsets [lmap cell $covered { lindex $cell 2 }]
+        set lines [strip_lines [expr {$y1 - $y0}] $::row_height $height $offsets $::site_width]
+        lassign [list $x0 $x1 $::site_width $width $y0] along_low along_high along_grid along_size across_low
+    } else {
+        set offsets [lmap cell $covered { lindex $cell 1 }]
+        set lines [strip_lines [expr {$x1 - $x0}] $::site_width $width $offsets $::row_height]
+        lassign [list $y0 $y1 $::row_height $height $x0] along_low along_high along_grid along_size across_low
+    }
+    if {![llength $lines]} {
+        return {}
+    }
+    lassign $lines half positions
+    set sites {}
+    set line 0
+    foreach position $positions {
+        set across [expr {$across_low + $position}]
+        set along [expr {$along_low - floor($along_size / 2 / $along_grid + 1e-6) * $along_grid + ($line % 2) * $half}]
+        while {$along + $along_size / 2 - $half < $along_high} {
+            set corner [expr {min(max($along, $along_low), $along_high - $along_size)}]
+            if {$x1 - $x0 >= $y1 - $y0} {
+                set site [list $corner $across]
+            } else {
+                set site [list $across $corner]
+            }
+            if {$site ni $sites} {
+                lappend sites $site
+            }
+            set along [expr {$along + 2 * $half}]
+        }
+        incr line
+    }
+    return $sites
+}
+
+# Cut row rectangles into strips for the lattice: a narrower rectangle that stands on the end of
+# a wider one runs on through it as one column, and the wider one is cut back.
+proc strip_rectangles {rects} {
+    set rects [lsort -real -decreasing -index 2 [lsort -real -index 0 $rects]]
+    set wide {}
+    set narrow {}
+    foreach rect $rects {
+        lassign $rect x0 y0 x1 y1
+        if {$x1 - $x0 >= $y1 - $y0} {
+            lappend wide $rect
+        } else {
+            lappend narrow $rect
+        }
+    }
+    set strips {}
+    foreach rect $wide {
+        lassign $rect x0 y0 x1 y1
+        set columns {}
+        foreach piece $narrow {
+            lassign $piece px0 py0 px1 py1
+            if {abs($py1 - $y0) > 1e-6 && abs($py0 - $y1) > 1e-6} continue
+            if {abs($px0 - $x0) > 1e-6 && abs($px1 - $x1) > 1e-6} continue
+            dict lappend columns [list $px0 $px1] $piece
+        }
+        dict for {span pieces} $columns {
+            lassign $span px0 px1
+            set low $y0
+            set high $y1
+            foreach piece $pieces {
+                set low [expr {min($low, [lindex $piece 1])}]
+                set high [expr {max($high, [lindex $piece 3])}]
+                set narrow [lsearch -all -inline -not -exact $narrow $piece]
+            }
+            lappend strips [list $px0 $low $px1 $high]
+            if {abs($px0 - $x0) < 1e-6} {
+                set x0 $px1
+            } else {
+                set x1 $px0
+            }
+        }
+        lappend strips [list $x0 $y0 $x1 $y1]
+    }
+    concat $strips $narrow
+}
+
+# Lattice sites of a cluster over row rectangles, before any conflict or gap is settled
+proc lattice_sites {rects rows} {
+    lassign [cluster_cells $rows] width height area cells
+    set sites {}
+    foreach rect [strip_rectangles $rects] {
+        lappend sites {*}[strip_sites $rect $width $height $cells]
+    }
+    return $sites
 }

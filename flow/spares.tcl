@@ -63,20 +63,16 @@ foreach rect $rects {
     }
 }
 
-# Place one cluster near a site, inside the rectangle that holds the site and clear of
-# clusters already placed. Returns the cluster's box or nothing.
+# Claim a free box for a cluster with its lower left corner near x y, inside the rectangle
+# that holds it. Returns the box or nothing.
 set taken {}
-proc place_cluster {number rows rect x y clock} {
-    global block db taken row_orient scan_enable site_width row_height
-    lassign [cluster_extent $rows] width height
+proc claim_box {rect x y width height} {
+    global taken site_width row_height
     lassign $rect rx0 ry0 rx1 ry1
-    set lx [expr {floor(($x - $width / 2) / $site_width + 0.5) * $site_width}]
-    set ly [expr {floor(($y - $height / 2) / $row_height + 0.5) * $row_height}]
-    set lx [expr {min(max($lx, $rx0), $rx1 - $width)}]
-    set ly [expr {min(max($ly, $ry0), $ry1 - $height)}]
-    set lx [expr {ceil($lx / $site_width - 1e-6) * $site_width}]
-    set ly [expr {ceil($ly / $row_height - 1e-6) * $row_height}]
-    set box {}
+    set lx [expr {min(max($x, $rx0), $rx1 - $width)}]
+    set ly [expr {min(max($y, $ry0), $ry1 - $height)}]
+    set lx [expr {round($lx / $site_width) * $site_width}]
+    set ly [expr {round($ly / $row_height) * $row_height}]
     set moves {}
     foreach step_y {0 1 -1 2 -2 3 -3 4 -4} {
         foreach step_x {0 1 -1} {
@@ -89,148 +85,282 @@ proc place_cluster {number rows rect x y clock} {
         set try_y [expr {$ly + $step_y * $row_height}]
         if {$try_x < $rx0 - 1e-6 || $try_x + $width > $rx1 + 1e-6} continue
         if {$try_y < $ry0 - 1e-6 || $try_y + $height > $ry1 + 1e-6} continue
-        set candidate [list $try_x $try_y [expr {$try_x + $width}] [expr {$try_y + $height}]]
         set free 1
         foreach other $taken {
             lassign $other ox0 oy0 ox1 oy1
-            if {$try_x < $ox1 && [lindex $candidate 2] > $ox0 && $try_y < $oy1 && [lindex $candidate 3] > $oy0} {
+            if {$try_x < $ox1 - 1e-6 && $try_x + $width > $ox0 + 1e-6 && $try_y < $oy1 - 1e-6 && $try_y + $height > $oy0 + 1e-6} {
                 set free 0
                 break
             }
         }
         if {$free} {
-            set box $candidate
-            set lx $try_x
-            set ly $try_y
-            break
+            set box [list $try_x $try_y [expr {$try_x + $width}] [expr {$try_y + $height}]]
+            lappend taken $box
+            return $box
         }
     }
-    if {![llength $box]} {
-        puts [format "no room for a cluster at (%.1f, %.1f)" $x $y]
-        return {}
-    }
-    lappend taken $box
-
-    set low [odb::dbNet_create $block spare_${number}_low]
-    set high [odb::dbNet_create $block spare_${number}_high]
-    set cell_y $ly
-    foreach row $rows {
-        set cell_x $lx
-        set orient [dict get $row_orient [dbu $cell_y]]
-        foreach name $row {
-            set master [$db findMaster $name]
-            regsub {^sg13g2_} $name {} kind
-            set inst [odb::dbInst_create $block $master spare_${number}_$kind]
-            $inst setOrient $orient
-            $inst setLocation [dbu $cell_x] [dbu $cell_y]
-            $inst setPlacementStatus FIRM
-            set flop [is_scan_flop $inst]
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isInputSignal]} {
-                    set pin [[$iterm getMTerm] getName]
-                    switch -- $pin {
-                        RESET_B { $iterm connect $high }
-                        SCE { $iterm connect $scan_enable }
-                        CLK { $iterm connect $clock }
-                        SCD { }
-                        default { $iterm connect $low }
-                    }
-                } elseif {[$iterm isOutputSignal]} {
-                    if {$name eq "sg13g2_tielo"} { $iterm connect $low }
-                    if {$name eq "sg13g2_tiehi"} { $iterm connect $high }
-                }
-            }
-            if {!$flop} {
-                $inst setDoNotTouch 1
-            }
-            set cell_x [expr {$cell_x + [um [$master getWidth]]}]
-        }
-        set cell_y [expr {$cell_y + $row_height}]
-    }
-    $low setDoNotTouch 1
-    $high setDoNotTouch 1
-    return $box
+    puts [format "no room for a cluster at (%.1f, %.1f)" $x $y]
+    return {}
 }
 
-# The row point farthest from every cluster centre, by buckets of the reach, and its distance
-proc farthest_point {rects centres} {
-    set size $::spare_reach
-    foreach centre $centres {
-        lassign $centre x y
-        lappend bucket([expr {int(floor($x / $size))}],[expr {int(floor($y / $size))}]) $centre
-    }
-    set worst 0.0
-    set where {}
+proc release_box {box} {
+    global taken
+    set index [lsearch -exact $taken $box]
+    set taken [lreplace $taken $index $index]
+}
+
+# Sample points of the rows, at both rails of every row
+proc sample_points {rects step} {
+    set points {}
     foreach rect $rects {
         lassign $rect rx0 ry0 rx1 ry1
         for {set y $ry0} {$y <= $ry1 + 1e-6} {set y [expr {$y + $::row_height}]} {
-            for {set x $rx0} {$x <= $rx1 + 1e-6} {set x [expr {min($x + 4.0, $rx1 + ($x < $rx1 ? 0 : 1))}]} {
-                set bx [expr {int(floor($x / $size))}]
-                set by [expr {int(floor($y / $size))}]
-                set best 1e9
-                for {set i -1} {$i <= 1} {incr i} {
-                    for {set j -1} {$j <= 1} {incr j} {
-                        if {![info exists bucket([expr {$bx + $i}],[expr {$by + $j}])]} continue
-                        foreach centre $bucket([expr {$bx + $i}],[expr {$by + $j}]) {
-                            lassign $centre cx cy
-                            set best [expr {min($best, abs($cx - $x) + abs($cy - $y))}]
+            for {set x $rx0} {$x < $rx1} {set x [expr {$x + $step}]} {
+                lappend points [list $x $y]
+            }
+            lappend points [list $rx1 $y]
+        }
+    }
+    return $points
+}
+
+# Centres of each covered cell of the clusters, in buckets of the reach
+proc bucket_of {x y} {
+    list [expr {int(floor($x / $::spare_reach))}] [expr {int(floor($y / $::spare_reach))}]
+}
+proc add_centres {id box} {
+    global centres covered
+    lassign $box x y
+    foreach cell $covered {
+        lassign $cell name dx dy
+        set cx [expr {$x + $dx}]
+        set cy [expr {$y + $dy}]
+        lappend centres($name,[join [bucket_of $cx $cy] ,]) [list $cx $cy $id]
+    }
+}
+proc remove_centres {id box} {
+    global centres covered
+    lassign $box x y
+    foreach cell $covered {
+        lassign $cell name dx dy
+        set key $name,[join [bucket_of [expr {$x + $dx}] [expr {$y + $dy}]] ,]
+        set centres($key) [lsearch -all -inline -not -exact -index 2 $centres($key) $id]
+    }
+}
+
+# Distance from a point to the nearest centre of a cell, leaving out one cluster
+proc nearest {name x y {skip -1}} {
+    global centres
+    lassign [bucket_of $x $y] bx by
+    set best 1e9
+    foreach i {-1 0 1} {
+        foreach j {-1 0 1} {
+            set key $name,[expr {$bx + $i}],[expr {$by + $j}]
+            if {![info exists centres($key)]} continue
+            foreach centre $centres($key) {
+                lassign $centre cx cy id
+                if {$id == $skip} continue
+                set best [expr {min($best, abs($cx - $x) + abs($cy - $y))}]
+            }
+        }
+    }
+    return $best
+}
+
+# Row points farther than the limit from their nearest centre, by cell
+proc coverage_gaps {points limit} {
+    global covered
+    set gaps {}
+    foreach cell $covered {
+        set name [lindex $cell 0]
+        foreach point $points {
+            lassign $point x y
+            set distance [nearest $name $x $y]
+            if {$distance > $limit} {
+                dict lappend gaps $name [list $x $y $distance]
+            }
+        }
+    }
+    return $gaps
+}
+
+proc rect_holding {rects x y} {
+    foreach rect $rects {
+        lassign $rect rx0 ry0 rx1 ry1
+        if {$x >= $rx0 - 1e-6 && $x <= $rx1 + 1e-6 && $y >= $ry0 - 1e-6 && $y <= $ry1 + 1e-6} {
+            return $rect
+        }
+    }
+    return [lindex $rects 0]
+}
+
+# Lay the clusters of one kind over row rectangles: staggered lines over each rectangle, further
+# clusters where a conflict or a rectangle's end leaves a gap in any cell's coverage, and none
+# of those that every cell can spare
+proc lay_clusters {rows rects} {
+    global centres covered spare_reach
+    array unset centres
+    lassign [cluster_cells $rows] width height area cells
+    set covered [covered_cells $cells]
+    set boxes {}
+    set lattice 0
+    foreach rect [strip_rectangles $rects] {
+        set sites [strip_sites $rect $width $height $cells]
+        puts [format "lattice over %.1f %.1f %.1f %.1f: %d sites" {*}$rect [llength $sites]]
+        foreach site $sites {
+            set box [claim_box $rect {*}$site $width $height]
+            if {[llength $box]} {
+                add_centres [llength $boxes] $box
+                lappend boxes $box
+                incr lattice
+            }
+        }
+    }
+
+    # Fill gaps, the farthest point first, with the uncovered cell's centre on it
+    set step 2.0
+    set points [sample_points $rects $step]
+    for {set round 0} {$round < 4} {incr round} {
+        set gaps [coverage_gaps $points $spare_reach]
+        if {![dict size $gaps]} break
+        while {[dict size $gaps]} {
+            set name [lindex [dict keys $gaps] 0]
+            set worst [lindex [lsort -real -decreasing -index 2 [dict get $gaps $name]] 0]
+            lassign $worst x y
+            set offset [lsearch -inline -index 0 $covered $name]
+            set box [claim_box [rect_holding $rects $x $y] [expr {$x - [lindex $offset 1]}] \
+                [expr {$y - [lindex $offset 2]}] $width $height]
+            if {[llength $box]} {
+                add_centres [llength $boxes] $box
+                lappend boxes $box
+            }
+            set left {}
+            dict for {other list} $gaps {
+                set list [lmap gap $list {
+                    lassign $gap gx gy
+                    if {($other eq $name && $gx == $x && $gy == $y) || [nearest $other $gx $gy] <= $spare_reach} continue
+                    set gap
+                }]
+                if {[llength $list]} {
+                    dict set left $other $list
+                }
+            }
+            set gaps $left
+        }
+    }
+    set filled [expr {[llength $boxes] - $lattice}]
+
+    # Drop clusters whose every cell is in reach from others, with half a sample step in hand
+    set limit [expr {$spare_reach - $step / 2}]
+    foreach point $points {
+        lappend bucket([join [bucket_of {*}$point] ,]) $point
+    }
+    set kept {}
+    set dropped 0
+    for {set id [expr {[llength $boxes] - 1}]} {$id >= 0} {incr id -1} {
+        set box [lindex $boxes $id]
+        lassign $box x y
+        set needed 0
+        foreach cell $covered {
+            lassign $cell name dx dy
+            set cx [expr {$x + $dx}]
+            set cy [expr {$y + $dy}]
+            lassign [bucket_of $cx $cy] bx by
+            foreach i {-1 0 1} {
+                foreach j {-1 0 1} {
+                    set key [expr {$bx + $i}],[expr {$by + $j}]
+                    if {![info exists bucket($key)]} continue
+                    foreach point $bucket($key) {
+                        lassign $point px py
+                        if {abs($px - $cx) + abs($py - $cy) > $spare_reach} continue
+                        if {[nearest $name $px $py $id] > $limit} {
+                            set needed 1
+                            break
                         }
                     }
+                    if {$needed} break
                 }
-                if {$best > $worst} {
-                    set worst $best
-                    set where [list $x $y $rect]
-                }
+                if {$needed} break
             }
+            if {$needed} break
+        }
+        if {$needed} {
+            lappend kept $box
+        } else {
+            remove_centres $id $box
+            release_box $box
+            incr dropped
         }
     }
-    list $worst $where
+
+    # Report the farthest row point of each cell
+    foreach cell $covered {
+        set name [lindex $cell 0]
+        set worst 0.0
+        foreach point $points {
+            set worst [expr {max($worst, [nearest $name {*}$point])}]
+        }
+        puts [format "%s: farthest row point %.1f um from a spare" $name $worst]
+    }
+    puts [format "%d clusters: %d on the lattice, %d to fill gaps, %d dropped as spare" \
+        [llength $kept] $lattice $filled $dropped]
+    return [lreverse $kept]
 }
 
-# Lay clusters on a lattice that keeps every cell within reach of every row point. Clusters that
-# had to stand aside, or that sit pressed against a row end, can leave gaps: fill those with
-# further clusters until every row point is in reach.
-proc lay_clusters {rows rects clock first shift margin} {
-    lassign [cluster_extent $rows] width height offset
-    set pitch [expr {[cluster_pitch $rows] - $margin}]
-    set number $first
-    set centres {}
-    foreach site [cover_sites $rects $pitch $shift] {
-        lassign $site x y
-        foreach rect $rects {
-            lassign $rect rx0 ry0 rx1 ry1
-            if {$x >= $rx0 - 1e-6 && $x <= $rx1 + 1e-6 && $y >= $ry0 - 1e-6 && $y <= $ry1 + 1e-6} {
-                set box [place_cluster $number $rows $rect $x $y $clock]
-                if {[llength $box]} {
-                    lassign $box bx0 by0 bx1 by1
-                    lappend centres [list [expr {($bx0 + $bx1) / 2}] [expr {($by0 + $by1) / 2}]]
-                    incr number
+# Create the cells of a cluster in its box, with its own tie nets. Inputs are tied low where the
+# cluster has a low tie cell and high otherwise, and a flop's reset is held off.
+proc make_cluster {number rows box clock} {
+    global block db row_orient scan_enable
+    lassign [cluster_cells $rows] width height area cells
+    lassign $box lx ly
+    set names [lmap cell $cells { lindex $cell 0 }]
+    set high [odb::dbNet_create $block spare_${number}_high]
+    set low $high
+    if {"sg13g2_tielo" in $names} {
+        set low [odb::dbNet_create $block spare_${number}_low]
+    }
+    foreach cell $cells {
+        lassign $cell name cx cy
+        set master [$db findMaster $name]
+        regsub {^sg13g2_} $name {} kind
+        set inst [odb::dbInst_create $block $master spare_${number}_$kind]
+        set cell_y [expr {$ly + $cy - $::row_height / 2}]
+        $inst setOrient [dict get $row_orient [dbu $cell_y]]
+        $inst setLocation [dbu [expr {$lx + $cx - [um [$master getWidth]] / 2}]] [dbu $cell_y]
+        $inst setPlacementStatus FIRM
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                switch -- [[$iterm getMTerm] getName] {
+                    RESET_B { $iterm connect $high }
+                    SCE { $iterm connect $scan_enable }
+                    CLK { $iterm connect $clock }
+                    SCD { }
+                    default { $iterm connect $low }
                 }
-                break
+            } elseif {[$iterm isOutputSignal]} {
+                if {$name eq "sg13g2_tielo"} { $iterm connect $low }
+                if {$name eq "sg13g2_tiehi"} { $iterm connect $high }
             }
         }
+        if {![is_scan_flop $inst]} {
+            $inst setDoNotTouch 1
+        }
     }
-    set lattice [expr {$number - $first}]
-    set radius [expr {$::spare_reach - $offset}]
-    for {set round 0} {$round < 100} {incr round} {
-        lassign [farthest_point $rects $centres] worst where
-        if {$worst <= $radius} break
-        lassign $where x y rect
-        set box [place_cluster $number $rows $rect $x $y $clock]
-        if {![llength $box]} break
-        lassign $box bx0 by0 bx1 by1
-        lappend centres [list [expr {($bx0 + $bx1) / 2}] [expr {($by0 + $by1) / 2}]]
-        incr number
-    }
-    puts [format "%d clusters at a pitch of %.2f um, %d more to fill gaps; farthest row point %.1f um from a centre, %.1f allowed" \
-        $lattice $pitch [expr {$number - $first - $lattice}] $worst $radius]
-    return $number
+    $low setDoNotTouch 1
+    $high setDoNotTouch 1
 }
-set next [lay_clusters $spare_gate_rows $rects $core_clock 0 0 0]
 
-# The ring flops take the other colour of the board, between the gate clusters, and a closer
-# pitch, since a crowded corner can push one of them a cluster's width aside.
-set next [lay_clusters $spare_ring_rows $ring_rects $ring_clock $next 1 10]
+# Gate clusters with the clk_core flop over every row, then clk_ring clusters over the ring
+# domain's rows, clear of the gate clusters
+set number 0
+foreach box [lay_clusters $spare_gate_rows $rects] {
+    make_cluster $number $spare_gate_rows $box $core_clock
+    incr number
+}
+foreach box [lay_clusters $spare_ring_rows $ring_rects] {
+    make_cluster $number $spare_ring_rows $box $ring_clock
+    incr number
+}
 
 # Join the new cells to the supplies
 global_connect
