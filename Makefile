@@ -42,6 +42,8 @@ include tools/flow.mk
 include tools/xcheck.mk
 include tools/scan_sim.mk
 include make/revisions.mk
+include make/signoff.mk
+include make/eco.mk
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a stage is redone on new
@@ -140,55 +142,7 @@ $(FLOW_DIR)/reports/final_timing.txt: $(FLOW_DIR)/final.odb flow/final_timing.tc
 
 route: $(FLOW_DIR)/final.gds $(FLOW_DIR)/reports/final_timing.txt
 
-# Hand-off views of the routed block
-HANDOFF_DIR ?= $(FLOW_DIR)/handoff
-HANDOFF_CORNERS := slow typ fast
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _power.v _func.sdc) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef)
-MODEL_SDC := $(HANDOFF_DIR)/work/func_model.sdc
-export HANDOFF_DIR
-
-# Inline the shared constraints, so that each SDC stands alone
-inline_common = awk -v drop='$(1)' '/^source constraints\/common\.sdc/ { \
-	  while ((getline line < "constraints/common.sdc") > 0) if (drop == "" || line !~ drop) print line; next } \
-	  { print }' constraints/func.sdc
-
-# The fill stage writes final.odb, so make sees a new layout in the same run only through the fill
-# stage's own database. A GDS older than the DEF is refused, since the two come from one run.
-HANDOFF_LAYOUT := $(FLOW_DIR)/final.odb $(FLOW_DIR)/14_fill.odb
-
-$(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds $(HANDOFF_LAYOUT)
-	@mkdir -p $(@D)
-	@test $< -nt $(FLOW_DIR)/final.def || { echo "FAIL: $< is older than $(FLOW_DIR)/final.def, run make route again"; exit 1; }
-	cp $< $@
-
-$(HANDOFF_DIR)/$(TOP)_func.sdc: constraints/func.sdc constraints/common.sdc
-	@mkdir -p $(@D)
-	$(call inline_common,) > $@
-
-# Timing views take no port driving cell. write_timing_model would count it into every arc, and
-# the chip's own cells drive these ports.
-$(MODEL_SDC): constraints/func.sdc constraints/common.sdc
-	@mkdir -p $(@D)
-	$(call inline_common,^[ \t]*set_driving_cell) > $@
-	@! grep -n set_driving_cell $@ || { echo "FAIL: $@ still drives the ports"; rm -f $@; exit 1; }
-
-$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_power.v &: $(HANDOFF_LAYOUT) flow/handoff_abstract.tcl
-	@echo "== abstract and netlists"
-	@mkdir -p $(HANDOFF_DIR)/logs
-	$(RUN_LAYOUT) flow/handoff_abstract.tcl > $(HANDOFF_DIR)/logs/abstract.log 2>&1 \
-	  || { tail -20 $(HANDOFF_DIR)/logs/abstract.log; rm -f $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_power.v; exit 1; }
-
-# One session a corner, with only that corner's Liberty loaded
-$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_LAYOUT) $(MODEL_SDC) flow/handoff_timing.tcl
-	@echo "== timing view, $* corner"
-	@mkdir -p $(HANDOFF_DIR)/logs $(HANDOFF_DIR)/work
-	HANDOFF_CORNER=$* HANDOFF_SDC=$(MODEL_SDC) $(RUN_LAYOUT) flow/handoff_timing.tcl > $(HANDOFF_DIR)/logs/timing_$*.log 2>&1 \
-	  || { tail -20 $(HANDOFF_DIR)/logs/timing_$*.log; rm -f $(HANDOFF_DIR)/$(TOP)_$*.lib $(HANDOFF_DIR)/$(TOP)_$*.spef; exit 1; }
-	@grep "WNS" $(HANDOFF_DIR)/logs/timing_$*.log
-
-handoff: $(HANDOFF_VIEWS) scripts/check_handoff.tcl
-	tclsh scripts/check_handoff.tcl $(TOP) $(FLOW_DIR)/final.def $(HANDOFF_VIEWS)
+include make/handoff.mk
 
 # Run one layout script with its log, and keep nothing of a failed stage.
 define layout

@@ -1,0 +1,69 @@
+# Sign-off of every revision
+
+# make signoff rebuilds each revision to GDS at the pinned thread count, runs the whole sign-off
+# of its configuration, then the project's own checks that the sign-off does not make, and for the
+# ECO revisions the layer comparison with A0. Only a verdict of SIGNOFF PASS passes.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
+SIGNOFF_REVISIONS ?= a0 eco1 a1
+
+revision_flow_a0 := build/flow
+revision_flow_eco1 := build/eco1/flow
+revision_flow_a1 := build/a1/flow
+revision_config_a0 := harq_combiner
+revision_config_eco1 := harq_combiner_eco1
+revision_config_a1 := harq_combiner_a1
+revision_layout_a0 := route
+revision_layout_eco1 := eco1
+revision_layout_a1 := a1
+revision_design_a0 := design.json
+revision_design_eco1 = build/eco1/src/design.json
+revision_design_a1 = build/a1/src/design.json
+
+# check_layers walks every wire in the database and needs over 20 GB on the routed block, so the
+# routed layers are read from the DEF instead.
+LAYOUT_CHECKS := floorplan spares scan
+
+define signoff_rules
+# Whole sign-off of the configuration
+signoff-run-$(1): layout-$(1)
+	@mkdir -p build/signoff
+	@echo "== sign-off of $(revision_config_$(1))"
+	signoff run signoff/$(revision_config_$(1)).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(revision_config_$(1)) $(SIGNOFF_FLAGS) \
+	  > build/signoff/$(revision_config_$(1)).log 2>&1; tail -3 build/signoff/$(revision_config_$(1)).log
+	@tail -1 build/signoff/$(revision_config_$(1)).log | grep -q "^SIGNOFF PASS" \
+	  || { grep -i "fail\|error" build/signoff/$(revision_config_$(1)).log | head -20; echo "FAIL: $(revision_config_$(1)) is not signed off"; exit 1; }
+
+layout-$(1): $(if $(filter eco1,$(1)),layout-a0)$(if $(filter a1,$(1)),layout-eco1)
+	$(MAKE) $(revision_layout_$(1))
+
+# Own checks on the routed revision
+own-checks-$(1): layout-$(1)
+	@flow=$(revision_flow_$(1)); status=0; mkdir -p $$$$flow/logs $$$$flow/reports; \
+	for check in $(LAYOUT_CHECKS); do \
+	  echo "== check_$$$$check on $$$$flow/final.def"; \
+	  CHECK_DEF=$$$$flow/final.def openroad -no_splash -exit scripts/check_$$$$check.tcl > $$$$flow/logs/signoff_check_$$$$check.log 2>&1 || status=1; \
+	  grep -v "^\[INFO\|^$$$$" $$$$flow/logs/signoff_check_$$$$check.log | tail -12; \
+	done; \
+	echo "== route layers of $$$$flow/final.def"; \
+	python3 scripts/check_route_layers.py $$$$flow/final.def > $$$$flow/logs/signoff_check_route_layers.log 2>&1 || status=1; \
+	grep "FAIL\|signal nets\|check_route" $$$$flow/logs/signoff_check_route_layers.log | tail -5; \
+	echo "== nothing on TopMetal2 in $$$$flow/final.gds"; \
+	klayout -zz -r scripts/check_gds.py -rd gds_file=$$$$flow/final.gds -rd top=$(TOP) > $$$$flow/logs/signoff_check_gds.log 2>&1 || status=1; \
+	tail -3 $$$$flow/logs/signoff_check_gds.log; \
+	test $$$$status -eq 0 || { echo "FAIL: an own check failed on $$$$flow"; exit 1; }
+	$(MAKE) --no-print-directory scan-sim FLOW_DIR=$(revision_flow_$(1))
+	$(MAKE) --no-print-directory xcheck FLOW_DIR=$(revision_flow_$(1)) XCHECK_NETLIST=$(revision_flow_$(1))/final.v \
+	  DESIGN_FILES="$$$$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(revision_design_$(1)))"
+	$(MAKE) --no-print-directory clocks-report FLOW_DIR=$(revision_flow_$(1)) CLOCK_DEF=$(revision_flow_$(1))/final.def
+
+signoff-$(1): signoff-run-$(1) own-checks-$(1) $(if $(filter-out a0,$(1)),compare-$(1))
+
+.PHONY: signoff-run-$(1) layout-$(1) own-checks-$(1) signoff-$(1)
+endef
+$(foreach revision,a0 eco1 a1,$(eval $(call signoff_rules,$(revision))))
+
+signoff: $(addprefix signoff-,$(SIGNOFF_REVISIONS))
+	@echo "SIGNED OFF: $(SIGNOFF_REVISIONS)"
+
+.PHONY: signoff
