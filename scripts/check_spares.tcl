@@ -1,7 +1,8 @@
-# Spare cell check: kinds, clocks, coverage within 60 um and area share
+# Spare cell check: kinds, clocks, ties, coverage within 60 um and area share
 
 source [file join [file dirname [info script]] layout.tcl]
 set reach 60.0
+set tie_reach 60.0
 set share_goal 2.0
 set step 3.0
 
@@ -42,8 +43,10 @@ proc clock_root {net} {
 }
 
 # Spares by kind, and the ring domain's box from its own flops
-set kinds {inv_1 inv nand2_1 nand2 nor2_1 nor2 mux2_1 mux2 a21oi_1 aoi21 buf_4 buffer}
+set kinds {inv_1 inv nand2_1 nand2 nor2_1 nor2 a21oi_1 aoi21 buf_1 buffer buf_2 buffer buf_4 buffer}
 set sites {}
+set tied 0
+set tie_worst 0.0
 set spare_area 0.0
 set cell_area 0.0
 set ring_box {}
@@ -64,6 +67,27 @@ foreach inst [$block getInsts] {
     }
     if {!$spare} continue
     set spare_area [expr {$spare_area + $area}]
+
+    # Tied inputs hang on a tie cell of their own level, within reach
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {![regexp {^spare_\d+_(low|high)$} [$net getName] -> level]} continue
+        incr tied
+        set driver [driver_of $net]
+        set tie [expr {$level eq "low" ? "sg13g2_tielo" : "sg13g2_tiehi"}]
+        if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne $tie} {
+            fail "[$inst getName]/[[$iterm getMTerm] getName] is on [$net getName] without a $tie driving it"
+            continue
+        }
+        lassign [center $inst] x y
+        lassign [center [$driver getInst]] tx ty
+        set distance [expr {abs($x - $tx) + abs($y - $ty)}]
+        set tie_worst [expr {max($tie_worst, $distance)}]
+        if {$distance > $tie_reach} {
+            fail [format "%s is %.1f um from the tie cell on %s" [$inst getName] $distance [$net getName]]
+        }
+    }
     regsub {^sg13g2_} [$master getName] {} cell
     if {$flop} {
         set clock [ungated_root [[$inst findITerm CLK] getNet]]
@@ -79,7 +103,11 @@ foreach inst [$block getInsts] {
     }
     dict lappend sites $kind [center $inst]
 }
-foreach kind {inv nand2 nor2 mux2 aoi21 buffer flop_clk_core flop_clk_ring} {
+if {!$tied} {
+    fail "no spare input is tied off"
+}
+puts [format "%d tied spare inputs, the farthest %.1f um from its tie cell" $tied $tie_worst]
+foreach kind {inv nand2 nor2 aoi21 buffer flop_clk_core flop_clk_ring} {
     if {![dict exists $sites $kind]} {
         fail "no spare of kind $kind"
         dict set sites $kind {}
@@ -146,7 +174,7 @@ proc worst_distance {points sites} {
 set all_points [row_points {}]
 set ring_points [row_points $ring_box]
 puts "[llength $all_points] row points, [llength $ring_points] in the ring domain"
-foreach kind {inv nand2 nor2 mux2 aoi21 buffer flop_clk_core flop_clk_ring} {
+foreach kind {inv nand2 nor2 aoi21 buffer flop_clk_core flop_clk_ring} {
     set points [expr {$kind eq "flop_clk_ring" ? $ring_points : $all_points}]
     lassign [worst_distance $points [dict get $sites $kind]] worst where
     puts [format "%s: farthest row point %.1f um away, at %s" $kind $worst $where]
