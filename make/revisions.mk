@@ -19,13 +19,15 @@ $(call revision_src,$(1))/design.json: $$(REVISION_INPUTS)
 	@for change in $$(REVISION_CHANGES_$(1)); do \
 	  for patch in $$$$(ls eco/$$$$change/*.patch | sort); do \
 	    echo "apply $$$$patch"; \
-	    patch -s -p1 -d $(call revision_src,$(1)) < $$$$patch || { rm -rf $(call revision_src,$(1)); exit 1; }; \
+	    patch -s -p1 --no-backup-if-mismatch -d $(call revision_src,$(1)) < $$$$patch || { rm -rf $(call revision_src,$(1)); exit 1; }; \
 	  done; \
 	done
 	python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); pre=sys.argv[2]; \
 	  fix=lambda p: p if p.startswith("/") or p.startswith("$$$$") else pre + "/" + p; \
 	  d["files"]=[fix(p) for p in d["files"]]; \
+	  d["inc"]=[fix(p) for p in d.get("inc", [])]; \
 	  d["bench"]["files"]=[fix(p) for p in d["bench"]["files"]]; \
+	  d["bench"]["inc"]=[fix(p) for p in d["bench"].get("inc", [])]; \
 	  d["bench"]["data"]=[fix(p) for p in d["bench"].get("data", [])]; \
 	  d["spec"]=fix(d["spec"]) if "spec" in d else d.get("spec"); \
 	  d["model"]=fix(d["model"]) if d.get("model") else d.get("model"); \
