@@ -72,16 +72,19 @@ for {set round 0} {$round < 4} {incr round} {
     # Rows in the channel and at both ends, clear of the keep-outs
     set channel_y0 [expr {$y0 + [snap_up [expr {$south_y + $macro_height + $macro_halo - $y0}] $row_height]}]
     set channel_y1 [expr {$y0 + [snap_down [expr {$north_y - $macro_halo - $y0}] $row_height]}]
-    # Rows at the ends reach only part way up and down the macro rows, since the end units are
-    # small and every row adds spare cells.
-    set block_y0 [expr {max($south_y, $channel_y0 - [snap $end_rows_reach $row_height])}]
-    set block_y1 [expr {min($y0 + [snap_down [expr {$north_y + $macro_height - $y0}] $row_height], $channel_y1 + [snap $end_rows_reach $row_height])}]
+    # Rows at each end reach up and down the macro rows only as far as that end's units need,
+    # since every row adds spare cells.
     set west_x1 [expr {$x0 + [snap_down [expr {$west_x - $macro_halo - $x0}] $site_width]}]
     set east_x0 [expr {$x0 + [snap_up [expr {$east_x + $macro_halo - $x0}] $site_width]}]
-    set row_rects [list \
-        [list $x0 $channel_y0 $x1 $channel_y1] \
-        [list $x0 $block_y0 $west_x1 $channel_y0] [list $x0 $channel_y1 $west_x1 $block_y1] \
-        [list $east_x0 $block_y0 $x1 $channel_y0] [list $east_x0 $channel_y1 $x1 $block_y1]]
+    set top_y [expr {$y0 + [snap_down [expr {$north_y + $macro_height - $y0}] $row_height]}]
+    set row_rects [list [list $x0 $channel_y0 $x1 $channel_y1]]
+    foreach {side low high} [list west $x0 $west_x1 east $east_x0 $x1] {
+        set reach [snap [dict get $end_rows_reach $side] $row_height]
+        if {$reach <= 0} continue
+        set block_y0 [expr {max($south_y, $channel_y0 - $reach)}]
+        set block_y1 [expr {min($top_y, $channel_y1 + $reach)}]
+        lappend row_rects [list $low $block_y0 $high $channel_y0] [list $low $channel_y1 $high $block_y1]
+    }
     set spare_sites [llength [lattice_sites $row_rects $spare_gate_rows]]
     set spare_area [expr {$spare_sites * $spare_cluster_area}]
 }

@@ -11,7 +11,9 @@ set core_margin_y 11.34
 set channel_height 260.0
 set macro_gap 40.0
 set macro_halo 10.0
-set end_rows_reach 120.0
+# Rows above and below the channel at each end, for the channel table and ring node at the west
+# end; the output stage at the east end fits the channel's own end.
+set end_rows_reach {west 120.0 east 0.0}
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
