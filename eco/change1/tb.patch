@@ -13,58 +13,6 @@ index 9e0da95..e50176f 100644
    "data": [
     "tests/cases"
    ],
-diff --git a/tb/README.rst b/tb/README.rst
-index f0baa53..fc630f8 100644
---- a/tb/README.rst
-+++ b/tb/README.rst
-@@ -10,6 +10,8 @@ overlap share values as they do in the block. It marks each byte as known or
- unknown: a byte that was never written since power-up is unknown, an add to
- an unknown byte stays unknown, and a fresh overwrite or a fresh fill makes it
- known. An output lane with an unknown value is not compared, but its tag is.
-+Headers leave ``lost_first`` at 0 unless a case sets it, so that the A0 cases
-+keep their meaning.
- 
- At start-up the model builds AD(j) for the twelve block sizes by the
- interleaver's rule, checks that each is a permutation and that m and J bound
-@@ -70,10 +72,15 @@ plusargs                     time    what it covers
-                                      register reads and ring noise in the background,
-                                      table writes to an unused channel
- ``+test=traffic +seed=2``    0.2 s   The same with other packets and node number
--``+test=repeat``             0.2 s   Every block size: fresh bursts with repetition of
-+``+test=repeat``             0.5 s   Every block size: fresh bursts with repetition of
-                                      two and three, partial wraps from start 100 and
-                                      L-13, unaligned starts across the wrap, fresh
--                                     subpackets at unaligned starts with their fill
-+                                     subpackets at unaligned starts with their fill;
-+                                     ``lost_first`` bursts over stored values with
-+                                     repetition of two, 200 values from start 100,
-+                                     with ``first``, as a fill, and ``lost_first`` = 0
-+                                     adding; ``lost_first`` headers read back and
-+                                     discarded
- ``+test=sizes``              0.2 s   Every block size: the tag of every position at
-                                      all eight lane alignments, and starts just
-                                      before the wrap
-@@ -130,7 +137,7 @@ simulator the kit's cell models:
- 
-    K=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-    verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module harq_tb \
--     -Mdir build/tb/obj -j 4 -o harq_tb \
-+     -Mdir build/tb/obj -j 4 -o harq_tb +incdir+tb \
-      model/harq_model.sv tb/sram_model.sv -v $K/sg13g2_udp.v -v $K/sg13g2_stdcell.v \
-      -f rtl/files.f tb/harq_tb.sv
-    build/tb/obj/harq_tb +test=forward +period_ns=9.433
-@@ -150,9 +157,8 @@ Not covered
- 
- - Scan shift and ``scan_mode``: both stay 0, and ``scan_out`` is not
-   checked because the chains replace its drivers in the layout.
--- Revision A1: ``lost_first`` and the saturation flag. The model has the
--  switch, but no run sets it, and the runs only check that bit 32 has no
--  effect and that ``STATUS`` bit 8 reads 0.
-+- The saturation flag of revision A1: ``STATUS`` bit 8 is only checked to
-+  read 0.
- - A ring write to a counter in the same core cycle as a discard, a
-   ``LAST_HEAD_LO`` read in the cycle of an accepted header, and a
-   ``LAST_DROP_LO`` read in the cycle of a discarded header. The core cycle of
 diff --git a/tb/harq_tb.sv b/tb/harq_tb.sv
 index 2bb898f..fe6449b 100644
 --- a/tb/harq_tb.sv
@@ -179,3 +127,39 @@ index 0000000..58edd97
 +    push_read_back(21, 1);
 +    llr_wait();
 +  endtask
+diff --git a/tb/README.rst b/tb/README.rst
+index f0baa53..fc630f8 100644
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -12,2 +12,4 @@ an unknown byte stays unknown, and a fresh overwrite or a fresh fill makes it
+ known. An output lane with an unknown value is not compared, but its tag is.
++Headers leave ``lost_first`` at 0 unless a case sets it, so that the A0 cases
++keep their meaning.
+ 
+@@ -72,6 +74,11 @@ plusargs                     time    what it covers
+ ``+test=traffic +seed=2``    0.2 s   The same with other packets and node number
+-``+test=repeat``             0.2 s   Every block size: fresh bursts with repetition of
++``+test=repeat``             0.5 s   Every block size: fresh bursts with repetition of
+                                      two and three, partial wraps from start 100 and
+                                      L-13, unaligned starts across the wrap, fresh
+-                                     subpackets at unaligned starts with their fill
++                                     subpackets at unaligned starts with their fill;
++                                     ``lost_first`` bursts over stored values with
++                                     repetition of two, 200 values from start 100,
++                                     with ``first``, as a fill, and ``lost_first`` = 0
++                                     adding; ``lost_first`` headers read back and
++                                     discarded
+ ``+test=sizes``              0.2 s   Every block size: the tag of every position at
+@@ -132,3 +139,3 @@ simulator the kit's cell models:
+    verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module harq_tb \
+-     -Mdir build/tb/obj -j 4 -o harq_tb \
++     -Mdir build/tb/obj -j 4 -o harq_tb +incdir+tb \
+      model/harq_model.sv tb/sram_model.sv -v $K/sg13g2_udp.v -v $K/sg13g2_stdcell.v \
+@@ -152,5 +159,4 @@ Not covered
+   checked because the chains replace its drivers in the layout.
+-- Revision A1: ``lost_first`` and the saturation flag. The model has the
+-  switch, but no run sets it, and the runs only check that bit 32 has no
+-  effect and that ``STATUS`` bit 8 reads 0.
++- The saturation flag of revision A1: ``STATUS`` bit 8 is only checked to
++  read 0.
+ - A ring write to a counter in the same core cycle as a discard, a
