@@ -1,4 +1,4 @@
-# Parasitics and timing view of the routed block at one corner
+# Timing view of the routed block at one corner
 
 source [file join [file dirname [info script]] setup.tcl]
 set handoff_dir $env(HANDOFF_DIR)
@@ -14,37 +14,8 @@ read_lef $env(SRAM_LEF)
 read_liberty $env(STD_LIB_$corner_key)
 read_liberty $env(SRAM_LIB_$corner_key)
 read_db $flow_dir/final.odb
-set ::clock_tree_built 1
+read_spef $handoff_dir/${top}_$corner.spef
 read_sdc $env(HANDOFF_SDC)
-
-# Extract the routed wires
-extract_parasitics -ext_model_file $env(RCX_RULES)
-set nominal_spef $handoff_dir/work/${top}_nominal_$corner.spef
-write_spef $nominal_spef
-
-# Scale the wire capacitance to the corner
-# The kit's extraction rules hold one nominal model, so the corner's capacitance comes from the
-# SPEF's capacitance unit, as sign-off takes it (12% up at slow, 12% down at fast).
-set cap_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
-set spef $handoff_dir/${top}_$corner.spef
-set source [open $nominal_spef]
-set target [open $spef w]
-set header 1
-while {[gets $source line] >= 0} {
-    if {$header && [regexp {^\*C_UNIT\s+\S+\s+(\S+)} $line -> unit]} {
-        set line "*C_UNIT $cap_scale $unit"
-        set header 0
-    }
-    puts $target $line
-}
-close $source
-close $target
-if {$header} {
-    error "no C_UNIT line in $nominal_spef"
-}
-file delete $nominal_spef
-puts "wrote $spef with C_UNIT $cap_scale"
-read_spef $spef
 
 # Check that every net with a load has its wires
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
