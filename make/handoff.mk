@@ -1,0 +1,100 @@
+# Hand-off views of each revision
+
+# Each revision is handed off from its own routed database into a folder of its own. The hand-off
+# never lays out a revision. It takes the database as it finds it and redoes every view when the
+# database's content changes.
+HANDOFF_ROOT ?= build/handoff
+HANDOFF_REVISIONS := a0 eco1 a1
+HANDOFF_FLOW_a0 ?= $(FLOW_DIR)
+HANDOFF_FLOW_eco1 ?= build/eco1/flow
+HANDOFF_FLOW_a1 ?= build/a1/flow
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+
+# Database files that a revision's flow leaves, final timing logs included
+HANDOFF_TIMING_RUNS := func_slow func_fast shift_slow shift_fast
+HANDOFF_DATABASE := final.odb final.def final.v final.gds final_slow.spef final_fast.spef \
+  $(patsubst %,logs/final_timing_%.log,$(HANDOFF_TIMING_RUNS))
+
+# Worst slack of the stand-alone SDC may differ from the flow's final timing by 1% of the core period.
+HANDOFF_SDC_TOLERANCE := 0.094
+
+handoff_views = $(addprefix $(1)/$(TOP),.gds .lef .v _power.v $(HANDOFF_MODES:%=_%.sdc) \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+
+# Rules of one revision: $(1) its name, $(2) its flow folder, $(3) its hand-off folder
+define handoff_rules
+$(3)/work/database.stamp: FORCE
+	@for file in $(addprefix $(2)/,$(HANDOFF_DATABASE)); do \
+	  test -f $$$$file || { echo "FAIL: no $$$$file, so revision $(1) is not laid out"; exit 1; }; \
+	done
+	@mkdir -p $(3)/work $(3)/logs $(3)/reports
+	$$(call stamp,$(addprefix $(2)/,$(HANDOFF_DATABASE)),$(1))
+
+# Refuse a GDS older than the DEF, since the two come from one run.
+$(3)/$(TOP).gds: $(3)/work/database.stamp
+	@test $(2)/final.gds -nt $(2)/final.def || { echo "FAIL: $(2)/final.gds is older than $(2)/final.def"; exit 1; }
+	cp $(2)/final.gds $$@
+
+$(3)/$(TOP).lef $(3)/$(TOP).v $(3)/$(TOP)_power.v &: $(3)/work/database.stamp flow/handoff_abstract.tcl
+	@echo "== $(1): abstract and netlists"
+	FLOW_DIR=$(2) HANDOFF_DIR=$(3) $$(RUN_LAYOUT) flow/handoff_abstract.tcl > $(3)/logs/abstract.log 2>&1 \
+	  || { tail -20 $(3)/logs/abstract.log; rm -f $(3)/$(TOP).lef $(3)/$(TOP).v $(3)/$(TOP)_power.v; exit 1; }
+
+$(HANDOFF_CORNERS:%=$(3)/$(TOP)_%.spef) &: $(3)/work/database.stamp flow/handoff_parasitics.tcl
+	@echo "== $(1): parasitics"
+	FLOW_DIR=$(2) HANDOFF_DIR=$(3) $$(RUN_LAYOUT) flow/handoff_parasitics.tcl > $(3)/logs/parasitics.log 2>&1 \
+	  || { tail -20 $(3)/logs/parasitics.log; rm -f $(HANDOFF_CORNERS:%=$(3)/$(TOP)_%.spef); exit 1; }
+
+# Stand-alone SDC of each mode, with the port budgets' reference registers resolved on the routed block
+$(3)/$(TOP)_%.sdc: constraints/%.sdc constraints/common.sdc $(HANDOFF_CORNERS:%=$(3)/$(TOP)_%.spef) flow/handoff_constraints.tcl
+	@echo "== $(1): $$* constraints"
+	FLOW_DIR=$(2) HANDOFF_DIR=$(3) HANDOFF_MODE=$$* $$(RUN_LAYOUT) flow/handoff_constraints.tcl > $(3)/logs/constraints_$$*.log 2>&1 \
+	  || { tail -20 $(3)/logs/constraints_$$*.log; rm -f $$@; exit 1; }
+	@grep " reference " $(3)/logs/constraints_$$*.log
+
+# Timing views take no port driving cell. write_timing_model would count it into every arc, and
+# the chip's own cells drive these ports.
+$(3)/work/func_model.sdc: $(3)/$(TOP)_func.sdc
+	grep -v '^set_driving_cell' $$< > $$@
+	@! grep -n 'set_driving_cell' $$@ || { echo "FAIL: $$@ still drives the ports"; rm -f $$@; exit 1; }
+
+# One session a corner, with only that corner's Liberty loaded
+$(3)/$(TOP)_%.lib: $(3)/$(TOP)_%.spef $(3)/work/func_model.sdc flow/handoff_timing.tcl
+	@echo "== $(1): timing view, $$* corner"
+	FLOW_DIR=$(2) HANDOFF_DIR=$(3) HANDOFF_CORNER=$$* HANDOFF_SDC=$(3)/work/func_model.sdc \
+	  $$(RUN_LAYOUT) flow/handoff_timing.tcl > $(3)/logs/timing_$$*.log 2>&1 \
+	  || { tail -20 $(3)/logs/timing_$$*.log; rm -f $$@; exit 1; }
+	@grep "WNS" $(3)/logs/timing_$$*.log
+
+# Static IR drop of each rail at the typical corner
+$(3)/reports/ir_drop.txt: $(3)/work/database.stamp $(3)/$(TOP)_func.sdc scripts/check_ir_drop.tcl
+	@echo "== $(1): IR drop"
+	CHECK_DEF=$(2)/final.def IR_SDC=$(3)/$(TOP)_func.sdc IR_REPORT=$$@ \
+	  openroad -no_splash -threads $(THREADS) -exit scripts/check_ir_drop.tcl > $(3)/logs/ir_drop.log 2>&1 \
+	  || { tail -20 $(3)/logs/ir_drop.log; rm -f $$@; exit 1; }
+	@cat $$@
+
+# Time each stand-alone SDC in a session of its own, from the netlist and the flow's SPEF, against
+# the flow's final timing of the same mode and corner.
+$(3)/reports/sdc_check.txt: $(3)/work/database.stamp $(HANDOFF_MODES:%=$(3)/$(TOP)_%.sdc) scripts/check_handoff_sdc.tcl
+	@echo "== $(1): stand-alone SDC against the final timing"
+	@rm -f $$@ $$@.part; for run in $(HANDOFF_TIMING_RUNS); do \
+	  mode=$$$${run%_*}; corner=$$$${run#*_}; log=$(3)/logs/sdc_check_$$$$run.log; \
+	  CHECK_TOP=$(TOP) CHECK_MODE=$$$$mode CHECK_CORNER=$$$$corner CHECK_SDC=$(3)/$(TOP)_$$$$mode.sdc \
+	  CHECK_NETLIST=$(2)/final.v CHECK_SPEF=$(2)/final_$$$$corner.spef CHECK_FLOW_LOG=$(2)/logs/final_timing_$$$$run.log \
+	  CHECK_TOLERANCE=$(HANDOFF_SDC_TOLERANCE) CHECK_REPORT=$(3)/reports/timing_$$$$run.txt \
+	    sta -no_splash -threads $(THREADS) -exit scripts/check_handoff_sdc.tcl > $$$$log 2>&1; status=$$$$?; \
+	  grep -h "^FAIL\|^Warning\|^Error\|^check_handoff_sdc" $$$$log | tee -a $$@.part; \
+	  test $$$$status -eq 0 || { rm -f $$@.part; exit 1; }; \
+	done; mv $$@.part $$@
+
+handoff-$(1): $(call handoff_views,$(3)) $(3)/reports/ir_drop.txt $(3)/reports/sdc_check.txt scripts/check_handoff.tcl
+	tclsh scripts/check_handoff.tcl $(TOP) $(2)/final.def $(call handoff_views,$(3))
+endef
+$(foreach revision,$(HANDOFF_REVISIONS), \
+  $(eval $(call handoff_rules,$(revision),$(HANDOFF_FLOW_$(revision)),$(HANDOFF_ROOT)/$(revision))))
+
+handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
+
+.PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS))
