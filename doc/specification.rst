@@ -505,11 +505,92 @@ core area                       (0.412 mm² cells + 0.037 mm² spares + 2.113 mm
                                 SRAMs) / 0.53 = 4.83 mm²
 core                            3109.44 x 1553.58 um at 2:1, on the row and site
                                 grid
-end columns                     (3109.44 - 2862) / 2 = 123.4 um of rows at each end
+end columns                     (3109.44 - 2862) / 2 = 123.4 um at each end, of
+                                which 113.8 um hold rows
 bands without rows              (1553.58 - 1031) / 2 = 260.8 um, north and south
-rows                            238 um of the channel (10 um keep-outs round the
-                                SRAMs) plus the end columns: 0.795 mm²
+rows                            238.14 um of the channel (10 um keep-outs round
+                                the SRAMs) across the core, plus 121 um above and
+                                below it in the west end column: 0.768 mm²
 ==============================  =================================================
+
+The end columns exist for the units that meet the pins at each end. The west
+end column keeps rows 121 um above and below the channel, because the channel
+table, ring node and ring bridge alone take 45,400 um² of placed cells against
+its 54,600 um² of rows. The east end's output stage (19,700 um² placed) fits
+the 27,100 um² of channel rows in its end column, so the east end has no rows
+beyond the channel. Against rows at both ends, the rows shrink by
+27,500 um² and the spare cells by 21,900 um², so the placed cells fill 69.7%
+of the rows against 70.2% before.
+
+Spare cells
+~~~~~~~~~~~
+
+Revision A1 is built from spare cells, so every kind of spare must be within
+60 um of every point of every row, counted as the Manhattan distance to the
+kind's own cell centre. This coverage takes precedence over the goal of about
+2% of the cell area. The spares are placed in clusters, each holding one cell
+of every kind:
+
+================  ======  ================================================
+cell              width   serves
+================  ======  ================================================
+``inv_1``         1.44    the inverters of the clamp OR and the status OR tree
+``nand2_1``       1.92    the status OR tree, and the header OR as
+                          NAND2 with two inverters
+``nor2_1``        1.92    the two NOR2 of each bank's clamp OR, the OR tree
+``a21oi_1``       2.40    the valid qualifier of each bank's clamp OR; with one
+                          input high it is a NOR2, so no multiplexer is kept
+``buf_1``         1.92    repeaters of the long nets across the block
+``sdfrbpq_1``     16.80   each bank's clamp register (``clk_core``), in the
+                          scan chains
+``tiehi``         1.92    holds every unused input and the flop's reset high
+================  ======  ================================================
+
+All widths are in um at a height of 3.78 um. The cluster is 107.0 um² in two
+rows, the gates under the flop. The one-fold buffer is the smallest that
+serves: a 300 um net across the channel (about 57 fF) gives it 0.39 ns of delay
+and 0.37 ns of slew at the slow corner, and a 1 mm stretch of a long net
+(about 180 fF) gives 0.93 ns and 1.13 ns, inside the 2.0 ns that the 2.5 ns
+slew limit leaves with its 20% margin. A net across the whole block is therefore led
+through a spare buffer about every millimetre. Each cluster ties its own inputs
+to its own ``tiehi``, within 10 um. The ring domain's rows get clusters of a
+``tiehi`` and a ``sdfrbpq_1`` on ``clk_ring`` (70.8 um²).
+
+The rows form strips, and a strip of width H across is covered with the fewest
+sites by k staggered lines of sites along it. The sites of a line are 2h apart
+and neighbouring lines are offset by h. A point at the strip's edge is then
+h + e from the nearest site, with e the distance of the outer line from the
+edge, and a point between two lines that are d apart is at most (h + d) / 2
+from one. A reach r therefore needs h + e <= r at both edges and
+h + d <= 2r between lines. With (k - 1) d + 2e = H, the largest h is reached
+at e = (H - (k - 1) r) / (k + 1), which gives h = r - e and k / 2h sites per
+um of strip. For the 238.14 um channel and r = 60 um:
+
+=====  =========  =========  =========  ==================
+lines  e (um)     d (um)     h (um)     sites per mm
+=====  =========  =========  =========  ==================
+3      29.53      89.53      30.47      49.2
+4      11.63      71.63      48.37      41.4
+5      0          59.53      60.00      41.7
+=====  =========  =========  =========  ==================
+
+Four lines are least. Each end column is a strip 113.76 um across and 480.06 um
+long, whose least cover is two lines with e = 17.92 um and h = 42.08 um
+(23.8 sites per mm). The flow counts each kind at its own centre, so the
+offsets of the cells inside a cluster shift the lines against the edges, and
+the lines and site spacings must also fall on the row and site grid. This
+gives h = 46.56 um for the channel, with the clusters' lower edges 7.56,
+79.38, 151.20 and 223.02 um above the channel's, and h = 37.80 um for the end
+column.
+
+Sites at the line ends and the ring domain add to these counts. The least
+number for the rows of this floorplan is 124 sites in the channel east of the
+west end column (2,995.68 um at 41.4 per mm) and 11 in the west end column,
+135 in all, or 14,450 um² of clusters. With about 20 ring clusters, the spares
+then take at least 15,900 um², 3.0% of the cell area. Even the area bound, one
+site per 7,200 um² of rows (the diamond of reach 60 um), gives 107 sites and
+2.3%. About 2% is out of reach with a 107 um² cluster at 60 um: 2% of the cell
+area would allow about 99 clusters, and the flop alone takes 63.5 um² of each.
 
 Pins: ``llr_`` on the west edge, ``out_`` on the east edge, ``ring_`` on the
 north edge above the west end, and clocks, resets and scan on the south edge.
