@@ -201,3 +201,33 @@ beside this file.
      - 0
      - 55.3%
      - ``signoff-4.rst``
+   * - spares-1
+     - f042c8b
+     - detailed placement
+     - +0.58 (ideal)
+     - 0
+     - -
+     - -
+     - -
+     - 55.0%
+     - ``spares-1.rst``
+   * - spares-2
+     - 69c27af
+     - global routing
+     - +0.97
+     - 0
+     - +0.10
+     - 0
+     - -
+     - 54.9%
+     - ``spares-2.rst``
+   * - spares-3
+     - 27903d0
+     - global routing
+     - +1.02
+     - 0
+     - +0.10
+     - 0
+     - -
+     - 54.8%
+     - ``spares-3.rst``
