@@ -199,6 +199,7 @@ module harq_tb;
   int writes_lost_in_ring_reset = 0;
   bit [31:0] history_value [8][8];
   bit [31:0] history_care [8][8];
+  bit answer_free = 1'b0;
 
   //--------------------------------------------------------------------------
   // LLR driver, model and output scoreboard
@@ -479,6 +480,7 @@ module harq_tb;
       report_error($sformatf("answer %h does not carry node %h and address %h", beat, ring_node_id, request_address));
       return;
     end
+    if (answer_free) return;
     if (request_reset_allowed && command == COMMAND_ERROR && data == ERROR_RESET) return;
     if (request_command == COMMAND_READ) begin
       if (candidate_error) begin
@@ -1017,6 +1019,264 @@ module harq_tb;
     if (high[31] != expect_held) report_error($sformatf("LAST_DROP_HI is %h, held flag should be %b", high, expect_held));
   endtask
 
+  // Requests that meet a discard in one core cycle
+  //
+  // The core cycle of a ring access cannot be chosen from the pins, so each case sweeps one
+  // discard over clk_core edges 1 to MEET_OFFSETS after a request whose ring edge always has the
+  // same phase to clk_core. The access then lands in the same core cycle of every sweep point,
+  // and a discard one sweep point later lands one core cycle later.
+  //
+  // A read in the same sweep places the access. It returns the register as it stood before its
+  // cycle, so it shows the discard at the points before the access cycle and misses it from the
+  // access cycle on. The first point that the read misses is therefore the one whose discard
+  // meets the access in its own cycle, and the outcome of the write or read under test is checked
+  // there and at every other point. The read and the write use the same crossing and ring phase,
+  // so both reach the registers in the same core cycle.
+
+  localparam int MEET_OFFSETS = 16;
+  localparam int MEET_PRELOAD = 3;
+  localparam int MEET_PHASE_EDGES = 1000;
+
+  real meet_phase = 0.0;
+  real meet_tolerance = 0.0;
+
+  // Measure the time since the last clk_core rising edge
+  function automatic real core_phase(realtime t);
+    real period = core_low + core_high;
+    real since = t - core_low;
+    return since - period * $floor(since / period);
+  endfunction
+
+  function automatic real phase_distance(real a, real b);
+    real period = core_low + core_high;
+    real difference = a - b - period * $floor((a - b) / period);
+    return difference < period - difference ? difference : period - difference;
+  endfunction
+
+  // Choose, among the phases that ring edges take, the one farthest from a clk_core rising edge
+  // at the request's ring edge, the one before it and the next eight, so that no crossing in a
+  // whole number of ring cycles can slip by a core cycle between sweep points.
+  function automatic void choose_meet_phase();
+    real best = -1.0;
+    for (int edge_index = 0; edge_index < MEET_PHASE_EDGES; edge_index++) begin
+      real phase = core_phase(25.0 + 50.0 * edge_index);
+      real nearest = core_low + core_high;
+      for (int cycles = -1; cycles <= 8; cycles++) begin
+        real distance = phase_distance(phase + 50.0 * cycles, 0.0);
+        if (distance < nearest) nearest = distance;
+      end
+      if (nearest > best) begin
+        best = nearest;
+        meet_phase = phase;
+      end
+    end
+    meet_tolerance = best / 2.0;
+    if (best < 0.1) report_error($sformatf("no ring edge is clear of clk_core by 0.1 ns at %0.3f ns, so no access cycle can be placed", period_ns));
+  endfunction
+
+  // Send an unchecked request at the chosen phase with one LLR beat at clk_core edge offset,
+  // counted from the first edge after the ring edge before the one that samples the request
+  task automatic meet_access(bit [3:0] command, bit [7:0] address, bit [31:0] data, bit head, bit [47:0] word, int offset,
+                             output bit [47:0] answer);
+    int start;
+    int waited = 0;
+    llr_wait(4);
+    ring_wait_idle();
+    do begin
+      @(posedge clk_ring);
+      waited++;
+    end while (phase_distance(core_phase($realtime + 50.0), meet_phase) > meet_tolerance && waited < MEET_PHASE_EDGES);
+    if (waited >= MEET_PHASE_EDGES) report_error($sformatf("no ring edge at %0.3f ns after clk_core in %0d cycles", meet_phase, waited));
+    waited = 0;
+    start = ring_answers;
+    answer_free = 1'b1;
+    push_ring(1'b1, request_beat(command, address, data));
+    @(posedge clk_core);
+    push_idle(offset - 1);
+    push_beat(1'b1, head, word);
+    while (ring_answers == start && waited < ANSWER_TIMEOUT_CYCLES + 20) begin
+      @(negedge clk_ring);
+      waited++;
+    end
+    answer_free = 1'b0;
+    if (ring_answers == start) report_error($sformatf("request %h for %h got no answer", command, address));
+    answer = last_answer;
+    llr_wait();
+  endtask
+
+  // Read a register without the model's check, leaving the value to the caller
+  task automatic ring_read_free(bit [7:0] address, output bit [31:0] value);
+    bit [47:0] answer;
+    ring_wait_idle();
+    answer_free = 1'b1;
+    ring_access(COMMAND_READ, address, 32'h0, answer);
+    answer_free = 1'b0;
+    if (answer[47:44] != COMMAND_READ_ANSWER) report_error($sformatf("read of %h answered %h", address, answer));
+    value = answer[31:0];
+  endtask
+
+  function automatic bit [47:0] discard_word(bit beats);
+    if (beats) return random48();
+    return pack_header(make_header(random_range(NCHAN, 63), 0, 0, 1'b1, 1'b1, 1'b0, 32));
+  endfunction
+
+  function automatic bit [31:0] drop_high_word(bit [47:0] header);
+    return {1'b1, 9'h0, model.header_reasons(unpack_header(header)), header[47:32]};
+  endfunction
+
+  function automatic string bits_text(bit values [MEET_OFFSETS]);
+    string text = "";
+    foreach (values[i]) text = {text, values[i] ? "1" : "0"};
+    return text;
+  endfunction
+
+  // Find the first sweep point that the placing read misses, or -1 unless it shows one clean step
+  function automatic int meet_point(bit seen [MEET_OFFSETS]);
+    int same = -1;
+    foreach (seen[i]) begin
+      if (!seen[i] && same < 0) same = i;
+      if (seen[i] && same >= 0) return -1;
+    end
+    return same > 0 ? same : -1;
+  endfunction
+
+  // Sweep a write that clears a counter against a discard that the counter counts
+  task automatic meet_counter_write(bit beats);
+    bit [7:0] address = beats ? REGISTER_DISCARD_BEATS : REGISTER_DISCARD_HEADS;
+    string name = beats ? "DISCARD_BEATS" : "DISCARD_HEADS";
+    string event_name = beats ? "beat" : "header";
+    bit seen [MEET_OFFSETS];
+    bit cleared [MEET_OFFSETS];
+    int left [MEET_OFFSETS];
+    int same;
+    $display("  %s: a read and a write swept against one discarded %s at clk_core edges 1 to %0d", name, event_name, MEET_OFFSETS);
+    ring_noise = 0;
+    for (int i = 0; i < MEET_OFFSETS; i++) begin
+      bit [47:0] answer;
+      bit [31:0] value;
+      ring_write(address, 0);
+      repeat (MEET_PRELOAD) push_beat(1'b1, !beats, discard_word(beats));
+      meet_access(COMMAND_READ, address, 0, !beats, discard_word(beats), i + 1, answer);
+      value = answer[31:0];
+      if (answer[47:44] != COMMAND_READ_ANSWER || (value != MEET_PRELOAD && value != MEET_PRELOAD + 1)) begin
+        report_error($sformatf("%s read at offset %0d answered %h, allowed %0d or %0d", name, i + 1, answer,
+                               MEET_PRELOAD, MEET_PRELOAD + 1));
+      end
+      seen[i] = value == MEET_PRELOAD + 1;
+      meet_access(COMMAND_WRITE, address, random32(), !beats, discard_word(beats), i + 1, answer);
+      if (answer != {COMMAND_WRITE_ANSWER, ring_node_id, address, 32'h0}) report_error($sformatf("%s write at offset %0d answered %h", name, i + 1, answer));
+      ring_read_free(address, value);
+      left[i] = int'(value);
+      cleared[i] = value == 0;
+    end
+    ring_write(address, 0);
+    ring_check(address);
+    ring_noise = 20;
+
+    same = meet_point(seen);
+    $display("  %s read counts the discard     %s", name, bits_text(seen));
+    $display("  %s reads 0 after the write     %s", name, bits_text(cleared));
+    if (same < 0) begin
+      report_error($sformatf("%s: the read does not place its access cycle inside offsets 2 to %0d (%s)", name, MEET_OFFSETS, bits_text(seen)));
+      return;
+    end
+    $display("  %s: the discard at offset %0d falls in the access cycle", name, same + 1);
+    for (int i = 0; i < MEET_OFFSETS; i++) begin
+      int want = i > same ? 1 : 0;
+      if (left[i] != want) begin
+        report_error($sformatf("%s reads %0d after a write %s a discard (offset %0d), interface gives %0d", name, left[i],
+                               i < same ? "after" : i == same ? "in the cycle of" : "before", i + 1, want));
+      end
+    end
+  endtask
+
+  // Bring the model and the block to one known held header after unchecked reads
+  task automatic meet_drop_settle();
+    model.register_read_done(REGISTER_LAST_DROP_LO, 32'h0);
+    push_beat(1'b1, 1'b1, discard_word(1'b0));
+    llr_wait();
+    check_drop(1'b1);
+  endtask
+
+  // Sweep a LAST_DROP_LO read against a discarded header
+  task automatic meet_drop_read();
+    bit seen [MEET_OFFSETS];
+    bit kept [MEET_OFFSETS];
+    int same;
+    $display("  LAST_DROP_LO: reads swept against one discarded header at clk_core edges 1 to %0d", MEET_OFFSETS);
+    ring_noise = 0;
+    ring_check(REGISTER_LAST_DROP_LO);
+    ring_check(REGISTER_LAST_DROP_HI);
+
+    // Place the access with nothing held, so the header is held for either the swept read or the next one
+    for (int i = 0; i < MEET_OFFSETS; i++) begin
+      bit [47:0] header = pack_header(make_header(0, random_range(12, 15), 0, 1'b1, 1'b1, 1'b0, 32));
+      bit [47:0] answer;
+      bit [31:0] low [2];
+      bit [31:0] high [2];
+      meet_access(COMMAND_READ, REGISTER_LAST_DROP_LO, 0, 1'b1, header, i + 1, answer);
+      if (answer[47:44] != COMMAND_READ_ANSWER) report_error($sformatf("LAST_DROP_LO read at offset %0d answered %h", i + 1, answer));
+      low[0] = answer[31:0];
+      ring_read_free(REGISTER_LAST_DROP_HI, high[0]);
+      ring_read_free(REGISTER_LAST_DROP_LO, low[1]);
+      ring_read_free(REGISTER_LAST_DROP_HI, high[1]);
+      seen[i] = high[0][31];
+      if (high[0][31] == high[1][31]) begin
+        report_error($sformatf("offset %0d: held flags %b then %b, the header must be held for exactly one read",
+                               i + 1, high[0][31], high[1][31]));
+      end
+      for (int read = 0; read < 2; read++) begin
+        if (high[read][31] && (low[read] != header[31:0] || high[read] != drop_high_word(header))) begin
+          report_error($sformatf("offset %0d read %0d: LAST_DROP %h %h, want %h %h", i + 1, read + 1, high[read], low[read],
+                                 drop_high_word(header), header[31:0]));
+        end
+      end
+      meet_drop_settle();
+    end
+
+    // Hold a header first, which the read must return while keeping the one discarded in its cycle
+    for (int i = 0; i < MEET_OFFSETS; i++) begin
+      bit [47:0] first = discard_word(1'b0);
+      bit [47:0] header = pack_header(make_header(0, random_range(12, 15), 0, 1'b1, 1'b1, 1'b0, 32));
+      bit [47:0] answer;
+      bit [31:0] low [2];
+      bit [31:0] high [2];
+      push_beat(1'b1, 1'b1, first);
+      meet_access(COMMAND_READ, REGISTER_LAST_DROP_LO, 0, 1'b1, header, i + 1, answer);
+      low[0] = answer[31:0];
+      ring_read_free(REGISTER_LAST_DROP_HI, high[0]);
+      ring_read_free(REGISTER_LAST_DROP_LO, low[1]);
+      ring_read_free(REGISTER_LAST_DROP_HI, high[1]);
+      if (answer[47:44] != COMMAND_READ_ANSWER || low[0] != first[31:0] || high[0] != drop_high_word(first)) begin
+        report_error($sformatf("offset %0d: the read gave %h %h, want the header held before it, %h %h", i + 1,
+                               high[0], low[0], drop_high_word(first), first[31:0]));
+      end
+      kept[i] = high[1][31];
+      if (high[1][31] && (low[1] != header[31:0] || high[1] != drop_high_word(header))) begin
+        report_error($sformatf("offset %0d: the header kept after the read is %h %h, want %h %h", i + 1, high[1], low[1],
+                               drop_high_word(header), header[31:0]));
+      end
+      meet_drop_settle();
+    end
+    ring_noise = 20;
+
+    same = meet_point(seen);
+    $display("  LAST_DROP_LO read finds the header held   %s", bits_text(seen));
+    $display("  header kept after a read of the held one  %s", bits_text(kept));
+    if (same < 0) begin
+      report_error($sformatf("LAST_DROP_LO: the read does not place its access cycle inside offsets 2 to %0d (%s)", MEET_OFFSETS, bits_text(seen)));
+      return;
+    end
+    $display("  LAST_DROP_LO: the header at offset %0d is discarded in the access cycle", same + 1);
+    for (int i = 0; i < MEET_OFFSETS; i++) begin
+      if (kept[i] != (i >= same)) begin
+        report_error($sformatf("LAST_DROP_LO read %s a discarded header (offset %0d) %s it, interface gives %s",
+                               i < same ? "after" : i == same ? "in the cycle of" : "before", i + 1,
+                               kept[i] ? "kept" : "lost", i >= same ? "kept" : "lost"));
+      end
+    end
+  endtask
+
   task automatic test_headers();
     int handle;
     string line;
@@ -1089,6 +1349,13 @@ module harq_tb;
     ring_check(REGISTER_DISCARD_BEATS);
     ring_write(REGISTER_DISCARD_BEATS, 0);
     ring_check(REGISTER_DISCARD_BEATS);
+
+    choose_meet_phase();
+    $display("  requests that meet a discard in one core cycle, ring edges %0.3f ns after clk_core", meet_phase);
+    meet_counter_write(1'b0);
+    push_beat(1'b1, 1'b1, discard_word(1'b0));
+    meet_counter_write(1'b1);
+    meet_drop_read();
 
     $display("  both counters run into 0xFFFF and hold");
     ring_write(REGISTER_DISCARD_HEADS, 0);
