@@ -11,10 +11,12 @@ HANDOFF_FLOW_a1 ?= build/a1/flow
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 
-# Database files that a revision's flow leaves, final timing logs included
-HANDOFF_TIMING_RUNS := func_slow func_fast shift_slow shift_fast
-HANDOFF_DATABASE := final.odb final.def final.v final.gds final_slow.spef final_fast.spef \
-  $(patsubst %,logs/final_timing_%.log,$(HANDOFF_TIMING_RUNS))
+# Final timing runs of each revision's flow, and the database files that they and the views need
+HANDOFF_TIMING_RUNS_a0 := func_slow func_fast shift_slow shift_fast
+HANDOFF_TIMING_RUNS_eco1 := $(foreach mode,$(HANDOFF_MODES),$(mode)_slow $(mode)_typ $(mode)_fast)
+HANDOFF_TIMING_RUNS_a1 := $(HANDOFF_TIMING_RUNS_eco1)
+handoff_database = final.odb final.def final.v final.gds $(sort $(foreach run,$(1),final_$(lastword $(subst _, ,$(run))).spef)) \
+  $(patsubst %,logs/final_timing_%.log,$(1))
 
 # Worst slack of the stand-alone SDC may differ from the flow's final timing by 1% of the core period.
 HANDOFF_SDC_TOLERANCE := 0.094
@@ -24,16 +26,20 @@ handoff_views = $(addprefix $(1)/$(TOP),.gds .lef .v _power.v $(HANDOFF_MODES:%=
 
 # Rules of one revision: $(1) its name, $(2) its flow folder, $(3) its hand-off folder
 define handoff_rules
+# Refuse a GDS, SPEF or timing log older than the layout, since they must all come from one run.
 $(3)/work/database.stamp: FORCE
-	@for file in $(addprefix $(2)/,$(HANDOFF_DATABASE)); do \
+	@for file in $(addprefix $(2)/,$(call handoff_database,$(HANDOFF_TIMING_RUNS_$(1)))); do \
 	  test -f $$$$file || { echo "FAIL: no $$$$file, so revision $(1) is not laid out"; exit 1; }; \
 	done
+	@for file in $(addprefix $(2)/,$(filter-out final.odb final.def final.v,$(call handoff_database,$(HANDOFF_TIMING_RUNS_$(1))))); do \
+	  for layout in $(2)/final.odb $(2)/final.def $(2)/final.v; do \
+	    test $$$$file -nt $$$$layout || { echo "FAIL: $$$$file is older than $$$$layout, so it comes from another layout"; exit 1; }; \
+	  done; \
+	done
 	@mkdir -p $(3)/work $(3)/logs $(3)/reports
-	$$(call stamp,$(addprefix $(2)/,$(HANDOFF_DATABASE)),$(1))
+	$$(call stamp,$(addprefix $(2)/,$(call handoff_database,$(HANDOFF_TIMING_RUNS_$(1)))),$(1))
 
-# Refuse a GDS older than the DEF, since the two come from one run.
 $(3)/$(TOP).gds: $(3)/work/database.stamp
-	@test $(2)/final.gds -nt $(2)/final.def || { echo "FAIL: $(2)/final.gds is older than $(2)/final.def"; exit 1; }
 	cp $(2)/final.gds $$@
 
 $(3)/$(TOP).lef $(3)/$(TOP).v $(3)/$(TOP)_power.v &: $(3)/work/database.stamp flow/handoff_abstract.tcl
@@ -79,7 +85,7 @@ $(3)/reports/ir_drop.txt: $(3)/work/database.stamp $(3)/$(TOP)_func.sdc scripts/
 # the flow's final timing of the same mode and corner.
 $(3)/reports/sdc_check.txt: $(3)/work/database.stamp $(HANDOFF_MODES:%=$(3)/$(TOP)_%.sdc) scripts/check_handoff_sdc.tcl
 	@echo "== $(1): stand-alone SDC against the final timing"
-	@rm -f $$@ $$@.part; for run in $(HANDOFF_TIMING_RUNS); do \
+	@rm -f $$@ $$@.part; for run in $(HANDOFF_TIMING_RUNS_$(1)); do \
 	  mode=$$$${run%_*}; corner=$$$${run#*_}; log=$(3)/logs/sdc_check_$$$$run.log; \
 	  CHECK_TOP=$(TOP) CHECK_MODE=$$$$mode CHECK_CORNER=$$$$corner CHECK_SDC=$(3)/$(TOP)_$$$$mode.sdc \
 	  CHECK_NETLIST=$(2)/final.v CHECK_SPEF=$(2)/final_$$$$corner.spef CHECK_FLOW_LOG=$(2)/logs/final_timing_$$$$run.log \
