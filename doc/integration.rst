@@ -69,9 +69,29 @@ Eight chains: ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 6 on
 Views
 -----
 
-``make handoff`` writes the views of the routed block to ``build/flow/handoff/``
-and checks them. It reads ``final.odb``, ``final.def`` and ``final.gds`` from
-``FLOW_DIR`` (``build/flow`` by default), and ``HANDOFF_DIR`` moves the output.
+Each revision is handed off from its own routed database into a folder of its
+own. ``make handoff-a0``, ``make handoff-eco1`` and ``make handoff-a1`` write
+and check one revision each, and ``make handoff`` does all three:
+
+========  ===================  ========================
+revision  routed database      views
+========  ===================  ========================
+A0        ``build/flow``       ``build/handoff/a0``
+ECO1      ``build/eco1/flow``  ``build/handoff/eco1``
+A1        ``build/a1/flow``    ``build/handoff/a1``
+========  ===================  ========================
+
+The target never lays a revision out. It takes the database as it finds it,
+stops when a file of it is missing or older than the layout, and writes every view again when the
+database's content changes, so lay the revision out first (``make route`` for
+A0, ``make eco1`` and ``make a1`` for the others). ``HANDOFF_ROOT`` moves the
+views, and ``HANDOFF_FLOW_a0`` (``FLOW_DIR`` by default), ``HANDOFF_FLOW_eco1``
+and ``HANDOFF_FLOW_a1`` name other databases.
+
+Revision folders
+----------------
+
+Every revision folder holds the same files:
 
 ==============================  ===============================================
 file                            contents
@@ -83,9 +103,16 @@ file                            contents
                                 die, nothing on TopMetal2
 ``harq_combiner.v``             routed netlist
 ``harq_combiner_power.v``       routed netlist with the supply connections
-``harq_combiner_func.sdc``      functional constraints in one file
+``harq_combiner_func.sdc``      functional constraints, standing alone
+``harq_combiner_shift.sdc``     scan shift constraints, standing alone
 ``harq_combiner_CORNER.lib``    timing view, cell ``harq_combiner``
 ``harq_combiner_CORNER.spef``   extracted parasitics
+``reports/sdc_check.txt``       worst setup and hold slack of each SDC against
+                                the flow's final timing
+``reports/timing_RUN.txt``      worst paths of each mode and corner, timed from
+                                the stand-alone SDC
+``reports/ir_drop.txt``         static drop of each rail at the typical corner
+``logs/``                       one log for each step
 ==============================  ===============================================
 
 The corners are these:
@@ -104,16 +131,46 @@ corner's capacitance in its ``C_UNIT`` line, as the sign-off extraction does.
 Each timing view is written in a session of its own with only its corner's
 Liberty loaded, because with several corners loaded the fast view would take
 the slow clock-to-output and hide hold misses at the chip. The views are timed
-from the functional constraints without ``set_driving_cell``, so their arcs
-start at the block's pins and your own cells drive them. They describe
-functional mode only: ``scan_en``, ``scan_mode`` and ``scan_in`` are held low,
-so there are no scan arcs. Time the scan shift from the netlist and the SPEF
-with the shift constraints. Paths between ``clk_core`` and ``clk_ring`` stay
-inside the block and are not part of the views.
+from ``harq_combiner_func.sdc`` without its ``set_driving_cell`` lines, so
+their arcs start at the block's pins and your own cells drive them. They
+describe functional mode only: ``scan_en``, ``scan_mode`` and ``scan_in`` are
+held low, so there are no scan arcs. Time the scan shift from the netlist and
+the SPEF with ``harq_combiner_shift.sdc``. Paths between ``clk_core`` and
+``clk_ring`` stay inside the block and are not part of the views.
 
-``harq_combiner_func.sdc`` still sources the sign-off's clock arrival helper
-(``/opt/signoff/sdc.tcl``), which picks the reference register of the port
-budgets at each corner.
+The IR-drop report is the project's own check with every TopMetal1 stripe fed.
+It takes the timer's default switching activity, so it reads higher than the
+sign-off figure in Power, which comes from the workload (0.32% against 0.20%
+on A0).
+
+Stand-alone constraints
+-----------------------
+
+The SDC files source nothing and call no procedure, so a timer reads them
+without any file of the project. They are written by the timer from the project's constraints on the
+routed block and list each port on a line of its own. The port budgets of
+Clocks, resets and timing count from the mean clock arrival at the block's
+registers. In these files each budget names a register clock pin with
+``-reference_pin``, the one nearest its clock's mean arrival at the slow,
+typical and fast corners at once (within 0.5 ps at every corner on A0). The
+timer takes that pin's own arrival at the corner it runs, so one file serves
+every corner. The pins are inside the block, so these files serve to time the
+block from its netlist and SPEF. At the chip, where the block is its timing
+view, the view's arcs take the place of the budgets.
+
+Each revision names its own reference pins, so use the SDC of the same folder
+as the netlist.
+
+Checks
+------
+
+The target times each SDC in a session of its own with only the kit's
+Liberty, the revision's routed netlist and the flow's SPEF of the corner. It
+fails on any warning or error while these are read, on a line that still needs
+the sign-off's helper, and when the worst setup or hold slack differs by more
+than 0.094 ns (1% of the ``clk_core`` period) from the flow's final timing of
+the same mode and corner. It compares the slow and fast corners of A0, and the
+typical corner too on ECO1 and A1, whose flows time it.
 
 The target ends with a check that fails when a view is missing or empty, when
 the abstract's size differs from the DEF's die or its pins from the ports,
