@@ -33,7 +33,7 @@ $(3)/work/database.stamp: FORCE
 	done
 	@for file in $(addprefix $(2)/,$(filter-out final.odb final.def final.v,$(call handoff_database,$(HANDOFF_TIMING_RUNS_$(1))))); do \
 	  for layout in $(2)/final.odb $(2)/final.def $(2)/final.v; do \
-	    test $$$$file -nt $$$$layout || { echo "FAIL: $$$$file is older than $$$$layout, so it comes from another layout"; exit 1; }; \
+	    test $$$$file -nt $$$$layout || { echo "FAIL: $$$$file is older than $$$$layout, so it may come from another layout; time the revision again"; exit 1; }; \
 	  done; \
 	done
 	@mkdir -p $(3)/work $(3)/logs $(3)/reports
