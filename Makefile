@@ -44,6 +44,7 @@ include tools/scan_sim.mk
 include make/revisions.mk
 include make/signoff.mk
 include make/eco.mk
+include make/compare.mk
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a stage is redone on new
