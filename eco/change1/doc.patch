@@ -14,7 +14,7 @@ index f1fa5a8..5705126 100644
                                         any write clears it
  0x03       ``DISCARD_BEATS``   R, W    15:0 discarded data beats, holds at
 diff --git a/doc/specification.rst b/doc/specification.rst
-index e3086c8..63707ef 100644
+index 5d337fb..107ab0f 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -50,19 +50,20 @@ Header beat

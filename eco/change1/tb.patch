@@ -14,10 +14,10 @@ index 9e0da95..e50176f 100644
     "tests/cases"
    ],
 diff --git a/tb/harq_tb.sv b/tb/harq_tb.sv
-index 2bb898f..fe6449b 100644
+index 86421f4..01a1941 100644
 --- a/tb/harq_tb.sv
 +++ b/tb/harq_tb.sv
-@@ -343,6 +343,8 @@ module harq_tb;
+@@ -344,6 +344,8 @@ module harq_tb;
      header.fill = fill;
      header.weight = weight;
      header.reserved = random32();
@@ -26,7 +26,7 @@ index 2bb898f..fe6449b 100644
      return header;
    endfunction
  
-@@ -1563,6 +1565,8 @@ module harq_tb;
+@@ -1830,6 +1832,8 @@ module harq_tb;
      if (longest_run < 100) report_error("no long run of output beats");
    endtask
  
@@ -35,7 +35,7 @@ index 2bb898f..fe6449b 100644
    //--------------------------------------------------------------------------
    // Run
  
-@@ -1633,7 +1637,10 @@ module harq_tb;
+@@ -1900,7 +1904,10 @@ module harq_tb;
  
      case (test_name)
        "traffic": test_traffic();
@@ -128,7 +128,7 @@ index 0000000..58edd97
 +    llr_wait();
 +  endtask
 diff --git a/tb/README.rst b/tb/README.rst
-index f0baa53..fc630f8 100644
+index 2431396..5a679ed 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -12,2 +12,4 @@ an unknown byte stays unknown, and a fresh overwrite or a fresh fill makes it
@@ -136,7 +136,7 @@ index f0baa53..fc630f8 100644
 +Headers leave ``lost_first`` at 0 unless a case sets it, so that the A0 cases
 +keep their meaning.
  
-@@ -72,6 +74,11 @@ plusargs                     time    what it covers
+@@ -107,6 +109,11 @@ plusargs                     time    what it covers
  ``+test=traffic +seed=2``    0.2 s   The same with other packets and node number
 -``+test=repeat``             0.2 s   Every block size: fresh bursts with repetition of
 +``+test=repeat``             0.5 s   Every block size: fresh bursts with repetition of
@@ -150,16 +150,16 @@ index f0baa53..fc630f8 100644
 +                                     adding; ``lost_first`` headers read back and
 +                                     discarded
  ``+test=sizes``              0.2 s   Every block size: the tag of every position at
-@@ -132,3 +139,3 @@ simulator the kit's cell models:
+@@ -168,3 +175,3 @@ simulator the kit's cell models:
     verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module harq_tb \
 -     -Mdir build/tb/obj -j 4 -o harq_tb \
 +     -Mdir build/tb/obj -j 4 -o harq_tb +incdir+tb \
       model/harq_model.sv tb/sram_model.sv -v $K/sg13g2_udp.v -v $K/sg13g2_stdcell.v \
-@@ -152,5 +159,4 @@ Not covered
+@@ -188,5 +195,4 @@ Not covered
    checked because the chains replace its drivers in the layout.
 -- Revision A1: ``lost_first`` and the saturation flag. The model has the
 -  switch, but no run sets it, and the runs only check that bit 32 has no
 -  effect and that ``STATUS`` bit 8 reads 0.
 +- The saturation flag of revision A1: ``STATUS`` bit 8 is only checked to
 +  read 0.
- - A ring write to a counter in the same core cycle as a discard, a
+ - A ``LAST_HEAD_LO`` read in the cycle of an accepted header. No sweep aims
