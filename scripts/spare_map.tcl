@@ -296,8 +296,8 @@ when it drives a cell outside its cluster." \
     "   :width: 800" \
     "   :alt: layout of revision $revision with its spare cells marked" \
     "" \
-    "Unused spare gates and tie cells are marked in yellow, unused spare flops in cyan and used spares in red, with\
-their names." \
+    "Unused spare gates and tie cells are marked in yellow, unused spare flops in cyan, and used spares and the nets\
+that reach them in red, labelled with their cluster numbers." \
     "" \
     "Kinds" \
     "-----" \
@@ -368,10 +368,13 @@ foreach row $rows {
         if {[regexp {^spare_\d+_(low|high|.*_scan)$} [$net getName]]} continue
         gui::highlight_net [$net getName] 4
     }
-    # Stagger the names over four heights, since neighbouring clusters lie 100 um apart.
-    regsub {^spare_} $name {} short
-    gui::add_label $x [expr {$y + 12 + 18 * ($level % 4)}] $short
-    incr level
+    # Name each cluster once, staggered over two heights, since clusters can lie 50 um apart.
+    regexp {^spare_(\d+)_} $name -> cluster
+    if {![info exists labelled($cluster)]} {
+        set labelled($cluster) 1
+        gui::add_label $x [expr {$y + 10 + 16 * ($level % 2)}] $cluster
+        incr level
+    }
 }
 lassign [list [$block getDieArea]] die
 file delete $image
