@@ -141,22 +141,22 @@ the SPEF with ``harq_combiner_shift.sdc``. Paths between ``clk_core`` and
 The IR-drop report is the project's own check with every TopMetal1 stripe fed.
 It takes the timer's default switching activity, so it reads higher than the
 sign-off figure in Power, which comes from the workload (0.32% against 0.20%
-on A0).
+on the A0 that was signed off).
 
 Stand-alone constraints
 -----------------------
 
 The SDC files source nothing and call no procedure, so a timer reads them
-without any file of the project. They are written by the timer from the project's constraints on the
-routed block and list each port on a line of its own. The port budgets of
-Clocks, resets and timing count from the mean clock arrival at the block's
-registers. In these files each budget names a register clock pin with
-``-reference_pin``, the one nearest its clock's mean arrival at the slow,
-typical and fast corners at once (within 0.5 ps at every corner on A0). The
-timer takes that pin's own arrival at the corner it runs, so one file serves
-every corner. The pins are inside the block, so these files serve to time the
-block from its netlist and SPEF. At the chip, where the block is its timing
-view, the view's arcs take the place of the budgets.
+without any file of the project. They are written by the timer from the
+project's constraints on the routed block and list each port on a line of its
+own. The port budgets of Clocks, resets and timing count from the mean clock
+arrival at the block's registers. In these files each budget names a register
+clock pin with ``-reference_pin``, the one nearest its clock's mean arrival at
+the slow, typical and fast corners at once (1.7 ps off at most, on the layouts
+handed off so far). The timer takes that pin's own arrival at the corner it
+runs, so one file serves every corner. The pins are inside the block, so these
+files serve to time the block from its netlist and SPEF. At the chip, where
+the block is its timing view, the view's arcs take the place of the budgets.
 
 Each revision names its own reference pins, so use the SDC of the same folder
 as the netlist.
