@@ -38,3 +38,13 @@ endef
 $(foreach revision,$(REVISIONS),$(eval $(call revision_rules,$(revision))))
 
 .PHONY: $(addprefix sources-,$(REVISIONS))
+
+# Function checks of both revisions on their patched sources
+REVISION_CHECKS := lock,design,bench,coverage,mutants
+test-revisions: $(addprefix sources-,$(REVISIONS))
+	@for revision in $(REVISIONS); do \
+	  echo "== $$revision"; \
+	  signoff run signoff/$(TOP)_$$revision.toml --only $(REVISION_CHECKS) || exit 1; \
+	done
+
+.PHONY: test-revisions
