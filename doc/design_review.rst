@@ -6,8 +6,9 @@ part in it and had only the requirements and the plan. Each worked concrete
 cases through it and reported the faults that it could show. The plan was then
 fixed. A second reading of the plan, against the requirements, found three
 more cases (C1 to C3). The model checking of the ring protocol and of the
-combine pipeline added its own findings (M rows). This table keeps the
-result, with the test or run that covers each row.
+combine pipeline added its own findings (M rows), and so did the verification
+of revision A1 (E rows). This table keeps the result, with the test or run
+that covers each row.
 
 Severity is high where the decoder would get wrong values with no error, medium
 where the fault needs an unusual sequence or only weakens a later revision, and
@@ -67,8 +68,11 @@ low where it costs margin only.
        bank's OR beside the bank and ORs the eight bits one cycle later, with
        spare buffers on the long routes.
      - A0: the 32 kept clamp nets and the holding flop are in the routed
-       netlist of run ``route-2``, each net driven; A1 tests come with the
-       revision
+       netlist of run ``route-2``, each net driven. A1: bench run
+       ``test=arith``, a clamp in each of the 32 byte units (+128 and the
+       -128 sum), none from sums of +127 and -127, overwrites, fill passes
+       or idle byte units; the bank registers and the long routes by the A1
+       sign-off's timing
    * - R5
      - The 48-bit last header needs two 32-bit ring reads at least about
        220 ns apart. Bursts as short as 7 cycles replace the header in between,
@@ -113,7 +117,8 @@ low where it costs margin only.
        holding flop sits on an ungated clock too.
      - the spare check script, which fails on a copy of the placed layout
        with one spare flop moved behind a clock gate; ``harq_regs`` has no
-       clock gate
+       clock gate. A1: bench run ``test=arith`` reads the flag as 1 after
+       3,000 idle cycles with every bank's clock gates closed
    * - C3
      - A fresh IR burst shorter than L with no fill pass: the retransmission
        of the left-out positions adds to the previous packet's values with no
@@ -155,3 +160,45 @@ low where it costs margin only.
      - Decisions written into the specification: the in-flight table's
        entries and the bytes a beat does not carry.
      - ``make model``
+   * - E1
+     - The A0 bench gives every header random reserved bits. With change 1,
+       bit 32 is ``lost_first``, so about half the bursts of the A0 runs
+       would turn fresh on the A1 sources: non-fresh fills would zero their
+       packets and repetitions would overwrite, and the runs would still pass
+       against the model with their cases gone.
+     - medium
+     - Headers leave ``lost_first`` at 0 unless a case sets it, and
+       ``lost_first`` has cases of its own.
+     - every A0 run on the ECO1 and A1 sources (``make test-revisions``);
+       bench run ``test=repeat``: ``lost_first`` over stored values at every
+       size, which fails with the A0 RTL
+   * - E2
+     - The gated registers of a bank keep the operands of its last beat. When
+       that beat clamped, an unqualified clamp net stays high while the bank
+       is idle, so the flag sets again right after every clear.
+     - medium
+     - Each bank counts its clamps only with a valid beat in the combine stage
+       (specification, Saturation flag).
+     - bench run ``test=arith``: a clamp, a clear, 3,000 idle cycles, flag 0;
+       a copy without the qualification fails
+   * - E3
+     - A write of 1 to ``STATUS`` bit 8 meets a clamp whose set falls at the
+       edge that ends the write's access cycle. A read at that edge does not
+       show the clamp yet, so if the clear won, software that reads and then
+       clears would lose it.
+     - medium
+     - The set wins, and the interface gives both outcomes (where requests
+       meet).
+     - bench run ``test=arith``: a read and a clear swept against one clamp
+       over 16 core edges, the same-edge point placed by the read; a copy in
+       which the clear wins fails at that point
+   * - E4
+     - The sign-off's frozen check was planned with the layers that the ECO
+       may change (Metal1 to Metal5, Via1 to Via4). The check takes its list
+       as the layers that must not change, so every ECO would fail it and
+       TopMetal1 would go unchecked.
+     - medium
+     - The ECO1 and A1 configurations list TopVia1 to TopMetal2 and keep the
+       base layers, placement, clock trees, ports, pins and outline.
+     - a copy of the A0 DEF with one Metal2 wire moved: the check fails with
+       Metal2 listed and passes with the A1 list, counting one rerouted net
