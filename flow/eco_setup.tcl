@@ -3,9 +3,10 @@
 source [file join [file dirname [info script]] corners.tcl]
 
 # A one-fold spare gate drives a new wire up to eco_max_span, and a spare buffer up to
-# eco_buffer_reach, within the slew limit and its margin at the slow corner.
+# eco_buffer_reach. The reach is sized for a one-fold buffer, the weakest that the clusters may
+# hold, whose 0.3 pF load limit it meets with the 20% margin of the flow's own repair.
 set eco_max_span 350.0
-set eco_buffer_reach 1200.0
+set eco_buffer_reach 1000.0
 
 # Spares that timing has turned down, by name
 set eco_skip {}
