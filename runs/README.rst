@@ -231,3 +231,23 @@ beside this file.
      - -
      - 54.8%
      - ``spares-3.rst``
+   * - eco-eco1
+     - 4aa6b07, A0 of f042c8b
+     - ECO1 GDS, sign-off groups
+     - +0.737
+     - 0
+     - +0.227 (fast +0.064)
+     - -
+     - 0
+     - as A0
+     - ``eco-eco1.rst``
+   * - eco-a1
+     - 4aa6b07, A0 of f042c8b
+     - A1 GDS, sign-off groups
+     - +0.737
+     - 0
+     - +0.227 (fast +0.064)
+     - -
+     - 0
+     - as A0
+     - ``eco-a1.rst``
