@@ -468,6 +468,21 @@ byte combine unit keeps a clamp net qualified by the byte being added and
 written, and the status bit has a kept holding flop on an ungated clock leaf.
 In A0 that bit reads 0.
 
+You build the revision in two stages on the routed A0 database, ``make eco1``
+for change 1 and ``make a1`` for change 2 on top of it, and ``make
+equiv-eco1`` and ``make equiv-a1`` prove each netlist equal to the synthesized
+netlist of its patched RTL. Each stage finds its registers and kept nets by
+name, takes for each new gate the free spare of that kind nearest the pins it
+joins, changes pins only, and routes again only the nets that it touched. In
+change 1 a nor2 and an inverter form ``first`` or ``lost_first``, and a spare
+copy of the gate through which ``first`` enters the fresh register's own logic
+reads it, so the captured header keeps ``first`` alone. In change 2 each
+bank's flag is a spare flop that takes
+a21oi(nor2(c0, c1), nor2(c2, c3), inv(valid)). A tree of nor2 and nand2
+gathers the eight flags, and nand2(inv(``status_reserved_next``), the tree's
+NOR) feeds the status flop, so that a set wins over a clear. A new wire longer
+than 350 um is led through a spare buffer.
+
 Size
 ----
 
