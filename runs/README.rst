@@ -232,7 +232,7 @@ beside this file.
      - 54.8%
      - ``spares-3.rst``
    * - eco-eco1
-     - 4aa6b07, A0 of f042c8b
+     - 4aa6b07, A0 DEF ecdfcfa3
      - ECO1 GDS, sign-off groups
      - +0.737
      - 0
@@ -242,7 +242,7 @@ beside this file.
      - as A0
      - ``eco-eco1.rst``
    * - eco-a1
-     - 4aa6b07, A0 of f042c8b
+     - 4aa6b07, A0 DEF ecdfcfa3
      - A1 GDS, sign-off groups
      - +0.737
      - 0

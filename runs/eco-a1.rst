@@ -5,7 +5,7 @@ Run ``eco-a1`` applies change 2 of revision A1 (the sticky saturation flag on
 STATUS bit 8) to the ECO1 database of run ``eco-eco1`` with ``make a1``, and
 proves the result with ``make equiv-a1``. Like ECO1 it was developed on a
 copy of the ``route-7`` layout and then run unchanged on the A0 layout rebuilt
-with the staggered spare clusters (``build/flow/final.def``, SHA-256 starting
+with the new spare clusters (``build/flow/final.def``, SHA-256 starting
 ecdfcfa37c62e5e3). The figures below are from that second run.
 
 What the stage did

@@ -4,8 +4,9 @@ ECO1 on the routed A0 layout
 Run ``eco-eco1`` applies change 1 of revision A1 (``lost_first`` joins
 ``fresh``) to the routed A0 database with ``make eco1``, and proves the result
 with ``make equiv-eco1``. It was developed on a copy of the A0 layout of run
-``route-7`` and then run unchanged on the A0 layout rebuilt with the staggered
-spare clusters of commit f042c8b (``build/flow/final.def``, SHA-256 starting
+``route-7`` and then run unchanged on the A0 layout rebuilt with the new spare
+clusters, each of one high tie, an inverter, a nand2, a nor2, an a21oi, a
+one-fold buffer and a scan flop (``build/flow/final.def``, SHA-256 starting
 ecdfcfa37c62e5e3). The figures below are from that second run.
 
 What the stage did
