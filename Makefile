@@ -128,7 +128,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/14_fill.odb $(FLOW_DIR)/final.def flow/stream
 	  -rd tech_file=$(GDS_TECH) -rd lef_files="$(TECH_LEF) $(STD_LEF) $(SRAM_LEF)" -rd cell_gds="$(CELL_GDS)" \
 	  > $(FLOW_DIR)/logs/stream_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/stream_gds.log; rm -f $@; exit 1; }
 	klayout -zz -r scripts/check_gds.py -rd gds_file=$@ -rd top=$(TOP) > $(FLOW_DIR)/logs/check_gds.log 2>&1; \
-	  status=$$?; cat $(FLOW_DIR)/logs/check_gds.log; test $$status -eq 0 || { rm -f $@; exit 1; }
+	  status=$$?; cat $(FLOW_DIR)/logs/check_gds.log; test $$status -eq 0 && grep -q "^check_gds: PASS" $(FLOW_DIR)/logs/check_gds.log || { rm -f $@; exit 1; }
 
 # Timing of the routed design in each mode at each corner, one session each
 TIMING_RUNS := func_slow func_fast shift_slow shift_fast

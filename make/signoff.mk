@@ -50,6 +50,7 @@ own-checks-$(1): layout-$(1)
 	grep "FAIL\|signal nets\|check_route" $$$$flow/logs/signoff_check_route_layers.log | tail -5; \
 	echo "== nothing on TopMetal2 in $$$$flow/final.gds"; \
 	klayout -zz -r scripts/check_gds.py -rd gds_file=$$$$flow/final.gds -rd top=$(TOP) > $$$$flow/logs/signoff_check_gds.log 2>&1 || status=1; \
+	grep -q "^check_gds: PASS" $$$$flow/logs/signoff_check_gds.log || status=1; \
 	tail -3 $$$$flow/logs/signoff_check_gds.log; \
 	test $$$$status -eq 0 || { echo "FAIL: an own check failed on $$$$flow"; exit 1; }
 	$(MAKE) --no-print-directory scan-sim FLOW_DIR=$(revision_flow_$(1))

@@ -231,6 +231,26 @@ beside this file.
      - -
      - 54.8%
      - ``spares-3.rst``
+   * - route-8
+     - 24764ad
+     - GDS
+     - +0.795
+     - 0
+     - +0.219 (fast +0.069)
+     - 0
+     - 0
+     - 55.5%
+     - ``route-8.rst``
+   * - signoff-5
+     - 24764ad
+     - whole sign-off, PASS
+     - +0.740
+     - 0
+     - +0.092
+     - -
+     - 0
+     - 55.5%
+     - ``signoff-5.rst``
    * - eco-eco1
      - 4aa6b07, A0 DEF ecdfcfa3
      - ECO1 GDS, sign-off groups

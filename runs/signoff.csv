@@ -1,16 +1,16 @@
 name,figure,value
 harq_combiner,bench_frame_msps,836.2
 harq_combiner,bench_peak_msps,848.1
-harq_combiner,cell_area_um2,586844
+harq_combiner,cell_area_um2,567158
 harq_combiner,core_area_um2,1.49272e+06
 harq_combiner,die_area_um2,4.93306e+06
 harq_combiner,excepted_endpoints,12264
 harq_combiner,exceptions,13
-harq_combiner,hold_slack_ns,0.097173
+harq_combiner,hold_slack_ns,0.092067
 harq_combiner,max_delays_ns,9.433
 harq_combiner,period_ns,9.433
-harq_combiner,power_mw,36.8859
-harq_combiner,setup_slack_ns,0.781703
+harq_combiner,power_mw,35.8402
+harq_combiner,setup_slack_ns,0.74046
 harq_combiner,synth_cells,24369
-harq_combiner,timed_endpoints,29430
-harq_combiner,wire_length_um,2.22184e+06
+harq_combiner,timed_endpoints,29180
+harq_combiner,wire_length_um,2.23031e+06

@@ -21,7 +21,8 @@ layout = db.Layout()
 layout.read(gds_file)
 top_cell = layout.cell(top)
 if top_cell is None:
-    raise SystemExit(f"FAIL: no cell {top} in {gds_file}")
+    print(f"FAIL: no cell {top} in {gds_file}")
+    raise SystemExit(1)
 
 
 def region(layer, datatypes=None):
