@@ -6,8 +6,8 @@ part in it and had only the requirements and the plan. Each worked concrete
 cases through it and reported the faults that it could show. The plan was then
 fixed. A second reading of the plan, against the requirements, found three
 more cases (C1 to C3). The model checking of the ring protocol and of the
-combine pipeline added its own findings (M rows), and so did the verification
-of revision A1 (E rows). This table keeps the result, with the test or run
+combine pipeline added its own findings (M rows), the closure of revision A0
+found more (P rows), and so did the verification of revision A1 (E rows). This table keeps the result, with the test or run
 that covers each row.
 
 Severity is high where the decoder would get wrong values with no error, medium
@@ -160,6 +160,70 @@ low where it costs margin only.
      - Decisions written into the specification: the in-flight table's
        entries and the bytes a beat does not carry.
      - ``make model``
+   * - P1
+     - The first A0 layout laid whole spare clusters on a square lattice
+       sized on the cluster's centre: 264 gate clusters with a mux and a
+       four-fold buffer, 7.04% of cell area, with the worst row point 51.6 um
+       from its nearest spare against 60 um allowed. Rows at the east end
+       that hold no logic needed spares of their own.
+     - medium
+     - Staggered lines of clusters along each strip of rows, spaced on each
+       cell's own centre; one cluster of INV, NAND2, NOR2, A21OI, a one-fold
+       buffer, a high tie and the scan flop; no rows beyond the channel at the
+       east end. The specification derives the floor of 3.0% that 60 um
+       coverage of these rows sets; the share stays open at that floor.
+     - runs ``spares-1`` to ``spares-3`` (4.60%, 3.36%, 3.24% placed) and
+       ``route-8`` (3.06% routed, 59.8 um); the spare check, seen to fail on a
+       tie cell moved 200 um and on one swapped to the low level
+   * - P2
+     - Two outcomes of the interface where requests meet had no test: a
+       counter write in the core cycle of a discard, and a ``LAST_DROP_LO``
+       read in the cycle of a discarded header.
+     - low
+     - None needed in the RTL: both outcomes were as stated.
+     - bench run ``test=headers``: three sweeps of a discard over 16 core
+       cycles around the access, the same-cycle point placed by a read; four
+       mutated copies of ``harq_regs`` fail at that point
+   * - P3
+     - The handed-off SDC sourced the sign-off command's helper file and
+       called its procedure for the port budgets, which chip integration does
+       not have.
+     - medium
+     - The hand-off writes each mode's port budgets as plain delays on the
+       reference register that the routed block has.
+     - run ``handoff-sdc``: a fresh timing session with only the kit, the
+       netlist and the SPEF reads each SDC and matches the flow's worst
+       slack within 0.094 ns; seen to fail on a changed budget, an unknown
+       port and the old SDC
+   * - P4
+     - With the east-end rows gone, ``scan_in[5]`` reached its delay cell on
+       Metal5 with an antenna ratio of 1,292 against 200. The port nets are
+       dont_touch, so the repair added no diode and the flow stopped.
+     - medium
+     - The antenna stage lifts dont_touch from the port nets for the repair
+       alone.
+     - run ``route-8``: no antenna violation; sign-off ``antenna`` and
+       ``drc`` in ``signoff-5``
+   * - P5
+     - The own layer check walked every routed wire through the database and
+       needed over 20 GB on the routed block. ``check_gds.py`` exited 0 when
+       the top cell was missing.
+     - low
+     - The routed layers are read from the DEF (signal wires and vias on
+       Metal1 to Metal5 only), and ``make`` asks for each GDS check's PASS
+       line.
+     - ``make signoff`` (own checks); the DEF check seen to fail on a signal
+       wire on TopMetal1 and a via to TopMetal1, the GDS check on a missing
+       top cell
+   * - P6
+     - The flow's final timing reads the SDC before the SPEF, so the port
+       budgets' reference register is picked on unwired clock arrivals. The
+       flow's figures then differ from a session that reads the SPEF first
+       by up to 0.06 ns at the ports.
+     - low
+     - Sign-off and the hand-off read the SPEF first. The flow's own figure
+       is used only to steer the layout.
+     - run ``handoff-sdc``, which compares the two within 0.094 ns
    * - E1
      - The A0 bench gives every header random reserved bits. With change 1,
        bit 32 is ``lost_first``, so about half the bursts of the A0 runs
@@ -202,3 +266,14 @@ low where it costs margin only.
        base layers, placement, clock trees, ports, pins and outline.
      - a copy of the A0 DEF with one Metal2 wire moved: the check fails with
        Metal2 listed and passes with the A1 list, counting one rerouted net
+   * - E5
+     - The spare clusters of the final A0 layout carry one-fold buffers, and
+       the A1 flag tree joins banks up to 2.3 mm apart. A one-fold gate
+       driving such a net alone breaks the slew limit.
+     - medium
+     - The ECO leads every new net longer than 350 um through the spare
+       buffer nearest its driver, with a buffer for each further 1,000 um.
+       Two A1 nets (493 um and 929 um) take one each.
+     - run ``eco-a1``: the 929 um net at 0.20 pF of 0.30 pF and a 1.03 ns
+       slew; sign-off ``electrical`` and ``slack`` of
+       ``harq_combiner_a1``
