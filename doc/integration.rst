@@ -9,7 +9,7 @@ each copy and what it can rely on. Ports and registers are in
 Placement and pins
 ------------------
 
-The block is a rectangle of 3129.6 x 1576.3 um (run ``route-7``), to be
+The block is a rectangle of 3129.6 x 1576.3 um (run ``route-8``), to be
 placed with its long side west to east. Its signal pins are on Metal2 at the
 north and south edges and on Metal3 at the west and east edges:
 
@@ -33,8 +33,8 @@ Power
 The block's supply pins are its TopMetal1 stripes, ``VDD`` and ``VSS``, which
 run north to south over the whole block. Join them from the chip's TopMetal2
 grid, which must cross every stripe. The block draws nothing on TopMetal2,
-and signals stay on Metal1 to Metal5. Static drop inside the block is 0.20%
-on VDD and 0.21% on VSS when every stripe is fed (run ``signoff-4``), so
+and signals stay on Metal1 to Metal5. Static drop inside the block is 0.17%
+on VDD and 0.14% on VSS when every stripe is fed (run ``signoff-5``), so
 almost all of the 3% budget is left to the chip's grid.
 
 Clocks, resets and timing
@@ -65,6 +65,44 @@ Eight chains: ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 6 on
 ``clk_core`` and chain 7 on ``clk_ring``. Shift with ``scan_en`` = 1 and
 ``scan_mode`` = 1 and both clocks at 25 MHz. In functional mode tie
 ``scan_en`` and ``scan_mode`` low.
+
+Revisions
+---------
+
+Three revisions of the block are built from one routed A0 database. ECO1 and
+A1 differ from A0 only on Metal1 to Metal5 and Via1 to Via4: the cells, their
+places, the clock trees, the fill, the pins and the outline are those of A0,
+so the block's LEF, pin positions, power stripes and footprint are the same in
+all three. Each ECO uses spare cells that A0 already carries.
+
+========  ===============================================  =====================================
+revision  what it is                                       seen at the ports and registers
+========  ===============================================  =====================================
+A0        first stepping                                   header bits 47:32 reserved;
+                                                           ``STATUS`` bit 8 reads 0
+ECO1      A0 with change 1: header bit 32 is               a burst with ``lost_first`` = 1 is
+          ``lost_first``                                   fresh: its first L values overwrite
+A1        ECO1 with change 2: ``STATUS`` bit 8 is a        as ECO1, and ``STATUS`` bit 8 is
+          sticky saturation flag                           set by a clamp in an added byte and
+                                                           cleared by writing 1
+========  ===============================================  =====================================
+
+No port is added, removed or moved, and no register address changes. With
+``lost_first`` = 0 in every header, ECO1 and A1 behave exactly as A0, and
+software that never writes bit 8 of ``STATUS`` sees A1 as ECO1 apart from
+that bit. The full behaviour is in ``doc/interface.rst`` of each revision's
+patched documents (``make sources-eco1``, ``make sources-a1``), and the
+patches themselves are in ``eco/``.
+
+Choose ECO1 for the next stepping unless the saturation flag has been
+approved. Change 1 is wanted in the next stepping and stands alone in ECO1.
+Change 2 is a diagnostics request still awaiting approval. A1 carries both,
+and its sign-off covers both together. Each revision has its own sign-off
+configuration (``signoff/harq_combiner.toml``, ``_eco1.toml``, ``_a1.toml``),
+its own views (below) and its own spare-cell map (``doc/spare_map_a0.rst``,
+``doc/spare_map_eco1.rst``, ``doc/spare_map_a1.rst``). A layer comparison with
+the A0 GDS (``make compare-eco1``, ``make compare-a1``) shows that only the
+metal and via layers named above differ.
 
 Views
 -----
