@@ -64,6 +64,10 @@ signoff-$(1): signoff-run-$(1) own-checks-$(1) $(if $(filter-out a0,$(1)),compar
 endef
 $(foreach revision,a0 eco1 a1,$(eval $(call signoff_rules,$(revision))))
 
+# The layer comparison reads the revision's GDS, so it waits for the layout
+compare-eco1: layout-eco1
+compare-a1: layout-a1
+
 signoff: $(addprefix signoff-,$(SIGNOFF_REVISIONS))
 	@echo "SIGNED OFF: $(SIGNOFF_REVISIONS)"
 
