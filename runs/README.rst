@@ -271,3 +271,23 @@ beside this file.
      - 0
      - as A0
      - ``eco-a1.rst``
+   * - signoff-eco1-1
+     - 4aa6b07 on route-8
+     - whole sign-off of ECO1, PASS
+     - +0.740
+     - 0
+     - +0.092
+     - -
+     - 0
+     - as A0
+     - ``signoff-eco-1.rst``
+   * - signoff-a1-1
+     - 4aa6b07 on route-8
+     - whole sign-off of A1, PASS
+     - +0.741
+     - 0
+     - +0.092
+     - -
+     - 0
+     - as A0
+     - ``signoff-eco-1.rst``

@@ -14,3 +14,33 @@ harq_combiner,setup_slack_ns,0.74046
 harq_combiner,synth_cells,24369
 harq_combiner,timed_endpoints,29180
 harq_combiner,wire_length_um,2.23031e+06
+harq_combiner_a1,bench_frame_msps,836.2
+harq_combiner_a1,bench_peak_msps,848.1
+harq_combiner_a1,cell_area_um2,567158
+harq_combiner_a1,core_area_um2,1.49272e+06
+harq_combiner_a1,die_area_um2,4.93306e+06
+harq_combiner_a1,excepted_endpoints,12264
+harq_combiner_a1,exceptions,13
+harq_combiner_a1,hold_slack_ns,0.09234
+harq_combiner_a1,max_delays_ns,9.433
+harq_combiner_a1,period_ns,9.433
+harq_combiner_a1,power_mw,35.8787
+harq_combiner_a1,setup_slack_ns,0.740524
+harq_combiner_a1,synth_cells,24349
+harq_combiner_a1,timed_endpoints,29196
+harq_combiner_a1,wire_length_um,2.23869e+06
+harq_combiner_eco1,bench_frame_msps,836.2
+harq_combiner_eco1,bench_peak_msps,848.1
+harq_combiner_eco1,cell_area_um2,567158
+harq_combiner_eco1,core_area_um2,1.49272e+06
+harq_combiner_eco1,die_area_um2,4.93306e+06
+harq_combiner_eco1,excepted_endpoints,12264
+harq_combiner_eco1,exceptions,13
+harq_combiner_eco1,hold_slack_ns,0.092067
+harq_combiner_eco1,max_delays_ns,9.433
+harq_combiner_eco1,period_ns,9.433
+harq_combiner_eco1,power_mw,35.8454
+harq_combiner_eco1,setup_slack_ns,0.74046
+harq_combiner_eco1,synth_cells,24359
+harq_combiner_eco1,timed_endpoints,29180
+harq_combiner_eco1,wire_length_um,2.23065e+06
