@@ -291,3 +291,13 @@ beside this file.
      - 0
      - as A0
      - ``signoff-eco-1.rst``
+   * - release-1
+     - 61e3007, clean checkout
+     - make signoff of A0, ECO1 and A1, PASS
+     - +0.740
+     - 0
+     - +0.092
+     - -
+     - 0
+     - 55.5%
+     - ``release-1.rst``
