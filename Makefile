@@ -1,9 +1,22 @@
 # harq_combiner build
 
 TOP := harq_combiner
-FLOW_DIR ?= build/flow
 THREADS ?= 4
-export THREADS FLOW_DIR TOP
+
+# Outline: A0's (the default) or the compact derivative's. The one variable selects the outline's
+# settings in the flow (flow/settings.tcl) and the folder that its layout and revisions build in.
+OUTLINE ?= a0
+outline_root_a0 := build
+outline_root_compact := build/compact
+BUILD_ROOT := $(outline_root_$(OUTLINE))
+ifeq ($(BUILD_ROOT),)
+$(error OUTLINE is a0 or compact, not '$(OUTLINE)')
+endif
+FLOW_DIR ?= $(BUILD_ROOT)/flow
+ifneq ($(patsubst $(BUILD_ROOT)/%,,$(FLOW_DIR))$(if $(filter a0,$(OUTLINE)),$(filter build/compact/%,$(FLOW_DIR))),)
+$(error FLOW_DIR $(FLOW_DIR) lies outside the folder of outline $(OUTLINE))
+endif
+export THREADS FLOW_DIR TOP OUTLINE
 
 # Design sources as the RTL lists them
 DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || sed 's/\#.*//' rtl/files.f)
@@ -35,7 +48,7 @@ export FLOW_SDC := constraints/flow.sdc
 export SIGNOFF_SDC_DIR := /opt/signoff
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: all place route handoff clocks-report ir-drop layout-images ci-flow ci-constraints check-floorplan equiv early clean FORCE
+.PHONY: all place route handoff check-floorplan-bars clocks-report ir-drop layout-images ci-flow ci-constraints check-floorplan equiv early clean FORCE
 all: place
 
 include tools/flow.mk
@@ -62,7 +75,7 @@ $(FLOW_DIR)/synth.stamp: FORCE
 
 # Layout stages, each from the database of the one before
 $(FLOW_DIR)/2_floorplan.stamp: $(FLOW_DIR)/synth.stamp FORCE
-	$(call stamp,$< flow/floorplan.tcl $(FLOW_COMMON) $(SDC_FILES))
+	$(call stamp,$< flow/floorplan.tcl $(FLOW_COMMON) $(SDC_FILES),$(OUTLINE))
 $(FLOW_DIR)/3_scan_swap.stamp: $(FLOW_DIR)/2_floorplan.stamp FORCE
 	$(call stamp,$< flow/scan_swap.tcl $(FLOW_COMMON))
 $(FLOW_DIR)/4_power_grid.stamp: $(FLOW_DIR)/3_scan_swap.stamp FORCE
@@ -176,6 +189,24 @@ check-floorplan: $(FLOW_DIR)/8_place.odb
 	  CHECK_DEF=$(FLOW_DIR)/8_place.def openroad -no_splash -exit scripts/check_$$check.tcl > $(FLOW_DIR)/logs/check_$$check.log 2>&1 || status=1; \
 	  grep -v "^\[INFO\|^$$" $(FLOW_DIR)/logs/check_$$check.log | tail -25; \
 	done; exit $$status
+
+# The floorplan check's bars by outline: each routed outline passes with its own bars and fails
+# with the other's, on aspect and utilization alike.
+BARS_DEF_a0 ?= build/flow/final.def
+BARS_DEF_compact ?= build/compact/flow/final.def
+check-floorplan-bars:
+	@mkdir -p build/bars; status=0; \
+	for layout in a0 compact; do for bars in a0 compact; do \
+	  log=build/bars/$$layout.$$bars.log; def=$(BARS_DEF_a0); test $$layout = a0 || def=$(BARS_DEF_compact); \
+	  OUTLINE=$$bars CHECK_DEF=$$def openroad -no_splash -exit scripts/check_floorplan.tcl > $$log 2>&1; \
+	  result=$$?; \
+	  if [ $$layout = $$bars ]; then want=0; else want=1; fi; \
+	  if [ $$want = 0 ]; then grep -q "^check_floorplan: PASS" $$log && test $$result -eq 0 || { status=1; echo "WRONG: $$layout with its own bars failed"; }; \
+	  else test $$result -ne 0 && grep -q "^FAIL: aspect ratio .* of outline $$bars" $$log && grep -q "^FAIL: utilization .* of outline $$bars" $$log \
+	    || { status=1; echo "WRONG: $$layout passed the bars of $$bars"; }; fi; \
+	  echo "layout $$layout, bars $$bars: $$(grep '^check_floorplan\|^FAIL' $$log | tr '\n' ' ')"; \
+	done; done; \
+	test $$status -eq 0 && echo "check-floorplan-bars: PASS" || { echo "check-floorplan-bars: FAIL"; exit 1; }
 
 # Insertion delay and skew of each clock at each corner, registers and SRAMs apart
 CLOCK_DEF ?= $(FLOW_DIR)/final.def

@@ -51,6 +51,12 @@ for {set round 0} {$round < 4} {incr round} {
             $core_width $core_height {*}$frozen_core_um]
         lassign $frozen_core_um core_width core_height
     }
+    # The compact outline: the core is as high as the two macro rows and the channel between them
+    if {[info exists macro_rows_on_core_edge] && $macro_rows_on_core_edge} {
+        set core_width $core_width_um
+        set core_height [expr {2 * $macro_height + [snap $channel_height $row_height]}]
+        puts [format "outline of the macro rows on the core edge: %.2f x %.2f um" $core_width $core_height]
+    }
 
     # Macro rows face each other across the channel, with their ends in line.
     set row_span [expr {4 * $macro_width + 3 * $macro_gap}]

@@ -4,8 +4,36 @@
 set utilization 0.53
 set aspect_ratio 2.0
 
-# Core outline frozen at RTL freeze, from 53% utilization of the frozen netlist (run route-5)
-set frozen_core_um {3109.44 1553.58}
+# Outline
+# One netlist, two outlines, chosen by OUTLINE in the environment (make's variable of that name):
+# A0's, frozen at RTL freeze, and the compact derivative's, which the specification derives in its
+# section on the derivative. Each outline's bars for the floorplan check stand beside it: aspect is
+# the core's width over its height, utilization the cells and macros over the core's area.
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "a0"}]
+switch -- $outline {
+    a0 {
+        # Core outline frozen at RTL freeze, from 53% utilization of the frozen netlist (run route-5)
+        set frozen_core_um {3109.44 1553.58}
+        set outline_bars {aspect {1.8 2.2} utilization {0.525 0.65}}
+        set outline_place_options {}
+    }
+    compact {
+        # The macro rows on the core's north and south edges, with no band beyond them, and A0's
+        # core width, so that the end columns, rows, spares and pins keep A0's places across
+        set frozen_core_um {}
+        set macro_rows_on_core_edge 1
+        set core_width_um 3109.44
+        set outline_bars {aspect {2.8 3.2} utilization {0.78 0.90}}
+        # On this outline the spreading ended after three looks at the routes, with the top 5% of
+        # vertical demand at 0.92 of the target, where A0's took five to 0.78, and global routing
+        # then missed one Metal4 track in the channel (run compact-1). The placer looks at the
+        # routes from an overflow of 0.25 here, for more rounds of swelling before it ends at 0.1.
+        set outline_place_options {-routability_check_overflow 0.5}
+    }
+    default {
+        error "outline '$outline' is neither a0 nor compact"
+    }
+}
 set core_margin_x 10.08
 set core_margin_y 11.34
 set channel_height 260.0
@@ -89,6 +117,9 @@ set cap_margin 20
 set route_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
+# Buffer for a port net whose antenna the diodes could not mend; it drives up to a millimetre of
+# Metal5 along the channel.
+set antenna_port_buffer sg13g2_buf_4
 
 # Fill
 # Plain fill cells only, since the decap cells break the kit's rule M1.b.

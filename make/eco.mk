@@ -1,12 +1,14 @@
 # Metal-only revisions ECO1 and A1
 
-# ECO1 is change 1 on the routed A0 database, and A1 is change 2 on the ECO1 database. Each
+# ECO1 is change 1 on the routed A0 database, and A1 is change 2 on the ECO1 database. Both build
+# under the folder of the outline (OUTLINE): build/eco1 and build/a1 for A0's, build/compact/eco1
+# and build/compact/a1 for the compact derivative's. Each
 # revision is synthesized from its own patched sources with the A0 synthesis script, which gives
 # the reference of its equivalence check. The A0 database is taken as it stands and never rebuilt
 # from here.
-A0_DIR ?= build/flow
+A0_DIR ?= $(BUILD_ROOT)/flow
 ECO_REVISIONS := eco1 a1
-eco_flow = build/$(1)/flow
+eco_flow = $(BUILD_ROOT)/$(1)/flow
 eco_design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' build/$(1)/src/design.json)
 
 ECO_BASE_eco1 = $(A0_DIR)/final.odb

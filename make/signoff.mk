@@ -2,10 +2,13 @@
 
 # make signoff rebuilds each revision to GDS at the pinned thread count, runs the whole sign-off
 # of its configuration, then the project's own checks that the sign-off does not make, and for the
-# ECO revisions the layer comparison with A0. Only a verdict of SIGNOFF PASS passes.
+# ECO revisions the layer comparison with A0. A0, ECO1 and A1 must also be the layouts of release
+# 1.0, by the hashes that run release-1 left in runs/release-1.layouts. Only a verdict of SIGNOFF
+# PASS passes. The compact derivative is A0's netlist on its own outline (OUTLINE=compact).
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-SIGNOFF_REVISIONS ?= a0 eco1 a1
+SIGNOFF_REVISIONS ?= a0 eco1 a1 compact
+RELEASED_LAYOUTS := runs/release-1.layouts
 
 revision_flow_a0 := build/flow
 revision_flow_eco1 := build/eco1/flow
@@ -19,6 +22,17 @@ revision_layout_a1 := a1
 revision_design_a0 := design.json
 revision_design_eco1 = build/eco1/src/design.json
 revision_design_a1 = build/a1/src/design.json
+revision_flow_compact := build/compact/flow
+revision_config_compact := harq_combiner_compact
+revision_layout_compact := route
+revision_design_compact := design.json
+# Outline of each revision, for its layout and the floorplan check's bars
+revision_outline_a0 := a0
+revision_outline_eco1 := a0
+revision_outline_a1 := a0
+revision_outline_compact := compact
+# Sub-makes inherit FLOW_DIR from this one, so each names its own
+revision_make = OUTLINE=$(revision_outline_$(1)) FLOW_DIR=$(revision_flow_$(1))
 
 # check_layers walks every wire in the database and needs over 20 GB on the routed block, so the
 # routed layers are read from the DEF instead.
@@ -35,14 +49,14 @@ signoff-run-$(1): layout-$(1)
 	  || { grep -i "fail\|error" build/signoff/$(revision_config_$(1)).log | head -20; echo "FAIL: $(revision_config_$(1)) is not signed off"; exit 1; }
 
 layout-$(1): $(if $(filter eco1,$(1)),layout-a0)$(if $(filter a1,$(1)),layout-eco1)
-	$(MAKE) $(revision_layout_$(1))
+	$(MAKE) OUTLINE=$(revision_outline_$(1)) $(if $(filter compact,$(1)),FLOW_DIR=$(revision_flow_$(1))) $(revision_layout_$(1))
 
 # Own checks on the routed revision
 own-checks-$(1): layout-$(1)
 	@flow=$(revision_flow_$(1)); status=0; mkdir -p $$$$flow/logs $$$$flow/reports; \
 	for check in $(LAYOUT_CHECKS); do \
 	  echo "== check_$$$$check on $$$$flow/final.def"; \
-	  CHECK_DEF=$$$$flow/final.def openroad -no_splash -exit scripts/check_$$$$check.tcl > $$$$flow/logs/signoff_check_$$$$check.log 2>&1 || status=1; \
+	  OUTLINE=$(revision_outline_$(1)) CHECK_DEF=$$$$flow/final.def openroad -no_splash -exit scripts/check_$$$$check.tcl > $$$$flow/logs/signoff_check_$$$$check.log 2>&1 || status=1; \
 	  grep -v "^\[INFO\|^$$$$" $$$$flow/logs/signoff_check_$$$$check.log | tail -12; \
 	done; \
 	echo "== route layers of $$$$flow/final.def"; \
@@ -53,16 +67,21 @@ own-checks-$(1): layout-$(1)
 	grep -q "^check_gds: PASS" $$$$flow/logs/signoff_check_gds.log || status=1; \
 	tail -3 $$$$flow/logs/signoff_check_gds.log; \
 	test $$$$status -eq 0 || { echo "FAIL: an own check failed on $$$$flow"; exit 1; }
-	$(MAKE) --no-print-directory scan-sim FLOW_DIR=$(revision_flow_$(1))
-	$(MAKE) --no-print-directory xcheck FLOW_DIR=$(revision_flow_$(1)) XCHECK_NETLIST=$(revision_flow_$(1))/final.v \
+	$(MAKE) --no-print-directory scan-sim $(call revision_make,$(1))
+	$(MAKE) --no-print-directory xcheck $(call revision_make,$(1)) XCHECK_NETLIST=$(revision_flow_$(1))/final.v \
 	  DESIGN_FILES="$$$$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(revision_design_$(1)))"
-	$(MAKE) --no-print-directory clocks-report FLOW_DIR=$(revision_flow_$(1)) CLOCK_DEF=$(revision_flow_$(1))/final.def
+	$(MAKE) --no-print-directory clocks-report $(call revision_make,$(1)) CLOCK_DEF=$(revision_flow_$(1))/final.def
 
-signoff-$(1): signoff-run-$(1) own-checks-$(1) $(if $(filter-out a0,$(1)),compare-$(1))
+# The released revisions' layouts against release 1.0
+held-$(1): layout-$(1)
+	@echo "== $(1) against the layouts of release 1.0"
+	python3 scripts/layout_hash.py check $(RELEASED_LAYOUTS) . $(revision_flow_$(1))/
 
-.PHONY: signoff-run-$(1) layout-$(1) own-checks-$(1) signoff-$(1)
+signoff-$(1): signoff-run-$(1) own-checks-$(1) $(if $(filter eco1 a1,$(1)),compare-$(1)) $(if $(filter compact,$(1)),,held-$(1))
+
+.PHONY: signoff-run-$(1) layout-$(1) own-checks-$(1) held-$(1) signoff-$(1)
 endef
-$(foreach revision,a0 eco1 a1,$(eval $(call signoff_rules,$(revision))))
+$(foreach revision,a0 eco1 a1 compact,$(eval $(call signoff_rules,$(revision))))
 
 # The layer comparison reads the revision's GDS, so it waits for the layout
 compare-eco1: layout-eco1
@@ -72,3 +91,9 @@ signoff: $(addprefix signoff-,$(SIGNOFF_REVISIONS))
 	@echo "SIGNED OFF: $(SIGNOFF_REVISIONS)"
 
 .PHONY: signoff
+
+# The hash check on edited copies of a small layout: a changed date passes, any other edit fails
+layout-hash-selftest:
+	python3 scripts/layout_hash_cases.py tests/cases/layout_hash.txt build/layout_hash_selftest
+
+.PHONY: layout-hash-selftest

@@ -28,11 +28,20 @@ foreach inst [$block getInsts] {
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "core %.2f x %.2f um, aspect %.2f" $core_width $core_height $aspect]
 puts [format "cells %.0f um2, macros %.0f um2, utilization %.1f%%" $cell_area $macro_area [expr {100 * $utilization}]]
-if {$aspect < 1.8 || $aspect > 2.2} {
-    fail [format "aspect ratio %.2f is not about 2:1" $aspect]
+# Bars of the outline named by OUTLINE, from the flow's settings
+lassign [dict get $outline_bars aspect] aspect_min aspect_max
+lassign [dict get $outline_bars utilization] utilization_min utilization_max
+puts [format "outline %s: aspect %.2f to %.2f, utilization %.1f%% to %.1f%%" $outline $aspect_min $aspect_max \
+    [expr {100 * $utilization_min}] [expr {100 * $utilization_max}]]
+if {$core_width <= $core_height} {
+    fail [format "the long side runs south to north (%.2f x %.2f um)" $core_width $core_height]
 }
-if {$utilization < 0.525 || $utilization > 0.65} {
-    fail [format "utilization %.1f%% lies outside 52.5%% to 65%%" [expr {100 * $utilization}]]
+if {$aspect < $aspect_min || $aspect > $aspect_max} {
+    fail [format "aspect ratio %.2f lies outside %.2f to %.2f of outline %s" $aspect $aspect_min $aspect_max $outline]
+}
+if {$utilization < $utilization_min || $utilization > $utilization_max} {
+    fail [format "utilization %.1f%% lies outside %.1f%% to %.1f%% of outline %s" [expr {100 * $utilization}] \
+        [expr {100 * $utilization_min}] [expr {100 * $utilization_max}] $outline]
 }
 
 # Macros: eight, fixed, inside the core, on the manufacturing grid, apart, facing the channel
