@@ -192,6 +192,51 @@ proc new_net {name} {
     return $net
 }
 
+# Net that carries a net's signal and can take one more load within the fanout limit of 8
+# The net itself while it has room. A net at the limit hands the load to the net of its buffer
+# tree (from its source down through buffers, so every net of it carries the same value) that has
+# room and whose driver lies nearest the point; with none, the net itself, and the fanout check
+# then stops the stage.
+proc net_with_room {net point} {
+    if {[llength [net_loads $net]] < 8} {
+        return $net
+    }
+    set best ""
+    set best_distance 0
+    set seen [dict create]
+    set front [list [buffered_source $net]]
+    while {[llength $front]} {
+        set next {}
+        foreach candidate $front {
+            if {[dict exists $seen [$candidate getName]]} continue
+            dict set seen [$candidate getName] 1
+            set loads [net_loads $candidate]
+            if {[llength $loads] < 8 && [net_driver $candidate] ne ""} {
+                set d [distance [net_point $candidate] $point]
+                if {$best eq "" || $d < $best_distance} {
+                    set best $candidate
+                    set best_distance $d
+                }
+            }
+            foreach load $loads {
+                set inst [$load getInst]
+                if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]] && ![regexp {^spare_} [$inst getName]]} {
+                    set output [gate_output $inst]
+                    if {$output ne "" && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    if {$best eq ""} {
+        return $net
+    }
+    puts [format "net %s is at the fanout limit; %s carries its value, %.1f um away" [$net getName] [$best getName] $best_distance]
+    return $best
+}
+
 # Wire a spare gate: inputs by pin name, output onto a new net
 proc wire_gate {inst inputs output_name} {
     dict for {pin net} $inputs {
@@ -199,7 +244,7 @@ proc wire_gate {inst inputs output_name} {
         if {$iterm eq "NULL"} {
             error "[$inst getName] has no pin $pin"
         }
-        rewire $iterm $net
+        rewire $iterm [net_with_room $net [inst_point $inst]]
     }
     set output [new_net $output_name]
     foreach iterm [$inst getITerms] {
