@@ -71,3 +71,10 @@ $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_synth_rules,$(revision))))
 $(foreach revision,$(ECO_REVISIONS),$(if $(filter $(call eco_flow,$(revision)),$(FLOW_DIR)),,$(eval $(call eco_layout_rules,$(revision)))))
 
 include tools/eco_equiv.mk
+
+# The ECO stages on the compact derivative, in build/compact/eco1 and build/compact/a1, with both
+# equivalence proofs and the layer comparisons against the compact GDS
+compact-eco:
+	$(MAKE) OUTLINE=compact FLOW_DIR=build/compact/flow eco1 a1 equiv-eco1 equiv-a1 compare-eco1 compare-a1
+
+.PHONY: compact-eco
