@@ -619,3 +619,102 @@ about 0.5 ns, which relieves the 7.4 ns read access at the slow corner and the
 1.0 ns hold on the SRAM inputs together. Spare flip-flops hang only on leaves
 that no clock gate stops, because the metal-only revision needs them to
 capture every cycle.
+
+Compact derivative
+------------------
+
+The derivative ``harq_combiner_compact`` is the frozen A0 design (RTL of
+commit 1660bd0, NCHAN = 48) on a smaller outline, for a chip with less room
+for its six combiners. Function, ports, registers, constraints, port budgets,
+latency, clocks, scan, clock gating, spare cells and every target of this
+specification hold for it unchanged; only the outline, and with it the pin
+positions and grid stripes, differ. Its die is at most 3,400,000 um², about
+two thirds of A0's.
+
+The outline keeps A0's macro rows, channel, gaps and end columns and leaves
+out the two bands without rows north and south of the macro rows, so that the
+macro rows stand on the core's north and south edges:
+
+==============================  =================================================
+item                            derivation
+==============================  =================================================
+SRAM                            685.49 x 385.37 um
+core width                      4 x 685.49 + 3 gaps of 40 um + 2 end columns of
+                                123.7 um = 3109.44 um, A0's width on the site
+                                grid (6,478 sites of 0.48 um)
+core height                     2 x 385.37 + a channel of 260.82 um (69 rows of
+                                3.78 um: 238.14 um of rows and the 10 um
+                                keep-outs of both macro rows) = 1031.56 um
+die                             core + 10.08 um west and east + 11.34 um south
+                                and north = 3129.60 x 1054.24 um, 3,299,350 um²
+                                (66.9% of A0's 4,933,063 um²)
+rows                            as A0: the channel across the core and the west
+                                end column 121 um above and below it, 0.768 mm²
+==============================  =================================================
+
+Each dimension is set by the macros and the logic between them:
+
+- The width is the row of four SRAMs with the three 40 um gaps that carry the
+  south pins and the ``clk_core`` root between the south banks, and the end
+  columns that hold the input stage, channel table and ring node (west) and the
+  output stage (east). It is A0's width, so that rows, spares and pins keep
+  A0's places across.
+- The height is two SRAMs and the channel. The channel's rows hold each bank's
+  logic along its pin edge, the lane steering and the combine pipeline; after
+  repair about three quarters of its rows are filled, and its tightest global
+  route area was at 91% in run ``route-8``. It stays as A0 has it.
+- The die area bound is then met by leaving out the bands alone, with
+  100,650 um² to spare. A smaller outline would need a narrower channel or
+  narrower gaps, which the derivative does not try.
+
+The pins never set a dimension. The west edge holds 50 ``llr_`` pins in the
+channel's 238 um (134 um used, on Metal3), the east edge 160 ``out_`` pins in
+the same height (201 um used), the north edge 102 ``ring_`` pins above the
+west end column (95 um of its 113 um, on Metal2 and Metal3), and the south
+edge 22 clock, reset and scan pins, in the three gaps and below the two end
+columns.
+
+Every pin stays where A0 puts it along its edge, and its route to the logic
+changes as follows:
+
+- South pins in the gaps climb the 20 um between the keep-outs of two south
+  banks, 408 um from the die edge to the channel's lowest row, where A0's
+  climbed 669 um through the band first. ``clk_core`` enters at the middle gap
+  as before.
+- South pins below the west end column (``clk_ring``, ``rst_ring_n``, chain 0
+  and the ring chain) reach its lowest rows 287 um up (548 um in A0); those
+  below the east end column (chain 6) climb 408 um to the channel's lowest row,
+  since the east end has no rows beyond the channel.
+- Ring pins on the north edge come down 287 um to the west end column's top
+  rows, where A0's came down 548 um.
+- West and east pins enter the channel's ends directly, 261 um lower on the die
+  than A0's.
+
+The power grid is A0's, drawn over the new core: Metal1 rails along the rows,
+Metal5 straps across the rows every 16 rows and across each SRAM's Metal4
+supply pins every 16 um, TopMetal1 stripes every 37.8 um from the south to the
+north edge of the core as the block's supply pins, and nothing on TopMetal2.
+The rows keep A0's grid from the core's south edge, so the straps still run
+along the middle of a row.
+
+The spare cells follow the rows, which are A0's, so the derivation of the
+section on spare cells holds unchanged: at least 135 clusters and 3.0% of the
+cell area for coverage within 60 um.
+
+Outline bars
+~~~~~~~~~~~~
+
+A0's bars stay as they are: the long side west to east, an aspect (core width
+over core height) of 1.8 to 2.2, and a utilization (cells and SRAMs over the
+core) of 52.5% to 65%. The derivative has its own:
+
+- the long side runs west to east;
+- the aspect lies between 2.8 and 3.2: four SRAMs and three gaps in a row
+  against two SRAMs and the channel in a column give 3.01, and a change of a
+  row or gap moves it by less than 0.2;
+- the utilization lies between 78% and 90%: the SRAMs alone fill 65.9% of the
+  core, the synthesized cells and spares bring it to 79.2% at the floorplan,
+  and the tree, repair and scan add about 4 points (83.6% routed in run
+  ``compact-3``); the 90% bar keeps the rows below full with all repair.
+
+The floorplan check reads the bars of the outline that the flow is given.
