@@ -83,9 +83,15 @@ signoff-$(1): signoff-run-$(1) own-checks-$(1) $(if $(filter eco1 a1,$(1)),compa
 endef
 $(foreach revision,a0 eco1 a1 compact,$(eval $(call signoff_rules,$(revision))))
 
-# The layer comparison reads the revision's GDS, so it waits for the layout
+# The layer comparison reads the revision's GDS, so it waits for the layout; on the compact
+# outline it waits for that outline's ECO stages.
+ifeq ($(OUTLINE),a0)
 compare-eco1: layout-eco1
 compare-a1: layout-a1
+else
+compare-eco1: eco1
+compare-a1: a1
+endif
 
 signoff: $(addprefix signoff-,$(SIGNOFF_REVISIONS))
 	@echo "SIGNED OFF: $(SIGNOFF_REVISIONS)"
