@@ -5,9 +5,13 @@
 # database's content changes.
 HANDOFF_ROOT ?= build/handoff
 HANDOFF_REVISIONS := a0 eco1 a1
-HANDOFF_FLOW_a0 ?= $(FLOW_DIR)
+HANDOFF_FLOW_a0 ?= build/flow
 HANDOFF_FLOW_eco1 ?= build/eco1/flow
 HANDOFF_FLOW_a1 ?= build/a1/flow
+# The compact derivative's views are made under the signed-off cell name in signed/, then
+# renamed to its own cell name for the chip.
+HANDOFF_FLOW_compact-signed ?= build/compact/flow
+COMPACT_CELL := harq_combiner_compact
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 
@@ -15,6 +19,7 @@ HANDOFF_MODES := func shift
 HANDOFF_TIMING_RUNS_a0 := func_slow func_fast shift_slow shift_fast
 HANDOFF_TIMING_RUNS_eco1 := $(foreach mode,$(HANDOFF_MODES),$(mode)_slow $(mode)_typ $(mode)_fast)
 HANDOFF_TIMING_RUNS_a1 := $(HANDOFF_TIMING_RUNS_eco1)
+HANDOFF_TIMING_RUNS_compact-signed := $(HANDOFF_TIMING_RUNS_a0)
 handoff_database = final.odb final.def final.v final.gds $(sort $(foreach run,$(1),final_$(lastword $(subst _, ,$(run))).spef)) \
   $(patsubst %,logs/final_timing_%.log,$(1))
 
@@ -100,7 +105,58 @@ handoff-$(1): $(call handoff_views,$(3)) $(3)/reports/ir_drop.txt $(3)/reports/s
 endef
 $(foreach revision,$(HANDOFF_REVISIONS), \
   $(eval $(call handoff_rules,$(revision),$(HANDOFF_FLOW_$(revision)),$(HANDOFF_ROOT)/$(revision))))
+$(eval $(call handoff_rules,compact-signed,$(HANDOFF_FLOW_compact-signed),$(HANDOFF_ROOT)/compact/signed))
 
-handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
+# The compact derivative under its own cell name
+# Each view of signed/ is renamed from the signed-off cell name to the derivative's: the GDS top
+# cell by the layout viewer, the LEF macro, Liberty cell and library, netlist module, SPEF design
+# and SDC design by name. The renamed GDS must equal the signed-off one on every layer, and the
+# view check then reads every name.
+COMPACT_HANDOFF := $(HANDOFF_ROOT)/compact
+COMPACT_SIGNED := $(COMPACT_HANDOFF)/signed
+compact_views = $(patsubst $(COMPACT_SIGNED)/$(TOP)%,$(COMPACT_HANDOFF)/$(COMPACT_CELL)%,$(call handoff_views,$(COMPACT_SIGNED)))
 
-.PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS))
+$(COMPACT_HANDOFF)/$(COMPACT_CELL).gds: $(COMPACT_SIGNED)/$(TOP).gds scripts/rename_gds.py
+	klayout -zz -r scripts/rename_gds.py -rd input=$< -rd output=$@ -rd old=$(TOP) -rd new=$(COMPACT_CELL) \
+	  > $(COMPACT_HANDOFF)/logs/rename_gds.log 2>&1 || { cat $(COMPACT_HANDOFF)/logs/rename_gds.log; rm -f $@; exit 1; }
+	@cat $(COMPACT_HANDOFF)/logs/rename_gds.log
+
+$(COMPACT_HANDOFF)/$(COMPACT_CELL)%: $(COMPACT_SIGNED)/$(TOP)% scripts/rename_views.py
+	python3 scripts/rename_views.py $< $@ $(TOP) $(COMPACT_CELL)
+
+$(COMPACT_HANDOFF)/reports/gds_layers.txt: $(COMPACT_SIGNED)/$(TOP).gds $(COMPACT_HANDOFF)/$(COMPACT_CELL).gds scripts/compare_layers.py
+	@echo "== renamed GDS against the signed-off GDS, every layer"
+	@mkdir -p $(@D)
+	klayout -b -r scripts/compare_layers.py -rd old=$(COMPACT_SIGNED)/$(TOP).gds -rd new=$(COMPACT_HANDOFF)/$(COMPACT_CELL).gds \
+	  -rd top=$(TOP) -rd new_top=$(COMPACT_CELL) -rd allow=none -rd layer_props=$(LAYER_PROPS) -rd threads=$(THREADS) \
+	  > $@.part 2>&1; status=$$?; cat $@.part; test $$status -eq 0 && grep -q "^compare_layers: PASS" $@.part || { rm -f $@.part; exit 1; }
+	mv $@.part $@
+
+# The renamed stand-alone SDC, timed in a fresh session on the renamed netlist and SPEF
+$(COMPACT_HANDOFF)/reports/sdc_check.txt: $(call compact_views) scripts/check_handoff_sdc.tcl
+	@echo "== compact: renamed stand-alone SDC against the final timing"
+	@mkdir -p $(@D) && rm -f $@ $@.part; for run in $(HANDOFF_TIMING_RUNS_compact-signed); do \
+	  mode=$${run%_*}; corner=$${run#*_}; log=$(COMPACT_HANDOFF)/logs/sdc_check_$$run.log; \
+	  CHECK_TOP=$(COMPACT_CELL) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=$(COMPACT_HANDOFF)/$(COMPACT_CELL)_$$mode.sdc \
+	  CHECK_NETLIST=$(COMPACT_HANDOFF)/$(COMPACT_CELL).v CHECK_SPEF=$(COMPACT_HANDOFF)/$(COMPACT_CELL)_$$corner.spef \
+	  CHECK_FLOW_LOG=$(HANDOFF_FLOW_compact-signed)/logs/final_timing_$$run.log \
+	  CHECK_TOLERANCE=$(HANDOFF_SDC_TOLERANCE) CHECK_REPORT=$(COMPACT_HANDOFF)/reports/timing_$$run.txt \
+	    sta -no_splash -threads $(THREADS) -exit scripts/check_handoff_sdc.tcl > $$log 2>&1; status=$$?; \
+	  grep -h "^FAIL\|^Warning\|^Error\|^check_handoff_sdc" $$log | tee -a $@.part; \
+	  test $$status -eq 0 || { rm -f $@.part; exit 1; }; \
+	done; mv $@.part $@
+
+handoff-compact: handoff-compact-signed $(call compact_views) $(COMPACT_HANDOFF)/reports/gds_layers.txt \
+  $(COMPACT_HANDOFF)/reports/sdc_check.txt scripts/check_handoff.tcl scripts/check_gds_name.py
+	@mkdir -p $(COMPACT_HANDOFF)/reports
+	cp $(COMPACT_SIGNED)/reports/ir_drop.txt $(COMPACT_HANDOFF)/reports/
+	tclsh scripts/check_handoff.tcl $(COMPACT_CELL) $(HANDOFF_FLOW_compact-signed)/final.def $(call compact_views)
+	klayout -zz -r scripts/check_gds_name.py -rd gds=$(COMPACT_HANDOFF)/$(COMPACT_CELL).gds -rd top=$(COMPACT_CELL) -rd old=$(TOP)
+
+$(COMPACT_HANDOFF)/logs:
+	mkdir -p $@
+$(call compact_views): | $(COMPACT_HANDOFF)/logs
+
+handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS) compact)
+
+.PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS) compact compact-signed)

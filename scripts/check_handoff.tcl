@@ -137,6 +137,16 @@ foreach view $views {
                 fail "$view is no SPEF of $top"
             }
         }
+        .v {
+            if {![regexp "(^|\\n)module\\s+$top\\s*\\(" $head]} {
+                fail "$view has no module $top"
+            }
+        }
+        .sdc {
+            if {![regexp "(^|\\n)current_design\\s+$top\\s*\\n" $head]} {
+                fail "$view sets no current_design $top"
+            }
+        }
     }
 }
 

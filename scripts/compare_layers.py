@@ -1,7 +1,10 @@
 # Layer comparison of two GDS files
 
 # Run as: klayout -b -r scripts/compare_layers.py -rd old=A.gds -rd new=B.gds -rd top=NAME
-#   [-rd layer_props=KIT.lyp] [-rd threads=4]
+#   [-rd new_top=NAME] [-rd allow=metal|none] [-rd layer_props=KIT.lyp] [-rd threads=4]
+# new_top names the new file's top cell where it differs from the old one's (a renamed view).
+# allow=metal (the default) lets Metal1 to Metal5 and Via1 to Via4 differ, as a metal-only
+# revision may; allow=none fails on any layer that differs.
 import concurrent.futures
 import multiprocessing
 import sys
@@ -35,6 +38,10 @@ for name in ("old", "new", "top"):
     if name not in settings:
         stop(f"-rd {name}=... is not given")
 threads = int(settings.get("threads", 4))
+new_top_name = settings.get("new_top", "") or top
+allow = settings.get("allow", "metal")
+if allow not in ("metal", "none"):
+    stop(f"-rd allow={allow} is neither metal nor none")
 failures = []
 started = time.time()
 
@@ -66,21 +73,24 @@ def layer_title(key):
     return f"{name} {layer}/{datatype}"
 
 
-def open_top(path):
+def open_top(path, name):
     layout = db.Layout()
     try:
         layout.read(path)
     except RuntimeError as error:
         stop(f"cannot read {path}: {error}")
-    cell = layout.cell(top)
+    cell = layout.cell(name)
     if cell is None:
-        stop(f"no cell {top} in {path}")
+        stop(f"no cell {name} in {path}")
+    tops = [top_cell.name for top_cell in layout.top_cells()]
+    if tops != [name]:
+        stop(f"{path} has the top cells {tops}, not {name} alone")
     return layout, cell
 
 
 # Read both files
-old_layout, old_top = open_top(old)
-new_layout, new_top = open_top(new)
+old_layout, old_top = open_top(old, top)
+new_layout, new_top = open_top(new, new_top_name)
 print(f"old: {old}")
 print(f"new: {new}")
 print(f"read in {time.time() - started:.1f} s, {threads} threads")
@@ -111,7 +121,8 @@ for key in keys:
 # Compare the top cell's extent
 old_box = old_top.dbbox()
 new_box = new_top.dbbox()
-print(f"top cell {top}: old {old_box}, new {new_box}")
+print(f"top cell {top}: old {old_box}, new {new_box}" if new_top_name == top else
+      f"top cells {top} (old) and {new_top_name} (new): old {old_box}, new {new_box}")
 if old_box != new_box:
     failures.append(f"the bounding box of {top} differs: {old_box} against {new_box}")
 
@@ -190,7 +201,7 @@ for key in keys:
         continue
     differing += 1
     where = f" within {box}" if box else ""
-    allowed = key[0] in METAL_LAYERS
+    allowed = allow == "metal" and key[0] in METAL_LAYERS
     print(f"{layer_title(key):28s} XOR {area:12.3f} um2 in {count:6d} polygons, "
           f"{labels} labels differ{where}{'' if allowed else '  NOT ALLOWED'}")
     if not allowed:
