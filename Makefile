@@ -48,7 +48,7 @@ export FLOW_SDC := constraints/flow.sdc
 export SIGNOFF_SDC_DIR := /opt/signoff
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: all place route handoff check-floorplan-bars clocks-report ir-drop layout-images ci-flow ci-constraints check-floorplan equiv early clean FORCE
+.PHONY: all place route handoff check-floorplan-bars congestion-map clocks-report ir-drop layout-images ci-flow ci-constraints check-floorplan equiv early clean FORCE
 all: place
 
 include tools/flow.mk
@@ -235,6 +235,19 @@ layout-images: $(FLOW_DIR)/8_place.def $(FLOW_DIR)/final.def
 	  test -s $(FLOW_DIR)/reports/$$stage.png || { echo "FAIL: no picture of $$stage"; exit 1; }; \
 	  echo "wrote $(FLOW_DIR)/reports/$$stage.png"; \
 	done
+
+# Congestion map of the global routes, read at the macro gaps and the channel ends
+# The flow's router draws no map, so the placement at global routing goes out as DEF and the open
+# router routes it again with the flow's layers and adjustments (scripts/congestion_map.tcl).
+congestion-map: $(FLOW_DIR)/11_route_global.odb
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	STAGE_DB=$(FLOW_DIR)/11_route_global.odb STAGE_DEF=$(FLOW_DIR)/11_route_global.def \
+	  $(RUN_LAYOUT) scripts/stage_def.tcl > $(FLOW_DIR)/logs/stage_def.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/stage_def.log; exit 1; }
+	CHECK_DEF=$(FLOW_DIR)/11_route_global.def IMAGE=$(FLOW_DIR)/reports/congestion_map.png \
+	  MAP_CSV=$(FLOW_DIR)/reports/congestion_map.csv MAP_REPORT=$(FLOW_DIR)/reports/congestion_map.txt QT_QPA_PLATFORM=offscreen \
+	  timeout 900 openroad -no_splash -gui -threads $(THREADS) scripts/congestion_map.tcl > $(FLOW_DIR)/logs/congestion_map.log 2>&1; \
+	  status=$$?; grep -v "^\[\|^$$\|QStandardPaths\|propagateSizeHints" $(FLOW_DIR)/logs/congestion_map.log | tail -25; \
+	  test $$status -eq 0 && grep -q "^congestion_map: PASS" $(FLOW_DIR)/logs/congestion_map.log
 
 # Early sign-off of the placed design
 early: $(FLOW_DIR)/8_place.odb

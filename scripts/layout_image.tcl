@@ -16,4 +16,6 @@ gui::set_display_controls "*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-save_image -width 1200 $env(IMAGE)
+# IMAGE_WIDTH in pixels, 1200 unless given
+set width [expr {[info exists env(IMAGE_WIDTH)] ? $env(IMAGE_WIDTH) : 1200}]
+save_image -width $width $env(IMAGE)
