@@ -7,8 +7,9 @@ cases through it and reported the faults that it could show. The plan was then
 fixed. A second reading of the plan, against the requirements, found three
 more cases (C1 to C3). The model checking of the ring protocol and of the
 combine pipeline added its own findings (M rows), the closure of revision A0
-found more (P rows), and so did the verification of revision A1 (E rows). This table keeps the result, with the test or run
-that covers each row.
+found more (P rows), and so did the verification of revision A1 (E rows) and
+the compact derivative (D rows). This table keeps the result, with the test or
+run that covers each row.
 
 Severity is high where the decoder would get wrong values with no error, medium
 where the fault needs an unusual sequence or only weakens a later revision, and
@@ -277,3 +278,82 @@ low where it costs margin only.
      - run ``eco-a1``: the 929 um net at 0.20 pF of 0.30 pF and a 1.03 ns
        slew; sign-off ``electrical`` and ``slack`` of
        ``harq_combiner_a1``
+   * - D1
+     - The compact outline must hold the same function and targets on at most
+       3,400,000 um². A bound taken from a utilization figure, as A0's was,
+       gives no outline that the macro rows and channel can be shown to fit.
+     - medium
+     - The specification derives the core from the SRAMs, the 40 um gaps, A0's
+       end columns and the channel (3109.44 x 1031.56 um), the die from the
+       core margins (3,299,350 um²), and shows that the pins of each edge fit
+       with room (section Compact derivative).
+     - runs ``compact-1`` to ``compact-3`` (floorplan report); sign-off
+       ``goals`` of ``harq_combiner_compact`` (die area)
+   * - D2
+     - The floorplan check held every layout to A0's bars (about 2:1, 52.5% to
+       65%), which the compact outline fails by design, so it would either
+       fail the derivative or be loosened for A0 too.
+     - medium
+     - The bars stand beside each outline in the flow's settings and the check
+       reads those of the outline that it is given: A0's unchanged, the
+       derivative's 2.8 to 3.2 and 78% to 90%.
+     - ``make check-floorplan-bars``: each routed outline passes its own bars
+       and fails the other's on aspect and utilization (run ``compact-1``
+       record); in CI on both placed outlines
+   * - D3
+     - A change to the shared flow or ECO scripts for the derivative could move
+       the released A0, ECO1 and A1 layouts unseen, and the derivative's ECO
+       stages could overwrite the released revisions' folders.
+     - high
+     - The layouts of release 1.0 are held by hash (each DEF byte for byte,
+       each GDS with its dates zeroed) and ``make signoff`` fails unless the
+       rebuilt ones match. The derivative builds under ``build/compact``, its
+       ECO stages in ``build/compact/eco1`` and ``build/compact/a1``, and a
+       FLOW_DIR outside an outline's folder stops make.
+     - ``make held-a0``, ``held-eco1``, ``held-a1`` after every flow change of
+       this job (run ``eco-compact`` record); ``make layout-hash-selftest``:
+       a date change passes, six other edits fail
+   * - D4
+     - The derivative has another outline and pins under the same cell name as
+       A0, so a chip database holding both would take one for the other.
+     - medium
+     - Its views carry ``harq_combiner_compact``, renamed at hand-off from the
+       signed-off layout; the renamed GDS must equal the signed-off one on
+       every layer, and the view check reads the name in every view.
+     - run ``handoff-compact``: 34 layers equal, 12 views pass; the check
+       fails eleven ways on the views not renamed
+   * - D5
+     - On the compact outline the placer ended its spreading for routes after
+       three looks, since its density target was reached sooner, and global
+       routing left one Metal4 track over in the channel.
+     - low
+     - The placer looks at the routes from an overflow of 0.25 on this
+       outline only; A0 keeps the default so that its layout does not move.
+     - runs ``compact-1`` (1 track over) and ``compact-2`` (0)
+   * - D6
+     - A south scan pin whose chain starts 950 um along the channel runs on
+       Metal5, the top signal layer, where no bridge can break it; the diode
+       repair found no room, and the antenna stage stopped.
+     - medium
+     - A port net that the diodes leave over the limit gets a buffer at the
+       row point nearest its pin and is routed again.
+     - runs ``compact-2`` (stopped on ``scan_in[4]``) and ``compact-3``
+       (buffered, 0 antenna violations); scan shift through every chain
+   * - D7
+     - An ECO stage joined a spare's input to the net of the gate that it
+       copies. On another placement that net already drives eight pins, and
+       ECO1 stopped at the fanout limit.
+     - medium
+     - A net at the limit hands the load to the nearest net of its buffer tree
+       with room, which carries the same value.
+     - runs ``eco-compact-1`` (stopped) and ``eco-compact-2`` (passes, proved
+       equivalent); the released ECO1 and A1 keep their hashes
+   * - D8
+     - The hand-off's view check read the cell name in the LEF, Liberty and
+       SPEF only, and the layer comparison needed one top cell name on both
+       sides, so a renamed view set could not be checked in full.
+     - low
+     - The view check also reads the netlist module and the SDC design; the
+       comparison takes a new top cell name and can allow no difference.
+     - run ``handoff-compact`` (each check seen to fail); the A0, ECO1 and
+       A1 hand-offs pass the stricter check

@@ -104,32 +104,80 @@ its own views (below) and its own spare-cell map (``doc/spare_map_a0.rst``,
 the A0 GDS (``make compare-eco1``, ``make compare-a1``) shows that only the
 metal and via layers named above differ.
 
+Compact derivative
+------------------
+
+``harq_combiner_compact`` is the A0 design on a smaller outline, for a chip
+with less room (specification, Compact derivative). Its function, ports,
+registers, reset and scan rules, clocks and port budgets are A0's, and so are
+the tables of this page above, except for these:
+
+==================  =================================  =================================
+item                A0                                 compact derivative
+==================  =================================  =================================
+outline             3129.60 x 1576.26 um               3129.60 x 1054.24 um
+                    (4.93 mm²)                         (3.30 mm²)
+``llr_*`` pins      west edge, y 701.8 to 839.2 um     west edge, y 439.3 to 573.7 um
+``out_*`` pins      east edge, y 680.0 to 882.0 um     east edge, y 422.1 to 623.3 um
+``ring_*`` pins     north edge, x 28.3 to 123.4 um     north edge, x 28.8 to 123.4 um
+south pins          x 20.6 to 3052.8 um                x 20.6 to 3054.7 um, same order
+TopMetal1 stripes   same x, 1553.6 um long             same x, 1031.6 um long
+cell name           ``harq_combiner``                  ``harq_combiner_compact``
+==================  =================================  =================================
+
+Each pin stays in the stretch of its edge where A0 has it: the same gap or
+end column on the south edge, above the west end on the north edge, and level
+with the channel on the west and east edges, which now lies 261 um nearer the
+south edge. Within each stretch the pin placer orders the pins by the
+placement, so their exact places differ from A0's (south and north pins by up
+to 32 um): take them from the derivative's LEF. The
+TopMetal1 stripes, ``VDD`` and ``VSS``, stand where A0's do across the block
+and run over the shorter height; join them from the chip's TopMetal2 grid as
+for A0. The SRAMs now reach the block's north and south edges, so nothing of
+the chip may overlap the block there either; as for A0, every layer up to
+TopMetal1 is blocked over the whole die.
+
+Its views carry the cell name ``harq_combiner_compact`` (GDS top cell, LEF
+macro, Liberty cell, netlist module, SPEF and SDC design), so both outlines
+can stand in one chip database. They are made from the signed-off layout under
+the name ``harq_combiner`` and then renamed; the renamed GDS equals the
+signed-off one on every layer (``make handoff-compact``).
+
+Only the derivative's base design is signed off. Its ECO1 and A1 stages have
+run on it and pass their equivalence proofs and layer comparisons, but they
+are not signed off and have no views.
+
 Views
 -----
 
 Each revision is handed off from its own routed database into a folder of its
-own. ``make handoff-a0``, ``make handoff-eco1`` and ``make handoff-a1`` write
-and check one revision each, and ``make handoff`` does all three:
+own. ``make handoff-a0``, ``make handoff-eco1``, ``make handoff-a1`` and ``make
+handoff-compact`` write and check one each, and ``make handoff`` does all four:
 
-========  ===================  ========================
-revision  routed database      views
-========  ===================  ========================
-A0        ``build/flow``       ``build/handoff/a0``
-ECO1      ``build/eco1/flow``  ``build/handoff/eco1``
-A1        ``build/a1/flow``    ``build/handoff/a1``
-========  ===================  ========================
+==========  ==========================  ===========================
+revision    routed database             views
+==========  ==========================  ===========================
+A0          ``build/flow``              ``build/handoff/a0``
+ECO1        ``build/eco1/flow``         ``build/handoff/eco1``
+A1          ``build/a1/flow``           ``build/handoff/a1``
+compact     ``build/compact/flow``      ``build/handoff/compact``
+==========  ==========================  ===========================
 
 The target never lays a revision out. It takes the database as it finds it,
 stops when a file of it is missing or older than the layout, and writes every view again when the
 database's content changes, so lay the revision out first (``make route`` for
-A0, ``make eco1`` and ``make a1`` for the others). ``HANDOFF_ROOT`` moves the
-views, and ``HANDOFF_FLOW_a0`` (``FLOW_DIR`` by default), ``HANDOFF_FLOW_eco1``
-and ``HANDOFF_FLOW_a1`` name other databases.
+A0, ``make eco1`` and ``make a1`` for the others, ``make OUTLINE=compact
+route`` for the derivative). ``HANDOFF_ROOT`` moves the views, and
+``HANDOFF_FLOW_a0``, ``HANDOFF_FLOW_eco1``, ``HANDOFF_FLOW_a1`` and
+``HANDOFF_FLOW_compact-signed`` name other databases.
 
 Revision folders
 ----------------
 
-Every revision folder holds the same files:
+Every revision folder holds the same files; in the derivative's folder each
+file name begins with ``harq_combiner_compact`` instead, the views under the
+signed-off name stay in its ``signed/`` folder, and ``reports/gds_layers.txt``
+holds the comparison of the renamed GDS with the signed-off one:
 
 ==============================  ===============================================
 file                            contents

@@ -674,8 +674,9 @@ west end column (95 um of its 113 um, on Metal2 and Metal3), and the south
 edge 22 clock, reset and scan pins, in the three gaps and below the two end
 columns.
 
-Every pin stays where A0 puts it along its edge, and its route to the logic
-changes as follows:
+Every pin stays in the stretch of its edge where A0 puts it (the pin placer
+orders the pins within each stretch by the placement), and its route to the
+logic changes as follows:
 
 - South pins in the gaps climb the 20 um between the keep-outs of two south
   banks, 408 um from the die edge to the channel's lowest row, where A0's
