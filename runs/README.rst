@@ -5,8 +5,8 @@ Each row is one run of the flow or of the sign-off that decided something,
 failed ones included. Slack is in ns at the slow corner (1.08 V, 125 C) in
 functional mode unless the row says otherwise, and hold is the worst hold
 slack of the same run. Overflow counts global-route tracks over the adjusted
-capacity. Area is the placed cell area over the core. A record of each run is
-beside this file.
+capacity. Area is the placed cell and SRAM area over the core, as the
+floorplan check counts it. A record of each run is beside this file.
 
 .. list-table::
    :header-rows: 1
@@ -301,3 +301,63 @@ beside this file.
      - 0
      - 55.5%
      - ``release-1.rst``
+   * - compact-1
+     - 4b1061c without its two outline changes
+     - GDS, compact outline
+     - +1.279
+     - 0
+     - +0.291 (fast +0.096)
+     - 1 track
+     - 0
+     - 83%
+     - ``compact-1.rst``
+   * - compact-2
+     - 4b1061c without the antenna buffer
+     - antennas, stopped (``scan_in[4]``)
+     - +0.90 (global route)
+     - 0
+     - +0.10
+     - 0
+     - 0
+     - 83%
+     - ``compact-1.rst``
+   * - compact-3
+     - 4b1061c
+     - GDS, compact outline
+     - +1.018
+     - 0
+     - +0.276 (fast +0.077)
+     - 0
+     - 0
+     - 83.6%
+     - ``compact-1.rst``
+   * - eco-compact-1
+     - 4b1061c on compact-3
+     - ECO1 stopped at the fanout limit
+     - -
+     - -
+     - -
+     - -
+     - -
+     - as compact-3
+     - ``eco-compact.rst``
+   * - eco-compact-2
+     - 7406444 on compact-3
+     - ECO1 and A1 GDS, proofs, layer comparison
+     - +0.892
+     - 0
+     - +0.273 (fast +0.075)
+     - -
+     - 0
+     - as compact-3
+     - ``eco-compact.rst``
+   * - handoff-compact
+     - 0662824 on compact-3
+     - views renamed, checked
+     - +1.018
+     - 0
+     - +0.276 (fast +0.077)
+     - -
+     - -
+     - 83.6%
+     - ``handoff-compact.rst``
