@@ -657,8 +657,8 @@ Each dimension is set by the macros and the logic between them:
 - The width is the row of four SRAMs with the three 40 um gaps that carry the
   south pins and the ``clk_core`` root between the south banks, and the end
   columns that hold the input stage, channel table and ring node (west) and the
-  output stage (east). It is A0's width, so that rows, spares and pins keep
-  A0's places across.
+  output stage (east). It is A0's width, so that rows and spares keep A0's
+  places across, and each pin its stretch of the edge.
 - The height is two SRAMs and the channel. The channel's rows hold each bank's
   logic along its pin edge, the lane steering and the combine pipeline; after
   repair about three quarters of its rows are filled, and its tightest global

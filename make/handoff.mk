@@ -132,13 +132,20 @@ $(COMPACT_HANDOFF)/reports/gds_layers.txt: $(COMPACT_SIGNED)/$(TOP).gds $(COMPAC
 	  > $@.part 2>&1; status=$$?; cat $@.part; test $$status -eq 0 && grep -q "^compare_layers: PASS" $@.part || { rm -f $@.part; exit 1; }
 	mv $@.part $@
 
-# The renamed stand-alone SDC, timed in a fresh session on the renamed netlist and SPEF
-$(COMPACT_HANDOFF)/reports/sdc_check.txt: $(call compact_views) scripts/check_handoff_sdc.tcl
+# The renamed stand-alone SDC, timed in a fresh session on the renamed netlist, against the flow's
+# final timing. That timing read the flow's own SPEF, whose capacitance is not scaled by corner as
+# the hand-off SPEF's is (C_UNIT), so the check reads a renamed copy of the flow's SPEF.
+COMPACT_FLOW_SPEFS := $(sort $(foreach run,$(HANDOFF_TIMING_RUNS_compact-signed),$(COMPACT_HANDOFF)/work/final_$(lastword $(subst _, ,$(run))).spef))
+$(COMPACT_HANDOFF)/work/final_%.spef: $(HANDOFF_FLOW_compact-signed)/final_%.spef scripts/rename_views.py
+	@mkdir -p $(@D)
+	python3 scripts/rename_views.py $< $@ $(TOP) $(COMPACT_CELL)
+
+$(COMPACT_HANDOFF)/reports/sdc_check.txt: $(call compact_views) $(COMPACT_FLOW_SPEFS) scripts/check_handoff_sdc.tcl
 	@echo "== compact: renamed stand-alone SDC against the final timing"
-	@mkdir -p $(@D) && rm -f $@ $@.part; for run in $(HANDOFF_TIMING_RUNS_compact-signed); do \
+	@mkdir -p $(@D) $(COMPACT_HANDOFF)/logs && rm -f $@ $@.part; for run in $(HANDOFF_TIMING_RUNS_compact-signed); do \
 	  mode=$${run%_*}; corner=$${run#*_}; log=$(COMPACT_HANDOFF)/logs/sdc_check_$$run.log; \
 	  CHECK_TOP=$(COMPACT_CELL) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=$(COMPACT_HANDOFF)/$(COMPACT_CELL)_$$mode.sdc \
-	  CHECK_NETLIST=$(COMPACT_HANDOFF)/$(COMPACT_CELL).v CHECK_SPEF=$(COMPACT_HANDOFF)/$(COMPACT_CELL)_$$corner.spef \
+	  CHECK_NETLIST=$(COMPACT_HANDOFF)/$(COMPACT_CELL).v CHECK_SPEF=$(COMPACT_HANDOFF)/work/final_$$corner.spef \
 	  CHECK_FLOW_LOG=$(HANDOFF_FLOW_compact-signed)/logs/final_timing_$$run.log \
 	  CHECK_TOLERANCE=$(HANDOFF_SDC_TOLERANCE) CHECK_REPORT=$(COMPACT_HANDOFF)/reports/timing_$$run.txt \
 	    sta -no_splash -threads $(THREADS) -exit scripts/check_handoff_sdc.tcl > $$log 2>&1; status=$$?; \

@@ -8,6 +8,25 @@ slack of the same run. Overflow counts global-route tracks over the adjusted
 capacity. Area is the placed cell and SRAM area over the core, as the
 floorplan check counts it. A record of each run is beside this file.
 
+Releases
+--------
+
+==========  ==========================  ==================================  ==================
+release     release commit              laid out and signed off from        run
+==========  ==========================  ==================================  ==================
+1.0         f2eff91                     61e3007                             ``release-1``
+1.1         the commit "Release 1.1"    @REL2@                              ``release-2``
+==========  ==========================  ==================================  ==================
+
+Each release commit carries the README and the records of its run, and is
+tagged ``v1.0`` or ``v1.1`` where tags are kept. ``release-1.layouts`` holds
+the content hashes of the A0, ECO1 and A1 layouts of release 1.0 (generated
+by ``scripts/layout_hash.py`` from the layouts of run ``release-1``), which
+``make signoff`` requires of every rebuild.
+
+Runs
+----
+
 .. list-table::
    :header-rows: 1
 

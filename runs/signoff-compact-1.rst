@@ -1,0 +1,42 @@
+First whole sign-off of the compact derivative
+==============================================
+
+Run ``signoff-compact-1`` was ``signoff run signoff/harq_combiner_compact.toml
+-j 8`` on the layout of run ``compact-3`` (commit 4b1061c, RTL of commit
+1660bd0), without ``--record``. It took 28 minutes, most of them in the DRC
+deck (1,692 s). Every check passed but the record, which has to be written
+once::
+
+  PASS  slack        39 of 39 items passed, 105 s
+  PASS  ir           2 of 2 items passed, 367 s
+  PASS  lvs          10 of 10 items passed, 464 s
+  PASS  drc          3 of 3 items passed, 1692 s
+  PASS  goals        3 of 3 items passed, 0 s
+  ERROR record       0 of 1 items passed, 0 s
+          error run: runs/signoff.csv has no row for harq_combiner_compact: run once with --record, and commit it
+  SIGNOFF FAIL harq_combiner_compact (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+The record is written by the release run (``make signoff`` passes
+``--record``), which signs the derivative off; see ``release-2.rst``.
+
+Figures
+-------
+
+==========================================  ==================  ==================
+figure                                      A0 (signoff-5)      compact
+==========================================  ==================  ==================
+die area                                    4,933,063 um²       3,299,350 um²
+setup slack, func, slow corner              +0.740 ns           +0.906 ns
+hold slack, fast corner                     +0.092 ns           +0.082 ns
+clock skew (sign-off's figure)              -                   0.216 ns
+static drop VDD, VSS                        0.17%, 0.14%        0.15%, 0.14%
+power on the workload run                   35.8 mW             36.3 mW
+wire length                                 2.23 m              2.20 m
+cell area (placed, without fill)            567,158 um²         569,702 um²
+DRC, LVS                                    clean               clean
+==========================================  ==================  ==================
+
+The static drop is fed over all 82 VDD and 83 VSS stripes of TopMetal1, the
+block's supply pins: the worst is 1.79 mV on VDD and 1.67 mV on VSS. The die
+area goal of at most 3,400,000 um² passes, and so do the throughput goals
+(848.1 and 836.2 M values/s, from the unchanged bench).
