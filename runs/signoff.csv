@@ -29,6 +29,21 @@ harq_combiner_a1,setup_slack_ns,0.740524
 harq_combiner_a1,synth_cells,24349
 harq_combiner_a1,timed_endpoints,29196
 harq_combiner_a1,wire_length_um,2.23869e+06
+harq_combiner_compact,bench_frame_msps,836.2
+harq_combiner_compact,bench_peak_msps,848.1
+harq_combiner_compact,cell_area_um2,569702
+harq_combiner_compact,core_area_um2,1.49272e+06
+harq_combiner_compact,die_area_um2,3.29935e+06
+harq_combiner_compact,excepted_endpoints,12264
+harq_combiner_compact,exceptions,13
+harq_combiner_compact,hold_slack_ns,0.08211
+harq_combiner_compact,max_delays_ns,9.433
+harq_combiner_compact,period_ns,9.433
+harq_combiner_compact,power_mw,36.3256
+harq_combiner_compact,setup_slack_ns,0.90606
+harq_combiner_compact,synth_cells,24369
+harq_combiner_compact,timed_endpoints,29172
+harq_combiner_compact,wire_length_um,2.19845e+06
 harq_combiner_eco1,bench_frame_msps,836.2
 harq_combiner_eco1,bench_peak_msps,848.1
 harq_combiner_eco1,cell_area_um2,567158
