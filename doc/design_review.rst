@@ -357,3 +357,14 @@ low where it costs margin only.
        comparison takes a new top cell name and can allow no difference.
      - run ``handoff-compact`` (each check seen to fail); the A0, ECO1 and
        A1 hand-offs pass the stricter check
+   * - D9
+     - The renamed SDC was timed on the hand-off SPEF, whose capacitance is
+       scaled by corner, against the flow's timing on its nominal SPEF
+       (0.127 ns apart at the slow corner); in the working tree the rule had
+       not run at all, since a report from an earlier recipe stood in its
+       place.
+     - low
+     - The check reads a renamed copy of the flow's SPEF, as A0's check reads
+       the flow's SPEF; releases are judged only from a clean checkout.
+     - run ``release-2`` (the rule failed there, the first time it ran) and
+       the clean checkout of run ``release-3`` (passes)

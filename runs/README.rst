@@ -15,7 +15,7 @@ Releases
 release     release commit              laid out and signed off from        run
 ==========  ==========================  ==================================  ==================
 1.0         f2eff91                     61e3007                             ``release-1``
-1.1         the commit "Release 1.1"    @REL2@                              ``release-2``
+1.1         the commit "Release 1.1"    57ec1dd                             ``release-3``
 ==========  ==========================  ==================================  ==================
 
 Each release commit carries the README and the records of its run, and is
@@ -380,3 +380,43 @@ Runs
      - -
      - 83.6%
      - ``handoff-compact.rst``
+   * - signoff-compact-1
+     - 4b1061c on compact-3
+     - whole sign-off of compact, record missing
+     - +0.906
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 83.6%
+     - ``signoff-compact-1.rst``
+   * - release-2
+     - 5b874e6, clean checkout
+     - make signoff of all four, PASS; hand-off stopped
+     - +0.740 (compact +0.906)
+     - 0
+     - +0.092 (compact +0.082)
+     - 0
+     - 0
+     - 55.5%, 83.6%
+     - ``release-2.rst``
+   * - signoff-compact-2
+     - 57ec1dd on compact-3
+     - make signoff-compact, PASS
+     - +0.906
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 83.6%
+     - ``signoff-compact-1.rst``
+   * - release-3
+     - 57ec1dd, clean checkout
+     - make signoff of all four, PASS; make handoff
+     - +0.740 (compact +0.906)
+     - 0
+     - +0.092 (compact +0.082)
+     - 0
+     - 0
+     - 55.5%, 83.6%
+     - ``release-3.rst``

@@ -49,7 +49,8 @@ name) and the GDS name check::
   check_gds_name: PASS, build/handoff/compact/harq_combiner_compact.gds top ['harq_combiner_compact']
 
 The renamed SDC of each mode, timed in a fresh session on the renamed netlist
-and SPEF against the flow's final timing (1% of the period allowed)::
+and a renamed copy of the flow's SPEF against the flow's final timing (1% of
+the period allowed)::
 
   func  slow setup flow   1.018  stand-alone   1.018  difference +0.000 ns
   func  slow hold  flow   0.276  stand-alone   0.276  difference -0.000 ns
@@ -59,6 +60,22 @@ and SPEF against the flow's final timing (1% of the period allowed)::
   shift slow hold  flow   0.276  stand-alone   0.276  difference -0.000 ns
   shift fast setup flow   6.816  stand-alone   6.805  difference -0.011 ns
   shift fast hold  flow   0.077  stand-alone   0.088  difference +0.011 ns
+
+These figures are from commit d16a2b6. At commit 0662824 the rule timed the
+renamed SDC on the hand-off SPEF instead, and in this working tree it never
+ran: an earlier version of the recipe had copied the signed-off views' report
+to the same file, which make then took as up to date, so the figures first
+recorded here were those of the signed-off SDC. The clean checkout of run
+``release-2`` ran the rule and it failed::
+
+  check_handoff_sdc: func  slow setup flow   1.018  stand-alone   0.891  difference -0.127 ns (off, limit 0.094)
+  FAIL: func slow setup slack differs from the flow's by -0.127 ns
+
+The hand-off SPEF states the slow corner's capacitance as 1.12 times nominal
+in its ``C_UNIT`` line, as the sign-off extraction does, while the flow's
+final timing read its own SPEF at nominal. The check now reads a copy of the
+flow's SPEF renamed to the derivative's cell, as the A0 check reads the
+flow's SPEF, and the figures above are the rule's own.
 
 Each check seen to fail
 -----------------------

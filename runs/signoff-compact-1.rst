@@ -40,3 +40,18 @@ The static drop is fed over all 82 VDD and 83 VSS stripes of TopMetal1, the
 block's supply pins: the worst is 1.79 mV on VDD and 1.67 mV on VSS. The die
 area goal of at most 3,400,000 um² passes, and so do the throughput goals
 (848.1 and 836.2 M values/s, from the unchanged bench).
+
+signoff-compact-2: make signoff-compact
+---------------------------------------
+
+Run ``signoff-compact-2`` was ``make signoff-compact SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--record`` in the working tree at commit 57ec1dd, on the same
+layout (DEF SHA-256 b85c8748c85191bc), while run ``release-3`` ran beside
+it. It took 32 minutes (1,948 s): the sign-off with the DRC deck at 1,862 s,
+then the own checks, all passing::
+
+  SIGNOFF PASS harq_combiner_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  check_floorplan: PASS  check_spares: PASS  check_scan: PASS  check_route_layers: PASS  check_gds: PASS
+  SCAN PASS  XCHECK: 61 checks, 0 errors (RTL and routed netlist)
+
+The record wrote the same figures as ``release-2`` to ``runs/signoff.csv``.

@@ -1,0 +1,107 @@
+Release 1.1: make signoff from a clean checkout
+===============================================
+
+Run ``release-3`` was ``make -j3 signoff SIGNOFF_JOBS=4
+SIGNOFF_FLAGS=--record`` in a fresh clone of commit 57ec1dd, with ``build/``
+an empty folder, followed by ``make handoff`` in the same clone. It repeats
+run ``release-2`` with the hand-off's renamed SDC check fixed (commit
+d16a2b6). It laid out A0 and the compact derivative from synthesis to
+GDS at four threads, applied the ECO1 and A1 stages to A0, held A0, ECO1 and
+A1 against the layouts of release 1.0, ran the whole sign-off of the four
+configurations, three at a time, the project's own checks on each and the
+layer comparison of ECO1 and A1 with A0. It took 74 minutes (run
+``signoff-compact-2`` shared the machine for its first 20) and ended::
+
+  SIGNOFF PASS harq_combiner: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS harq_combiner_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS harq_combiner_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+  SIGNOFF PASS harq_combiner_a1: 30 passed; not applicable: rebuilt, levels, faults, record
+  SIGNED OFF: a0 eco1 a1 compact
+
+The record wrote ``runs/signoff.csv`` again, and every row of the four
+configurations came out as committed from run ``release-2``.
+
+Release 1.0 layouts
+-------------------
+
+Each of ``make held-a0``, ``held-eco1`` and ``held-a1`` in the run::
+
+  same  def  build/flow/final.def
+  same  gds  build/flow/final.gds
+  layout_hash: PASS, 2 files checked, 0 failures
+
+and the same for ``build/eco1/flow`` and ``build/a1/flow``: the three
+rebuilt layouts are those of release 1.0. The derivative's DEF and GDS
+(SHA-256 b85c8748c85191bc of the DEF, 87a5467e626da744 of the GDS without
+dates) equal those of run ``compact-3`` in the working tree and of
+``release-2``.
+
+Sign-off figures
+----------------
+
+=====================================  ==============  ==============  ==============  ==============
+figure                                 A0              ECO1            A1              compact
+=====================================  ==============  ==============  ==============  ==============
+setup slack, func, slow corner         +0.740 ns       +0.740 ns       +0.741 ns       +0.906 ns
+hold slack, fast corner                +0.092 ns       +0.092 ns       +0.092 ns       +0.082 ns
+static drop VDD, VSS                   0.17%, 0.14%    0.17%, 0.14%    0.17%, 0.14%    0.15%, 0.14%
+power on the workload run              35.8 mW         35.8 mW         35.9 mW         36.3 mW
+die area                               4,933,063 um²   same            same            3,299,350 um²
+cells after synthesis                  24,369          24,359          24,349          24,369
+nets rerouted against A0               -               9               132             -
+DRC (deck time), LVS                   clean (2298 s)  clean (2168 s)  clean (2033 s)  clean (2191 s)
+=====================================  ==============  ==============  ==============  ==============
+
+Every figure of A0, ECO1 and A1 equals that of ``release-1``, and every
+figure of the four equals that of ``release-2``.
+
+Own checks
+----------
+
+On each configuration: ``check_floorplan`` (with its outline's bars),
+``check_spares``, ``check_scan``, ``check_route_layers`` and ``check_gds``
+PASS; ``SCAN PASS`` (512 bits through each of the eight chains);
+``XCHECK: 61 checks, 0 errors`` on the RTL and on the routed netlist. Spares
+3.06% (A0) and 3.00% (compact), every kind within 59.8 um. Clocks report at
+the slow corner:
+
+=====================================  ==================  ==================
+figure                                 A0                  compact
+=====================================  ==================  ==================
+clk_core registers: mean, skew         0.991, 0.195 ns     0.879, 0.187 ns
+clk_ring registers: mean, skew         0.485, 0.025 ns     0.379, 0.021 ns
+SRAM lead, slow / fast                 0.417 / 0.182 ns    0.451 / 0.197 ns
+=====================================  ==================  ==================
+
+The layer comparisons of ECO1 and A1 with A0 gave the figures of
+``release-1`` (8 layers differ, Metal2 to Metal5 and Via1 to Via4 only)::
+
+  compare_layers: PASS, only Metal1 to Metal5 and Via1 to Via4 differ
+
+Hand-off
+--------
+
+After the sign-off, ``make handoff`` in the same clone built the views of
+A0, ECO1, A1 and the compact derivative in 11 minutes::
+
+  check_handoff: 12 views pass        (A0, ECO1, A1, compact under the signed-off name)
+  34 layers compared, 0 differ, in 34.5 s
+  compare_layers: PASS, the files match on every layer   (renamed GDS against the signed-off one)
+  check_handoff: 12 views pass        (compact as harq_combiner_compact)
+  check_gds_name: PASS, build/handoff/compact/harq_combiner_compact.gds top ['harq_combiner_compact']
+
+Every stand-alone SDC, read in a fresh timing session, came within 0.094 ns
+(1% of the period) of the flow's worst slack: A0 within 0.066 ns, ECO1
+0.064, A1 0.068, and the derivative's, under both names, 0.044 ns. The
+derivative's own IR report at default activity reads 0.26% on VDD and 0.27%
+on VSS.
+
+Compared with the README
+------------------------
+
+Every figure of the README's targets table and status was compared with this
+run: the sign-off figures above, the own checks, the layer comparisons, the
+hashes, the rows of ``runs/signoff.csv`` and the hand-off. The spare
+coverage, spare share and clocks report figures come from the own checks of
+this run; the figures that name another run (the layout pictures,
+``route-8`` and ``compact-3``) are those of the same layouts, by hash.
