@@ -15,7 +15,7 @@ Releases
 release     release commit              laid out and signed off from        run
 ==========  ==========================  ==================================  ==================
 1.0         f2eff91                     61e3007                             ``release-1``
-1.1         the commit "Release 1.1"    57ec1dd                             ``release-3``
+1.1         312fb34                     57ec1dd                             ``release-3``
 ==========  ==========================  ==================================  ==================
 
 Each release commit carries the README and the records of its run, and is
