@@ -33,7 +33,7 @@ compact-1: one Metal4 track over at global routing
 --------------------------------------------------
 
 Global routing ended with one gcell edge one track over its adjusted capacity
-(GRT-9010: "all have free tracks"), on Metal4 at (2368.8, 518.4) to
+(the router noted free tracks there), on Metal4 at (2368.8, 518.4) to
 (2376.0, 525.6) um in the middle of the channel, east of centre: 18 nets for
 17 tracks, all local nets of one cluster of the combine logic. The final
 congestion report showed Metal4 at 0 / 1 / 1, where A0's run ``route-8``
@@ -63,8 +63,8 @@ The antenna stage then stopped: ``scan_in[4]`` was left at a partial ratio of
 1,259 on Metal5 (limit 200). Chain 4's first flop stands at (1345.4, 419.6)
 um, so its pin net ran 950 um along the channel on Metal5 from the gap of
 its pin. Metal5 is the top signal layer, so no bridge can break the run, and
-the repair found no room for a diode (GRT-0243: unable to repair
-``scan_in[4]``), also with the delay cell's dont_touch lifted in a trial
+the repair found no room for a diode (it reported ``scan_in[4]`` as not
+repairable), also with the delay cell's dont_touch lifted in a trial
 session.
 
 compact-3: a buffer at the pin's nearest row
@@ -174,5 +174,5 @@ south pins, the ``clk_core`` trunk and the Metal5 straps. The full cells at
 the west end lie where the west end column's rows meet the channel and its
 pins (x 57 to 122 um); those at the east end are the map cells cut by the
 east edge of banks 3 and 7 (x 2988 to 3010 um), whose blocked half counts as
-used. The laypnr global route of ``compact-3`` puts its tightest area inside
+used. The flow's own global route of ``compact-3`` puts its tightest area inside
 the channel at 95%, against 91% in ``route-8``.

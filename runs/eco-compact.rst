@@ -62,8 +62,8 @@ shift  typ     +5.439 / +0.158      +5.438 / +0.158
 shift  fast    +6.890 / +0.075      +6.890 / +0.075
 =====  ======  ===================  ===================
 
-Equivalence: eqcheck proved each netlist equal to the synthesis of its
-patched sources (``Verdict: EQUIVALENT (exit 0)``, register by register, with
+Equivalence: the equivalence checker proved each netlist equal to the
+synthesis of its patched sources (equivalent, exit status 0, register by register, with
 ``scan_en`` and ``scan_mode`` held at 0), and the proof's renamed registers
 equal the stage's map (ECO1: 0 of 0; A1: 8 of 8).
 

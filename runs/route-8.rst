@@ -13,7 +13,7 @@ Antenna repair on a port net
 The first build of this commit stopped in the antenna stage with one
 violation left::
 
-  [WARNING GRT-0243] Unable to repair antennas on 1 net(s), scan_in[5] among them.
+  (the antenna repair reported scan_in[5] as not repairable)
   Net: scan_in[5]  Pin: scan_in_delay_5/A  Layer: Metal5
     Cumulative area ratio: 1292.58  Required ratio: 200.00 (Cumulative area) (VIOLATED)
 
