@@ -269,6 +269,24 @@ FORCE:
 test:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 
+# The whole bench, all twelve runs, at a clk_core period of 8.0 ns: the sign-off passes +period_ns
+# from the design file's first clock, so the runs read a copy of design.json with that clock at 8.0 ns
+BENCH_8NS_DIR := build/bench8
+test-bench-8ns:
+	@mkdir -p $(BENCH_8NS_DIR)
+	python3 -c 'import json,sys; d=json.load(open("design.json")); \
+	  assert d["clocks"][0]["port"] == "clk_core", "the first clock is not clk_core"; \
+	  d["clocks"][0]["period_ns"]=8.0; d["clocks"][0]["target_ns"]=8.0; \
+	  json.dump(d, open(sys.argv[1], "w"), indent=1)' $(BENCH_8NS_DIR)/design.json
+	signoff run signoff/$(TOP)_bench8.toml --only bench --out build/signoff/$(TOP)_bench8
+
+# The bench that test-bench-8ns built, run at every clk_core period from 6.0 to 12.0 ns in steps of
+# 0.25 ns: no reset pulse may fail to be placed
+bench-periods: test-bench-8ns
+	python3 scripts/bench_periods.py build/signoff/$(TOP)_bench8/bench/obj/bench design.json build/bench_periods $(THREADS)
+
+.PHONY: test-bench-8ns bench-periods
+
 # Murphi models of the ring protocol and the combine pipeline (outside CI)
 model:
 	$(MAKE) -C model/murphi

@@ -671,16 +671,77 @@ module harq_tb;
   //--------------------------------------------------------------------------
   // Resets
 
-  task automatic wait_clear(realtime length);
-    while (!clear_of_edges($realtime) || !clear_of_edges($realtime + length)) #0.5;
+  // Place a reset edge, or a pulse of at least length ns, so that each of its edges is 1 ns clear
+  // of every edge of both clocks, and wait for its start. The start is the first clear time on a
+  // 0.5 ns step from now that gives a clear end, as found by stepping there, looked for over
+  // PLACE_HORIZON_NS. Where no such start exists (at a clk_core period of 8.0 ns, a pulse 2 ns past
+  // a whole number of periods has none), the pulse is lengthened in 0.05 ns steps, up to
+  // PLACE_EXTRA_NS, with starts on a 0.05 ns step that are clear by 2 ps more; it is never
+  // shortened. A pulse that can't be placed ends the run at once, naming the pulse.
+  localparam realtime PLACE_HORIZON_NS = 1000.0;
+  localparam realtime PLACE_EXTRA_NS = 50.0;
+  localparam realtime PLACE_STEP_NS = 0.05;
+
+  function automatic bit clear_by_margin(realtime t);
+    return clear_of_edges(t - 0.002) && clear_of_edges(t) && clear_of_edges(t + 0.002);
+  endfunction
+
+  task automatic wait_clear(string name, realtime length, output realtime placed);
+    realtime now = $realtime;
+    realtime delay = -1.0;
+    bit exact = 1'b0;
+    placed = length;
+    for (realtime offset = 0.0; offset < PLACE_HORIZON_NS; offset += 0.5)
+      if (clear_of_edges(now + offset) && clear_of_edges(now + offset + length)) begin
+        exact = 1'b1;
+        break;
+      end
+    for (realtime extra = PLACE_STEP_NS; !exact && delay < 0.0 && extra <= PLACE_EXTRA_NS + 0.001; extra += PLACE_STEP_NS)
+      for (realtime offset = 0.0; offset < 2.0 * (core_low + core_high) + 25.0; offset += PLACE_STEP_NS)
+        if (clear_by_margin(now + offset) && clear_by_margin(now + offset + length + extra)) begin
+          delay = offset;
+          placed = length + extra;
+          break;
+        end
+    if (!exact && delay < 0.0) begin
+      report_error($sformatf("%s: no pulse of %0.3f to %0.3f ns has both edges 1 ns clear of the clocks' edges at a clk_core period of %0.3f ns",
+                             name, length, length + PLACE_EXTRA_NS, period_ns));
+      end_run();
+      return;
+    end
+    if (exact) begin
+      for (int step = 0; !clear_of_edges($realtime) || !clear_of_edges($realtime + length); step++) begin
+        if (step > 2.0 * PLACE_HORIZON_NS) begin
+          report_error($sformatf("%s: no clear start for a pulse of %0.3f ns was reached", name, length));
+          end_run();
+          return;
+        end
+        #0.5;
+      end
+    end else begin
+      $display("  %s: pulse of %0.3f ns lengthened to %0.3f ns, so that both edges are clear of the clocks' edges", name, length, placed);
+      #(delay);
+    end
+    if (!clear_of_edges($realtime) || !clear_of_edges($realtime + placed)) begin
+      report_error($sformatf("%s: the placed pulse of %0.3f ns at %0.3f ns is not clear of the clocks' edges", name, placed, $realtime));
+      end_run();
+      return;
+    end
   endtask
 
-  // Pulse the chosen resets for length, clear of every clock edge
-  task automatic reset_pulse(bit core, bit ring, realtime length);
-    wait_clear(length);
+  // Place a single reset edge clear of every clock edge
+  task automatic wait_clear_edge(string name);
+    realtime placed;
+    wait_clear(name, 0.0, placed);
+  endtask
+
+  // Pulse the chosen resets for at least length, clear of every clock edge
+  task automatic reset_pulse(string name, bit core, bit ring, realtime length);
+    realtime placed;
+    wait_clear(name, length, placed);
     if (core) rst_core_n = 1'b0;
     if (ring) rst_ring_n = 1'b0;
-    #(length);
+    #(placed);
     if (core) rst_core_n = 1'b1;
     if (ring) rst_ring_n = 1'b1;
   endtask
@@ -933,7 +994,7 @@ module harq_tb;
     llr_wait();
 
     $display("  core reset, then the same right after it on new rows");
-    reset_pulse(1'b1, 1'b0, CORE_RESET_NS);
+    reset_pulse("forward: core reset", 1'b1, 1'b0, CORE_RESET_NS);
     wait_out_of_reset();
     set_channel(0, 950);
     set_channel(1, 850);
@@ -1494,7 +1555,7 @@ module harq_tb;
     ring_check(REGISTER_STATUS);
 
     $display("  requests while the core is in reset");
-    wait_clear(0.0);
+    wait_clear_edge("ring: core reset asserted");
     rst_core_n = 1'b0;
     repeat (6) @(posedge clk_ring);
     ring_access(COMMAND_READ, REGISTER_ID, 0, answer);
@@ -1502,7 +1563,7 @@ module harq_tb;
     ring_access(COMMAND_WRITE, REGISTER_CHAN, 32'h8000_0001, answer);
     repeat (3) push_ring(1'b1, request_beat(COMMAND_READ, REGISTER_STATUS, 0));
     ring_wait_idle();
-    wait_clear(0.0);
+    wait_clear_edge("ring: core reset released");
     rst_core_n = 1'b1;
     wait_out_of_reset();
     ring_check(REGISTER_CHAN);
@@ -1522,7 +1583,7 @@ module harq_tb;
     push_burst(make_header(0, 2, 5, 1'b1, 1'b0, 1'b0, 32), 200, 5);
     repeat (40) @(negedge clk_core);
     fork
-      reset_pulse(1'b1, 1'b0, CORE_RESET_NS);
+      reset_pulse("resets: core reset alone", 1'b1, 1'b0, CORE_RESET_NS);
       ring_check(REGISTER_ID);
     join
     llr_wait();
@@ -1540,7 +1601,7 @@ module harq_tb;
     ring_wait_idle();
     push_ring(1'b1, request_beat(COMMAND_READ, REGISTER_STATUS, 0));
     while (node_state != NODE_OUTSTANDING) @(negedge clk_ring);
-    reset_pulse(1'b0, 1'b1, RING_RESET_NS);
+    reset_pulse("resets: ring reset alone", 1'b0, 1'b1, RING_RESET_NS);
     wait_out_of_reset();
     ring_check(REGISTER_STATUS);
     ring_check(REGISTER_LAST_HEAD_LO);
@@ -1551,7 +1612,7 @@ module harq_tb;
     repeat (30) @(negedge clk_core);
     push_ring(1'b1, request_beat(COMMAND_READ, REGISTER_ID, 0));
     repeat (2) @(negedge clk_ring);
-    reset_pulse(1'b1, 1'b1, CORE_RESET_NS);
+    reset_pulse("resets: both resets together", 1'b1, 1'b1, CORE_RESET_NS);
     llr_wait();
     wait_out_of_reset();
     ring_check(REGISTER_DISCARD_BEATS);
@@ -1560,7 +1621,7 @@ module harq_tb;
       $display("  first cycle after a core reset, phase %0d", phase);
       ring_write(REGISTER_DISCARD_HEADS, 0);
       repeat (phase) @(negedge clk_core);
-      reset_pulse(1'b1, 1'b0, CORE_RESET_NS + 13.0 * phase);
+      reset_pulse($sformatf("resets: core reset, phase %0d", phase), 1'b1, 1'b0, CORE_RESET_NS + 13.0 * phase);
       @(posedge clk_core);
       push_beat(1'b1, 1'b1, pack_header(make_header(63, 0, 0, 1'b1, 1'b1, 1'b0, 32)));
       push_beat(1'b1, 1'b1, pack_header(make_header(62, 0, 0, 1'b1, 1'b1, 1'b0, 32)));
@@ -1574,12 +1635,12 @@ module harq_tb;
       $display("  first cycle after a ring reset, phase %0d", phase);
       ring_wait_idle();
       repeat (phase) @(negedge clk_core);
-      reset_pulse(1'b0, 1'b1, RING_RESET_NS + 7.0 * phase);
+      reset_pulse($sformatf("resets: ring reset, phase %0d", phase), 1'b0, 1'b1, RING_RESET_NS + 7.0 * phase);
       @(posedge clk_ring);
       push_ring(1'b1, noise_beat());
       push_ring(1'b1, noise_beat());
       ring_wait_idle();
-      reset_pulse(1'b0, 1'b1, RING_RESET_NS);
+      reset_pulse($sformatf("resets: second ring reset, phase %0d", phase), 1'b0, 1'b1, RING_RESET_NS);
       @(posedge clk_ring);
       push_ring(1'b1, request_beat(COMMAND_READ, REGISTER_DISCARD_HEADS, 0));
       push_ring(1'b1, request_beat(COMMAND_READ, REGISTER_ID, 0));
@@ -1588,7 +1649,7 @@ module harq_tb;
     end
 
     $display("  both resets at 200 ns with the first access after each");
-    reset_pulse(1'b1, 1'b1, CORE_RESET_NS);
+    reset_pulse("resets: both resets at 200 ns", 1'b1, 1'b1, CORE_RESET_NS);
     fork
       begin
         @(posedge clk_core);
@@ -1610,7 +1671,7 @@ module harq_tb;
 
     $display("  scan_mode = 1: the core reset pin reaches the registers directly");
     scan_mode = 1'b1;
-    reset_pulse(1'b1, 1'b0, CORE_RESET_NS);
+    reset_pulse("resets: core reset in scan mode", 1'b1, 1'b0, CORE_RESET_NS);
     @(posedge clk_core);
     push_beat(1'b1, 1'b1, pack_header(make_header(63, 0, 0, 1'b1, 1'b1, 1'b0, 32)));
     push_beat(1'b1, 1'b1, pack_header(make_header(62, 0, 0, 1'b1, 1'b1, 1'b0, 32)));
@@ -1620,7 +1681,7 @@ module harq_tb;
 
     $display("  scan_mode = 1: the ring reset pin reaches the registers directly");
     ring_wait_idle();
-    reset_pulse(1'b0, 1'b1, RING_RESET_NS);
+    reset_pulse("resets: ring reset in scan mode", 1'b0, 1'b1, RING_RESET_NS);
     @(posedge clk_ring);
     push_ring(1'b1, noise_beat());
     push_ring(1'b1, request_beat(COMMAND_READ, REGISTER_ID, 0));
@@ -1653,7 +1714,7 @@ module harq_tb;
         ring_wait_sampled();
         repeat (cycle) @(posedge clk_ring);
         #(offset);
-        reset_pulse(1'b1, 1'b0, CORE_RESET_NS);
+        reset_pulse($sformatf("crossing: core reset in the answer trace, cycle %0d, offset %0d", cycle, offset), 1'b1, 1'b0, CORE_RESET_NS);
         wait_out_of_reset();
         ring_wait_idle();
         ring_check(REGISTER_ID);
@@ -1673,7 +1734,7 @@ module harq_tb;
       push_ring(1'b1, request_beat(COMMAND_WRITE, REGISTER_CHAN + 8'd3, 32'h8000_0009));
       ring_wait_sampled();
       #(offset);
-      reset_pulse(1'b0, 1'b1, RING_RESET_NS);
+      reset_pulse($sformatf("crossing: ring reset in the request trace, offset %0d", offset), 1'b0, 1'b1, RING_RESET_NS);
       wait_out_of_reset();
       ring_check(REGISTER_CHAN + 8'd3);
       ring_check(REGISTER_ID);
@@ -1702,7 +1763,8 @@ module harq_tb;
           while (ring_edge < taken + cycle) @(posedge clk_ring);
           @(negedge clk_core);
           #1;
-          reset_pulse(kind != 0, kind != 1, kind == 0 ? RING_RESET_NS : CORE_RESET_NS);
+          reset_pulse($sformatf("crossing: %s reset during a %s, cycle %0d", kinds[kind], write ? "table write" : "table read", cycle),
+                      kind != 0, kind != 1, kind == 0 ? RING_RESET_NS : CORE_RESET_NS);
           wait_out_of_reset();
           ring_wait_idle();
           ring_check(REGISTER_CHAN + 8'd5);
@@ -1893,7 +1955,7 @@ module harq_tb;
     core_checking = 1'b1;
     ring_checking = 1'b1;
     #(CORE_RESET_NS);
-    wait_clear(0.0);
+    wait_clear_edge("release of both resets at the start");
     rst_core_n = 1'b1;
     rst_ring_n = 1'b1;
     wait_out_of_reset();

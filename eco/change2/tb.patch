@@ -264,10 +264,10 @@ index 0000000..73f22f9
 +    $display("  ring reset alone leaves the flag, core reset clears it");
 +    push_clamp(5, 2);
 +    llr_wait();
-+    reset_pulse(1'b0, 1'b1, RING_RESET_NS);
++    reset_pulse("saturation: ring reset alone", 1'b0, 1'b1, RING_RESET_NS);
 +    wait_out_of_reset();
 +    expect_flag(1'b1, "a ring reset");
-+    reset_pulse(1'b1, 1'b0, CORE_RESET_NS);
++    reset_pulse("saturation: core reset", 1'b1, 1'b0, CORE_RESET_NS);
 +    wait_out_of_reset();
 +    expect_flag(1'b0, "a core reset");
 +
@@ -277,7 +277,7 @@ index 0000000..73f22f9
 +      push_clamp(6, delay % 4);
 +      push_idle(delay);
 +      llr_wait(0);
-+      reset_pulse(1'b1, 1'b0, CORE_RESET_NS);
++      reset_pulse($sformatf("saturation: core reset %0d cycles after a clamp", delay), 1'b1, 1'b0, CORE_RESET_NS);
 +      wait_out_of_reset();
 +      expect_flag(1'b0, $sformatf("a core reset %0d cycles after a clamp", delay));
 +    end
