@@ -48,7 +48,7 @@ export FLOW_SDC := constraints/flow.sdc
 export SIGNOFF_SDC_DIR := /opt/signoff
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: all place route handoff check-floorplan-bars congestion-map clocks-report ir-drop layout-images ci-flow ci-constraints check-floorplan equiv early clean FORCE
+.PHONY: all place route handoff check-floorplan-bars congestion-map clocks-report clocks-crosscheck ir-drop layout-images ci-flow ci-constraints check-floorplan equiv early clean FORCE
 all: place
 
 include tools/flow.mk
@@ -209,15 +209,44 @@ check-floorplan-bars:
 	test $$status -eq 0 && echo "check-floorplan-bars: PASS" || { echo "check-floorplan-bars: FAIL"; exit 1; }
 
 # Insertion delay and skew of each clock at each corner, registers and SRAMs apart
+# The report reads the routed DEF and its own extraction, written to a SPEF and read back
 CLOCK_DEF ?= $(FLOW_DIR)/final.def
 clocks-report:
 	@test -f $(CLOCK_DEF) || { echo "FAIL: no $(CLOCK_DEF)"; exit 1; }
 	@for corner in slow fast; do \
 	  if [ $$corner = slow ]; then std=$(STD_LIB_SLOW); sram=$(SRAM_LIB_SLOW); else std=$(STD_LIB_FAST); sram=$(SRAM_LIB_FAST); fi; \
 	  CHECK_DEF=$(CLOCK_DEF) CLOCK_CORNER=$$corner CLOCK_SDC=constraints/func.sdc STD_LIB=$$std SRAM_LIB=$$sram \
+	  CLOCK_SPEF=$(FLOW_DIR)/logs/clocks_$$corner.spef CLOCK_ARRIVALS=$(FLOW_DIR)/reports/clock_arrivals_$$corner.txt \
 	    openroad -no_splash -threads $(THREADS) -exit scripts/report_clocks.tcl > $(FLOW_DIR)/logs/clocks_$$corner.log 2>&1 \
-	    || { tail -20 $(FLOW_DIR)/logs/clocks_$$corner.log; exit 1; }; \
+	    || { tail -20 $(FLOW_DIR)/logs/clocks_$$corner.log; rm -f $(FLOW_DIR)/logs/clocks_$$corner.spef; exit 1; }; \
+	  rm -f $(FLOW_DIR)/logs/clocks_$$corner.spef; \
 	  grep -v "^\[\|^$$" $(FLOW_DIR)/logs/clocks_$$corner.log | tee $(FLOW_DIR)/reports/clocks_$$corner.txt; \
+	done
+
+# The clocks report's arrivals beside the timer's on the flow's own netlist and SPEF, pin by pin.
+# The report extracts the DEF itself, and the flow's extraction reads less resistance on the same
+# rules (the ECO stages' SPEFs are scaled from one extraction), so the two agree within about
+# 0.1 ns, not exactly (run clocks-1); a report timed without wires reads 0.35 to 0.7 ns early
+# and fails.
+CLOCK_NETLIST ?= $(FLOW_DIR)/final.v
+CLOCK_SPEF_DIR ?= $(FLOW_DIR)
+CLOCK_TOLERANCE_NS ?= 0.15
+# Pins shown one by one: two SRAM clock pins, registers behind a clock gate, a spare flop on an
+# ungated leaf and a register of the ring node (a name ending in * takes the first that begins so)
+CLOCK_NAMED_PINS ?= 'u_bank_0.u_sram_bank.u_sram/B_CLK' 'u_bank_7.u_sram_bank.u_sram/B_CLK' \
+  'u_bank_0.write_row_q[3]*' 'u_steer_out.out_chan_q[1]*' 'spare_0_sdfrbpq_1/CLK' 'u_ring_node.*'
+clocks-crosscheck: clocks-report
+	@for corner in slow fast; do \
+	  if [ $$corner = slow ]; then std=$(STD_LIB_SLOW); sram=$(SRAM_LIB_SLOW); else std=$(STD_LIB_FAST); sram=$(SRAM_LIB_FAST); fi; \
+	  STD_LIB=$$std SRAM_LIB=$$sram CLOCK_NETLIST=$(CLOCK_NETLIST) CLOCK_SPEF=$(CLOCK_SPEF_DIR)/final_$$corner.spef \
+	  CLOCK_SDC=constraints/func.sdc CLOCK_ARRIVALS=$(FLOW_DIR)/reports/timer_arrivals_$$corner.txt \
+	    sta -no_splash -exit scripts/clock_arrivals_sta.tcl > $(FLOW_DIR)/logs/timer_arrivals_$$corner.log 2>&1; \
+	  grep -q "^clock pins: " $(FLOW_DIR)/logs/timer_arrivals_$$corner.log && ! grep -q "^FAIL" $(FLOW_DIR)/logs/timer_arrivals_$$corner.log \
+	    || { tail -5 $(FLOW_DIR)/logs/timer_arrivals_$$corner.log; exit 1; }; \
+	  echo "== clock arrivals at the $$corner corner, report against timer"; \
+	  python3 scripts/compare_arrivals.py $(FLOW_DIR)/reports/clock_arrivals_$$corner.txt $(FLOW_DIR)/reports/timer_arrivals_$$corner.txt \
+	    $(CLOCK_TOLERANCE_NS) $(CLOCK_NAMED_PINS) > $(FLOW_DIR)/reports/clocks_crosscheck_$$corner.txt; \
+	  status=$$?; cat $(FLOW_DIR)/reports/clocks_crosscheck_$$corner.txt; test $$status -eq 0 || exit 1; \
 	done
 
 # Static IR drop of each rail at the typical corner

@@ -616,7 +616,10 @@ chip.
 
 Each clock has its own tree. The SRAMs' clock pins lead the register leaves by
 about 0.5 ns, which relieves the 7.4 ns read access at the slow corner and the
-1.0 ns hold on the SRAM inputs together. Spare flip-flops hang only on leaves
+1.0 ns hold on the SRAM inputs together. The lead is the registers' mean
+arrival less the SRAM clock pins' mean arrival at the slow corner, timed with
+the routed wires: 0.548 ns on A0 (0.42 to 0.61 ns by bank) and 0.592 ns on
+the compact derivative (run ``clocks-1``). Spare flip-flops hang only on leaves
 that no clock gate stops, because the metal-only revision needs them to
 capture every cycle.
 

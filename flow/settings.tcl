@@ -90,8 +90,11 @@ set scan_in_delay_cell sg13g2_dlygate4sd3_1
 
 # Clock trees
 # The SRAMs' clock pins lead the registers' mean arrival at the slow corner, to relieve their read
-# access and the hold on their inputs together. Placement estimates read the clock wires slower than
-# extraction does, which took 0.1 ns off a lead of 0.5 ns, so the trees aim at 0.6 ns.
+# access and the hold on their inputs together. The trees aim at 0.6 ns, 0.1 ns over the
+# specification's 0.5 ns, for a loss to extraction that a clocks report timed without wires had
+# shown; with the wires the routed lead is near the stage's own placement estimate (0.53 to
+# 0.55 ns on A0, run clocks-1), the shortfall from the aim being the taps that the stage can
+# choose. The aim stays as it is, so that the released layouts stay as they are.
 set tree_fanout 8
 set sram_clock_pins {A_CLK B_CLK}
 set sram_clock_lead 0.6

@@ -70,7 +70,7 @@ own-checks-$(1): layout-$(1)
 	$(MAKE) --no-print-directory scan-sim $(call revision_make,$(1))
 	$(MAKE) --no-print-directory xcheck $(call revision_make,$(1)) XCHECK_NETLIST=$(revision_flow_$(1))/final.v \
 	  DESIGN_FILES="$$$$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(revision_design_$(1)))"
-	$(MAKE) --no-print-directory clocks-report $(call revision_make,$(1)) CLOCK_DEF=$(revision_flow_$(1))/final.def
+	$(MAKE) --no-print-directory clocks-crosscheck $(call revision_make,$(1)) CLOCK_DEF=$(revision_flow_$(1))/final.def
 
 # The released revisions' layouts against release 1.0
 held-$(1): layout-$(1)

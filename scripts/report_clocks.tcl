@@ -27,30 +27,103 @@ foreach net [$block getNets] {
         break
     }
 }
+# The timer sees an extraction only once it is read back from a SPEF (as the flow's final timing
+# does), so the extraction is written to CLOCK_SPEF and read back. CLOCK_SPEF_UNREAD=1 leaves the
+# extraction unread, as this report did up to release 1.1; it is there only to show the check below
+# failing.
+set unread [expr {[info exists env(CLOCK_SPEF_UNREAD)] && $env(CLOCK_SPEF_UNREAD) eq "1"}]
 if {$routed} {
+    if {![info exists env(CLOCK_SPEF)]} {
+        puts "FAIL: CLOCK_SPEF is not set"
+        exit 1
+    }
     extract_parasitics -ext_model_file $env(RCX_RULES)
+    if {!$unread} {
+        write_spef $env(CLOCK_SPEF)
+        read_spef $env(CLOCK_SPEF)
+    }
+    puts "parasitics: extracted[expr {$unread ? ", not read back" : ", written to and read from $env(CLOCK_SPEF)"}]"
+
+    # Every loaded net of a clock tree must have its wires
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set bare_clock_nets 0
+    set bare_nets 0
+    with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+    foreach line [split $text \n] {
+        set name [string trim $line]
+        if {$name eq "" || [string match Found* $name]} continue
+        set port 0
+        set driver [get_pins -quiet $name]
+        if {![llength $driver]} {
+            set driver [get_ports -quiet $name]
+            set port 1
+        }
+        if {![llength $driver]} {
+            puts "FAIL: unparsed line of the annotation report: $line"
+            exit 1
+        }
+        if {$port} {
+            set net [get_nets -quiet [get_full_name $driver]]
+        } else {
+            set net [get_nets -quiet -of_objects $driver]
+        }
+        if {![llength $net] || $net eq "NULL"} continue
+        set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+        if {!$loads} continue
+        incr bare_nets
+        # A clock net: its driver carries a clock, or the database marks it as a clock net
+        if {$port} {
+            set clock_net [expr {[get_full_name $driver] in $clock_ports}]
+        } else {
+            set clock_net [expr {[catch {sta::is_clock $driver} carries] ? 0 : $carries}]
+        }
+        set db_net [sta::sta_to_db_net $net]
+        if {$db_net ne "NULL" && [$db_net getSigType] eq "CLOCK"} {
+            set clock_net 1
+        }
+        if {$clock_net && [incr bare_clock_nets] <= 5} {
+            puts "no parasitics on clock net [get_full_name $net]"
+        }
+    }
+    puts "loaded nets without parasitics: $bare_nets, of them on a clock tree: $bare_clock_nets"
+    if {$bare_clock_nets} {
+        puts "FAIL: $bare_clock_nets loaded clock nets have no parasitics, so their arrivals would be timed without wires"
+        exit 1
+    }
+    # The other nets do not set a clock arrival. Read from a DEF, an instance whose name holds a '/'
+    # is taken by the timer for a level of hierarchy, so the SPEF does not read back onto the data
+    # nets that touch one (about 3,200 on A0); the flow's final timing reads its database and has
+    # every net.
 } else {
     source $env(RC_SETTINGS)
     estimate_parasitics -placement
+    puts "parasitics: estimated from placement"
 }
-puts "parasitics: [expr {$routed ? "extracted" : "estimated from placement"}]"
 
-# Rising-edge arrival at a clock pin, midway between early and late
-proc arrival {pin} {
+# Sort clock pins into those of registers, clock gates and SRAMs, with each rising-edge arrival
+# midway between early and late
+set times {}
+set unclocked 0
+# CLOCK_ARRIVALS, when set, names a file that gets every pin's early and late arrival
+set arrivals_file {}
+if {[info exists env(CLOCK_ARRIVALS)] && $env(CLOCK_ARRIVALS) ne ""} {
+    set arrivals_file [open $env(CLOCK_ARRIVALS) w]
+}
+proc add_pin {pin kind} {
     with_output_to_variable text [list report_arrival -digits 4 $pin]
     if {![regexp {\((\S+) \^\) r ([-\d.]+):([-\d.]+)} $text -> clock early late]} {
-        return {}
+        incr ::unclocked
+        return
     }
-    list $clock [expr {($early + $late) / 2}]
-}
-
-# Sort clock pins into those of registers, clock gates and SRAMs
-set times {}
-proc add_pin {pin kind} {
-    set found [arrival $pin]
-    if {[llength $found]} {
-        lassign $found clock time
-        dict lappend ::times "$clock $kind" $time
+    dict lappend ::times "$clock $kind" [expr {($early + $late) / 2}]
+    if {$::arrivals_file ne ""} {
+        puts $::arrivals_file "[get_full_name $pin] $clock $kind $early $late"
     }
 }
 foreach pin [all_registers -clock_pins] {
@@ -67,6 +140,10 @@ foreach pin [all_registers -clock_pins] {
     }
     add_pin $pin [expr {$gate ? "gate" : "register"}]
 }
+if {$arrivals_file ne ""} {
+    close $arrivals_file
+}
+puts "clock pins without a rising clock arrival: $unclocked"
 if {![dict size $times]} {
     puts "FAIL: no clock reaches a register"
     exit 1
