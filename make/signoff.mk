@@ -2,13 +2,18 @@
 
 # make signoff rebuilds each revision to GDS at the pinned thread count, runs the whole sign-off
 # of its configuration, then the project's own checks that the sign-off does not make, and for the
-# ECO revisions the layer comparison with A0. A0, ECO1 and A1 must also be the layouts of release
-# 1.0, by the hashes that run release-1 left in runs/release-1.layouts. Only a verdict of SIGNOFF
-# PASS passes. The compact derivative is A0's netlist on its own outline (OUTLINE=compact).
+# ECO revisions the layer comparison with A0. Each must also be the layout that was released: A0,
+# ECO1 and A1 those of release 1.0, by the hashes that run release-1 left in runs/release-1.layouts,
+# and the compact derivative that of release 1.1, by the hashes of run compact-hash-1 in
+# runs/release-1.1.layouts. Only a verdict of SIGNOFF PASS passes. The compact derivative is A0's
+# netlist on its own outline (OUTLINE=compact).
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_REVISIONS ?= a0 eco1 a1 compact
-RELEASED_LAYOUTS := runs/release-1.layouts
+released_layouts_a0 := runs/release-1.layouts
+released_layouts_eco1 := runs/release-1.layouts
+released_layouts_a1 := runs/release-1.layouts
+released_layouts_compact := runs/release-1.1.layouts
 
 revision_flow_a0 := build/flow
 revision_flow_eco1 := build/eco1/flow
@@ -72,12 +77,12 @@ own-checks-$(1): layout-$(1)
 	  DESIGN_FILES="$$$$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(revision_design_$(1)))"
 	$(MAKE) --no-print-directory clocks-crosscheck $(call revision_make,$(1)) CLOCK_DEF=$(revision_flow_$(1))/final.def
 
-# The released revisions' layouts against release 1.0
+# The revision's layout against the one released
 held-$(1): layout-$(1)
-	@echo "== $(1) against the layouts of release 1.0"
-	python3 scripts/layout_hash.py check $(RELEASED_LAYOUTS) . $(revision_flow_$(1))/
+	@echo "== $(1) against the layout in $(released_layouts_$(1))"
+	python3 scripts/layout_hash.py check $(released_layouts_$(1)) . $(revision_flow_$(1))/
 
-signoff-$(1): signoff-run-$(1) own-checks-$(1) $(if $(filter eco1 a1,$(1)),compare-$(1)) $(if $(filter compact,$(1)),,held-$(1))
+signoff-$(1): signoff-run-$(1) own-checks-$(1) $(if $(filter eco1 a1,$(1)),compare-$(1)) held-$(1)
 
 .PHONY: signoff-run-$(1) layout-$(1) own-checks-$(1) held-$(1) signoff-$(1)
 endef
