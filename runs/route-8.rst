@@ -27,20 +27,20 @@ no violation, and the port still has its own buffer or delay cell.
 Result
 ------
 
-=====================================  ===============  ===============
-figure                                 route-7          route-8
-=====================================  ===============  ===============
-spare area share (own check, routed)   6.70%            3.06%
-worst row point, gate kinds            51.6 um          59.8 um
-worst row point, ``clk_ring`` flop     46.9 um          59.3 um
-cell area, utilization of the core     586,844 um², 55.9%  567,158 um², 55.5%
-global-route overflow, tightest area   0, 93%           0, 91%
-router violations, antenna violations  0, 0             0, 0
-func slow setup WNS (flow)             +0.843           +0.795
-func fast hold WNS (flow)              +0.094           +0.069
-shift slow setup WNS (flow)            +2.424           +3.176
-scan chains (``clk_core``, ``clk_ring``)  7 x 674-675, 154  7 x 658-659, 146
-=====================================  ===============  ===============
+========================================  ==================  ==================
+figure                                    route-7             route-8
+========================================  ==================  ==================
+spare area share (own check, routed)      6.70%               3.06%
+worst row point, gate kinds               51.6 um             59.8 um
+worst row point, ``clk_ring`` flop        46.9 um             59.3 um
+cell area, utilization of the core        586,844 um², 55.9%  567,158 um², 55.5%
+global-route overflow, tightest area      0, 93%              0, 91%
+router violations, antenna violations     0, 0                0, 0
+func slow setup WNS (flow)                +0.843              +0.795
+func fast hold WNS (flow)                 +0.094              +0.069
+shift slow setup WNS (flow)               +2.424              +3.176
+scan chains (``clk_core``, ``clk_ring``)  7 x 674-675, 154    7 x 658-659, 146
+========================================  ==================  ==================
 
 ``make clocks-report`` on the routed DEF:
 
@@ -65,3 +65,4 @@ The project's own checks on the routed DEF (``make own-checks-a0``) pass:
 floorplan, spares, scan, route layers, nothing on TopMetal2, the scan shift
 of 512 bits through each chain, the four-state reset check on the RTL and the
 routed netlist (61 checks each), and the clocks report.
+

@@ -14,19 +14,19 @@ Metal5 and Via1 to Via4. Each took about 50 minutes.
   SIGNOFF PASS harq_combiner_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
   SIGNOFF PASS harq_combiner_a1: 30 passed; not applicable: rebuilt, levels, faults, record
 
-=====================================  ===========  ===========
-figure                                 ECO1         A1
-=====================================  ===========  ===========
-setup slack, slow corner               +0.740 ns    +0.741 ns
-hold slack, fast corner                +0.092 ns    +0.092 ns
-static drop VDD, VSS                   0.17%, 0.14%  0.17%, 0.14%
-power on the workload run              35.8 mW      35.9 mW
-cells added, removed, moved, resized   0, 0, 0, 0   0, 0, 0, 0
-nets rerouted against A0               9            132
-mutants caught (all, control)          29/30, 19/20  29/30, 19/20
-line and branch coverage               100%, 100%   100%, 100%
-DRC, LVS                               clean        clean
-=====================================  ===========  ===========
+=====================================  =============  =============
+figure                                 ECO1           A1
+=====================================  =============  =============
+setup slack, slow corner               +0.740 ns      +0.741 ns
+hold slack, fast corner                +0.092 ns      +0.092 ns
+static drop VDD, VSS                   0.17%, 0.14%   0.17%, 0.14%
+power on the workload run              35.8 mW        35.9 mW
+cells added, removed, moved, resized   0, 0, 0, 0     0, 0, 0, 0
+nets rerouted against A0               9              132
+mutants caught (all, control)          29/30, 19/20   29/30, 19/20
+line and branch coverage               100%, 100%     100%, 100%
+DRC, LVS                               clean          clean
+=====================================  =============  =============
 
 The frozen check passed all ten items in both (ports, placement, base
 layers, clock tree, pins, outline and the layers above Via4), and the goals
