@@ -7,8 +7,8 @@ cases through it and reported the faults that it could show. The plan was then
 fixed. A second reading of the plan, against the requirements, found three
 more cases (C1 to C3). The model checking of the ring protocol and of the
 combine pipeline added its own findings (M rows), the closure of revision A0
-found more (P rows), and so did the verification of revision A1 (E rows) and
-the compact derivative (D rows). This table keeps the result, with the test or
+found more (P rows), and so did the verification of revision A1 (E rows),
+the compact derivative (D rows) and a reading of release 1.1 (G rows). This table keeps the result, with the test or
 run that covers each row.
 
 Severity is high where the decoder would get wrong values with no error, medium
@@ -368,3 +368,69 @@ low where it costs margin only.
        the flow's SPEF; releases are judged only from a clean checkout.
      - run ``release-2`` (the rule failed there, the first time it ran) and
        the clean checkout of run ``release-3`` (passes)
+   * - G1
+     - With ``+period_ns=8.0`` the ``resets`` run hung until the 4 ms
+       watchdog: both phase-2 pulses (226 ns, 114 ns) are 2 ns past a whole
+       number of 8.0 ns periods, so no start clear of the clocks' edges gives
+       a clear end, and the bench waited for one without limit. The same
+       hung ``resets``, ``crossing`` or ``packets`` at 23 run and period pairs
+       from 6.0 to 9.0 ns.
+     - medium
+     - Each pulse has a name and is placed as before where it can be; else it
+       is lengthened in 0.05 ns steps (never shortened), and a pulse that
+       can't be placed fails the run at once with its name.
+     - ``make test-bench-8ns`` (all twelve runs at 8.0 ns) and
+       ``make bench-periods`` (6.0 to 12.0 ns), both in CI; run
+       ``bench-periods-1`` (the released bench fails both)
+   * - G5
+     - The clocks report extracted the routed DEF but never wrote and read
+       back the SPEF, so it timed every clock net without wires: A0's
+       registers at 0.991 ns for 1.679 ns, the SRAM lead at 0.417 ns for
+       0.548 ns, and the derivative's insertion 0.11 ns shorter for 0.33 ns.
+     - low
+     - The report writes and reads back its SPEF, fails on a loaded clock net
+       without parasitics, and is set pin by pin beside the timer's arrivals
+       on the flow's netlist and SPEF; the figures in the documents are
+       corrected and the past records carry a note.
+     - run ``clocks-1`` (the report failing with the SPEF unread, and within
+       0.07 ns slow and 0.10 ns fast of the timer); ``make signoff`` runs
+       the cross-check on every revision
+   * - G6
+     - ``make signoff`` held A0, ECO1 and A1 to the layouts of release 1.0 by
+       hash, but not the compact derivative to that of release 1.1, so a
+       change that moved it would have passed unseen.
+     - low
+     - The derivative rebuilt from a clean checkout of the release 1.1 commit
+       is held by its DEF and GDS hashes in ``runs/release-1.1.layouts``.
+     - run ``compact-hash-1``; ``held-compact`` in ``make signoff``
+   * - G7
+     - The ``headers`` run stops at its start at 6.0 and 10.0 ns: its sweep of
+       requests against a discard needs a ring edge, and the next eight,
+       0.1 ns clear of a ``clk_core`` rising edge, and at those periods the
+       ring edges fall on a few ``clk_core`` phases only.
+     - low
+     - Not fixed: the bench change of this release is held to the reset
+       pulses. Listed in the README and ``tb/README.rst``.
+     - run ``bench-periods-1`` (fails at 6.0 and 10.0 ns, passes at the
+       other 24 periods)
+   * - G8
+     - Read from the DEF, instances whose names hold a ``/`` are taken by the
+       timer for a level of hierarchy, so the clocks report's SPEF does not
+       read back onto the 3,249 data nets that touch them.
+     - low
+     - None is a clock net, and the report fails only on a bare clock net;
+       the flow's final timing reads its database and has every net. Listed
+       in the README.
+     - run ``clocks-1``
+   * - G9
+     - The tree aims the SRAM lead at 0.6 ns, 0.1 ns over the specification,
+       for a loss to extraction that came from the report without wires
+       (G5); with the wires the routed lead is within 0.04 ns of the tree
+       stage's own estimate in every bank, and the shortfall from 0.6 ns is
+       the choice of taps.
+     - low
+     - The aim stays, so that the released layouts stay as they are; its
+       comment in the flow's settings says why it is 0.6 ns. The lead is
+       0.548 ns (report) and 0.527 ns (timer) on A0, the specification's
+       about 0.5 ns.
+     - run ``clocks-1``

@@ -45,6 +45,23 @@ other. Each has its own tree inside the block, so the chip delivers each to
 its pin with the latency that its own tree plans. Port budgets count from the
 mean arrival of the clock at the registers inside the block.
 
+That mean arrival, from the block's clock pin, with the routed wires (clocks
+report, run ``clocks-1``; ns, midway between early and late, with the
+registers' skew):
+
+==============  ======  =======================  =======================
+clock           corner  A0, ECO1, A1             compact derivative
+==============  ======  =======================  =======================
+``clk_core``    slow    1.679 (skew 0.231)       1.347 (skew 0.205)
+``clk_core``    fast    0.776 (skew 0.119)       0.630 (skew 0.095)
+``clk_ring``    slow    0.715 (skew 0.017)       0.583 (skew 0.010)
+``clk_ring``    fast    0.317 (skew 0.011)       0.258 (skew 0.009)
+==============  ======  =======================  =======================
+
+The SRAM clock pins arrive 0.548 ns (A0) and 0.592 ns (compact) before that
+mean at the slow corner. The timer on the flow's routed netlist and SPEF
+reads these means 0.01 to 0.07 ns earlier, since the two extractions differ.
+
 ==========  ==============================================
 ports       budget
 ==========  ==============================================

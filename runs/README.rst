@@ -21,8 +21,10 @@ release     release commit              laid out and signed off from        run
 Each release commit carries the README and the records of its run, and is
 tagged ``v1.0`` or ``v1.1`` where tags are kept. ``release-1.layouts`` holds
 the content hashes of the A0, ECO1 and A1 layouts of release 1.0 (generated
-by ``scripts/layout_hash.py`` from the layouts of run ``release-1``), which
-``make signoff`` requires of every rebuild.
+by ``scripts/layout_hash.py`` from the layouts of run ``release-1``), and
+``release-1.1.layouts`` those of the compact derivative of release 1.1
+(from run ``compact-hash-1``, a clean checkout of 312fb34), which ``make
+signoff`` requires of every rebuild.
 
 Runs
 ----
@@ -420,3 +422,43 @@ Runs
      - 0
      - 55.5%, 83.6%
      - ``release-3.rst``
+   * - compact-hash-1
+     - 312fb34, clean checkout
+     - make layout-compact; hashes held
+     - +1.018 (flow)
+     - 0
+     - +0.077 (flow, fast)
+     - -
+     - -
+     - 83.6%
+     - ``compact-hash-1.rst``
+   * - bench-periods-1
+     - 66a871a and c5af4f3
+     - bench at 6.0 to 12.0 ns; released bench hangs at 8.0 ns
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``bench-periods-1.rst``
+   * - clocks-1
+     - 12addae on release-3's layouts
+     - clocks report with the wires, against the timer
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``clocks-1.rst``
+   * - release-4
+     - a9b8bfa, clean checkout
+     - make signoff of all four, PASS, layouts held
+     - +0.740 (compact +0.906)
+     - 0
+     - +0.092 (compact +0.082)
+     - 0
+     - 0
+     - 55.5%, 83.6%
+     - ``release-4.rst``

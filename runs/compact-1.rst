@@ -176,3 +176,13 @@ pins (x 57 to 122 um); those at the east end are the map cells cut by the
 east edge of banks 3 and 7 (x 2988 to 3010 um), whose blocked half counts as
 used. The flow's own global route of ``compact-3`` puts its tightest area inside
 the channel at 95%, against 91% in ``route-8``.
+
+.. note::
+
+   The clocks report figures above, and the shorter insertion and larger lead
+   drawn from them, were timed without the routed wires (review G5). With the
+   wires (run ``clocks-1``, on the derivative of run ``release-3``, which is this
+   layout by its hash): ``clk_core`` registers 1.347 ns mean at the slow corner
+   against A0's 1.679 ns, so the shorter trunks take 0.33 ns off ``clk_core``
+   and 0.13 ns off ``clk_ring`` (0.583 against 0.715 ns); SRAM lead 0.592 ns
+   slow and 0.280 ns fast, 0.044 ns longer than A0's.

@@ -88,3 +88,9 @@ Not covered
 - The ``rtl`` check rests 22 to 26 input-stage compare points on random
   cycles in each revision.
 - The spare area share stays open at 3.06% (``signoff/pending``).
+
+.. note::
+
+   The SRAM lead of the clocks report above was timed without the routed wires
+   (review G5); with them, run ``clocks-1`` reads 0.548 ns slow and 0.260 ns
+   fast on these layouts.

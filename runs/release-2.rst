@@ -91,3 +91,10 @@ d16a2b6 reads a renamed copy of the flow's SPEF instead (review row D9,
 ``handoff-compact.rst``). Since the hand-off did not build, this run does not
 make release 1.1; run ``release-3`` repeats the whole ``make signoff`` and
 ``make handoff`` from a clean checkout of the fixed flow.
+
+.. note::
+
+   The clocks report figures above were timed without the routed wires (review
+   G5); run ``clocks-1`` gives them with the wires: A0 ``clk_core`` registers
+   1.679 ns mean (skew 0.231), lead 0.548 / 0.260 ns; the derivative 1.347 ns
+   (skew 0.205), lead 0.592 / 0.280 ns.

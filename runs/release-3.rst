@@ -105,3 +105,10 @@ hashes, the rows of ``runs/signoff.csv`` and the hand-off. The spare
 coverage, spare share and clocks report figures come from the own checks of
 this run; the figures that name another run (the layout pictures,
 ``route-8`` and ``compact-3``) are those of the same layouts, by hash.
+
+.. note::
+
+   The clocks report figures above were timed without the routed wires (review
+   G5); run ``clocks-1`` gives them with the wires: A0 ``clk_core`` registers
+   1.679 ns mean (skew 0.231), lead 0.548 / 0.260 ns; the derivative 1.347 ns
+   (skew 0.205), lead 0.592 / 0.280 ns.

@@ -56,3 +56,12 @@ the grid generator with PDN-0179 at the rows' narrow ends in all three forms
 tried (1.6 um straps at a 30.24 um pitch, the same with the Metal1 to
 TopMetal1 connection kept, and straps aligned with the rails). The rows are
 fed from TopMetal1 straps every 37.8 um straight down to the Metal1 rails.
+
+.. note::
+
+   The arrivals after extraction above (the lead of 0.40 ns in ``route-1``,
+   with the reason given for aiming the tree at 0.6 ns, and 1.029, 0.566 and
+   0.463 ns in ``route-2``) came from the clocks report, which then timed the
+   clock nets without their routed wires (review G5). With the wires, the routed
+   lead of the released A0 tree is within 0.04 ns of the tree stage's placement
+   estimate in every bank; run ``clocks-1`` gives the figures.

@@ -63,3 +63,10 @@ The SRAM clock pins lead the registers by 0.489 ns at the slow corner and
 the eight chains (675, 675, 674, 675, 675, 675, 675 and 154 flops) with no
 failure, and ``make xcheck XCHECK_NETLIST=build/flow/final.v`` finds no
 unknown control output after reset on the RTL or on the routed netlist.
+
+.. note::
+
+   The clocks report figures above were timed without the routed wires (review
+   G5); the layout of this run is gone, so they were not measured again. For
+   the released A0 layout, run ``clocks-1`` gives the corrected figures (SRAM
+   lead 0.548 ns slow, 0.260 ns fast).

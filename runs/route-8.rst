@@ -66,3 +66,10 @@ floorplan, spares, scan, route layers, nothing on TopMetal2, the scan shift
 of 512 bits through each chain, the four-state reset check on the RTL and the
 routed netlist (61 checks each), and the clocks report.
 
+.. note::
+
+   The clocks report figures above were timed without the routed wires (review
+   G5). On this layout with the wires (run ``clocks-1``): ``clk_core`` registers
+   1.550 / 1.679 / 1.782 ns (skew 0.231) and SRAM pins 1.067 / 1.131 / 1.257 ns
+   at the slow corner, ``clk_ring`` registers 0.715 ns mean; SRAM lead 0.548 ns
+   slow and 0.260 ns fast.
