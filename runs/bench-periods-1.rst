@@ -30,6 +30,14 @@ steps across 200 ns, over which both clocks' edges repeat at 8.0 ns, found no
 start for either length whose start and end are both clear of both clocks
 (0 of 200,000), which confirmed the cause.
 
+With the pulses placed, ``make test-bench-8ns`` on c5af4f3 passes::
+
+  PASS  bench        16 of 16 items passed, 30 s
+          pass run/test=resets: BENCH PASS
+          pass clock/clk_core: period_ns is 8.0; the runs applied 8.0 ns
+
+and so does CI, which runs it after ``make test``.
+
 Across periods
 --------------
 
