@@ -8,15 +8,21 @@ THREADS ?= 4
 OUTLINE ?= a0
 outline_root_a0 := build
 outline_root_compact := build/compact
-BUILD_ROOT := $(outline_root_$(OUTLINE))
+# Speed grade: the base grade at 106 MHz (the default) or g125, A0's design at 125 MHz on A0's
+# outline and pins. The one variable selects the grade's settings in the flow (flow/settings.tcl),
+# its constraints and the folder that it builds in.
+GRADE ?= base
+grade_root_base := $(outline_root_$(OUTLINE))
+grade_root_g125 := $(if $(filter a0,$(OUTLINE)),build/g125)
+BUILD_ROOT := $(grade_root_$(GRADE))
 ifeq ($(BUILD_ROOT),)
-$(error OUTLINE is a0 or compact, not '$(OUTLINE)')
+$(error OUTLINE is a0 or compact and GRADE is base or g125 (g125 on outline a0 only), not '$(OUTLINE)' and '$(GRADE)')
 endif
 FLOW_DIR ?= $(BUILD_ROOT)/flow
-ifneq ($(patsubst $(BUILD_ROOT)/%,,$(FLOW_DIR))$(if $(filter a0,$(OUTLINE)),$(filter build/compact/%,$(FLOW_DIR))),)
-$(error FLOW_DIR $(FLOW_DIR) lies outside the folder of outline $(OUTLINE))
+ifneq ($(patsubst $(BUILD_ROOT)/%,,$(FLOW_DIR))$(if $(filter build,$(BUILD_ROOT)),$(filter build/compact/% build/g125/%,$(FLOW_DIR))),)
+$(error FLOW_DIR $(FLOW_DIR) lies outside the folder of outline $(OUTLINE) and grade $(GRADE))
 endif
-export THREADS FLOW_DIR TOP OUTLINE
+export THREADS FLOW_DIR TOP OUTLINE GRADE
 
 # Design sources as the RTL lists them
 DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || sed 's/\#.*//' rtl/files.f)
@@ -44,9 +50,13 @@ GDS_TECH := $(PLATFORM)/sg13g2.lyt
 CELL_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM_KIT)/gds/$(SRAM).gds
 
 # Constraints
-export FLOW_SDC := constraints/flow.sdc
+# A grade's constraints are A0's, written again by scripts/grade_views.py with the grade's period.
+constraints_base := constraints
+constraints_g125 := constraints/g125
+export CONSTRAINT_DIR := $(constraints_$(GRADE))
+export FLOW_SDC := $(CONSTRAINT_DIR)/flow.sdc
 export SIGNOFF_SDC_DIR := /opt/signoff
-SDC_FILES := $(wildcard constraints/*.sdc)
+SDC_FILES := $(wildcard $(CONSTRAINT_DIR)/*.sdc)
 
 .PHONY: all place route handoff check-floorplan-bars congestion-map clocks-report clocks-crosscheck ir-drop layout-images ci-flow ci-constraints check-floorplan equiv early clean FORCE
 all: place
@@ -69,13 +79,15 @@ define stamp
 endef
 
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl
+# A0's pins, which a grade takes over
+PIN_TABLE := $(if $(filter-out base,$(GRADE)),flow/pins_a0.csv)
 
 $(FLOW_DIR)/synth.stamp: FORCE
 	$(call stamp,$(DESIGN_FILES) tools/synth.tcl $(SDC_FILES) $(KIT_VIEWS),$(TOOL_VERSIONS) $(THREADS))
 
 # Layout stages, each from the database of the one before
 $(FLOW_DIR)/2_floorplan.stamp: $(FLOW_DIR)/synth.stamp FORCE
-	$(call stamp,$< flow/floorplan.tcl $(FLOW_COMMON) $(SDC_FILES),$(OUTLINE))
+	$(call stamp,$< flow/floorplan.tcl $(FLOW_COMMON) $(SDC_FILES) $(PIN_TABLE),$(OUTLINE)$(if $(filter-out base,$(GRADE)), $(GRADE)))
 $(FLOW_DIR)/3_scan_swap.stamp: $(FLOW_DIR)/2_floorplan.stamp FORCE
 	$(call stamp,$< flow/scan_swap.tcl $(FLOW_COMMON))
 $(FLOW_DIR)/4_power_grid.stamp: $(FLOW_DIR)/3_scan_swap.stamp FORCE
@@ -171,7 +183,7 @@ place: $(FLOW_DIR)/8_place.odb
 # Checks of the placed design
 # Constraints of each mode time every endpoint and name only what exists; macros are legal and
 # every supply pin is on the grid.
-CHECK_SDCS := $(FLOW_SDC) constraints/func.sdc constraints/shift.sdc
+CHECK_SDCS := $(FLOW_SDC) $(CONSTRAINT_DIR)/func.sdc $(CONSTRAINT_DIR)/shift.sdc
 ci-constraints: $(FLOW_DIR)/8_place.odb
 	@for sdc in $(CHECK_SDCS); do \
 	  log=$(FLOW_DIR)/logs/ci_checks_$$(basename $$sdc .sdc).log; \
@@ -215,7 +227,7 @@ clocks-report:
 	@test -f $(CLOCK_DEF) || { echo "FAIL: no $(CLOCK_DEF)"; exit 1; }
 	@for corner in slow fast; do \
 	  if [ $$corner = slow ]; then std=$(STD_LIB_SLOW); sram=$(SRAM_LIB_SLOW); else std=$(STD_LIB_FAST); sram=$(SRAM_LIB_FAST); fi; \
-	  CHECK_DEF=$(CLOCK_DEF) CLOCK_CORNER=$$corner CLOCK_SDC=constraints/func.sdc STD_LIB=$$std SRAM_LIB=$$sram \
+	  CHECK_DEF=$(CLOCK_DEF) CLOCK_CORNER=$$corner CLOCK_SDC=$(CONSTRAINT_DIR)/func.sdc STD_LIB=$$std SRAM_LIB=$$sram \
 	  CLOCK_SPEF=$(FLOW_DIR)/logs/clocks_$$corner.spef CLOCK_ARRIVALS=$(FLOW_DIR)/reports/clock_arrivals_$$corner.txt \
 	    openroad -no_splash -threads $(THREADS) -exit scripts/report_clocks.tcl > $(FLOW_DIR)/logs/clocks_$$corner.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/logs/clocks_$$corner.log; rm -f $(FLOW_DIR)/logs/clocks_$$corner.spef; exit 1; }; \
@@ -239,7 +251,7 @@ clocks-crosscheck: clocks-report
 	@for corner in slow fast; do \
 	  if [ $$corner = slow ]; then std=$(STD_LIB_SLOW); sram=$(SRAM_LIB_SLOW); else std=$(STD_LIB_FAST); sram=$(SRAM_LIB_FAST); fi; \
 	  STD_LIB=$$std SRAM_LIB=$$sram CLOCK_NETLIST=$(CLOCK_NETLIST) CLOCK_SPEF=$(CLOCK_SPEF_DIR)/final_$$corner.spef \
-	  CLOCK_SDC=constraints/func.sdc CLOCK_ARRIVALS=$(FLOW_DIR)/reports/timer_arrivals_$$corner.txt \
+	  CLOCK_SDC=$(CONSTRAINT_DIR)/func.sdc CLOCK_ARRIVALS=$(FLOW_DIR)/reports/timer_arrivals_$$corner.txt \
 	    sta -no_splash -exit scripts/clock_arrivals_sta.tcl > $(FLOW_DIR)/logs/timer_arrivals_$$corner.log 2>&1; \
 	  grep -q "^clock pins: " $(FLOW_DIR)/logs/timer_arrivals_$$corner.log && ! grep -q "^FAIL" $(FLOW_DIR)/logs/timer_arrivals_$$corner.log \
 	    || { tail -5 $(FLOW_DIR)/logs/timer_arrivals_$$corner.log; exit 1; }; \
@@ -251,7 +263,7 @@ clocks-crosscheck: clocks-report
 
 # Static IR drop of each rail at the typical corner
 ir-drop: $(FLOW_DIR)/final.def
-	CHECK_DEF=$(FLOW_DIR)/final.def IR_SDC=constraints/func.sdc IR_REPORT=$(FLOW_DIR)/reports/ir_drop.txt \
+	CHECK_DEF=$(FLOW_DIR)/final.def IR_SDC=$(CONSTRAINT_DIR)/func.sdc IR_REPORT=$(FLOW_DIR)/reports/ir_drop.txt \
 	  openroad -no_splash -threads $(THREADS) -exit scripts/check_ir_drop.tcl > $(FLOW_DIR)/logs/ir_drop.log 2>&1; \
 	  status=$$?; grep "^FAIL\|^VDD\|^VSS\|check_ir_drop" $(FLOW_DIR)/logs/ir_drop.log; exit $$status
 
@@ -321,3 +333,32 @@ model:
 	$(MAKE) -C model/murphi
 
 .PHONY: test model
+
+# Speed grades
+# The grade's constraints and design file are written from A0's with the grade's period
+# (scripts/grade_views.py); the check sets them beside A0's and against a fresh run, then refuses
+# each edited copy in tests/cases/grade_views_edits.txt.
+grade-views:
+	python3 scripts/grade_views.py g125 .
+
+check-grade-views:
+	python3 scripts/check_grade_views.py g125
+	python3 scripts/grade_views_cases.py g125 tests/cases/grade_views_edits.txt build/grade_views_cases
+
+# A grade's die, macros and pins against A0's, from the DEFs at one stage; the check must also
+# refuse copies of A0's DEF with one pin moved, one pin on another layer and one macro moved.
+PINS_STAGE ?= final
+check-pins:
+	python3 scripts/pin_table.py compare build/g125/flow/$(PINS_STAGE).def build/flow/$(PINS_STAGE).def
+	@mkdir -p build/pins_selftest
+	sed -e '/^ *- llr_data\[0\] /,/PLACED/s/PLACED ( \([0-9]*\) \([0-9]*\) )/PLACED ( \1 \2480 )/' \
+	  build/flow/$(PINS_STAGE).def > build/pins_selftest/moved.def
+	sed -e '/^ *- out_valid /,/LAYER/s/LAYER Metal3/LAYER Metal4/' build/flow/$(PINS_STAGE).def > build/pins_selftest/layer.def
+	sed -e 's/^\( *- u_bank_3.u_sram_bank.u_sram RM_[^ ]* + FIXED ( \)\([0-9]*\)/\11\2/' build/flow/$(PINS_STAGE).def > build/pins_selftest/macro.def
+	@for copy in moved layer macro; do \
+	  python3 scripts/pin_table.py compare build/pins_selftest/$$copy.def build/flow/$(PINS_STAGE).def > build/pins_selftest/$$copy.log 2>&1 \
+	    && { echo "WRONG: the pin check passed build/pins_selftest/$$copy.def"; exit 1; }; \
+	  echo "$$copy copy refused: $$(grep -m1 '^FAIL' build/pins_selftest/$$copy.log)"; \
+	done
+
+.PHONY: grade-views check-grade-views check-pins

@@ -28,7 +28,13 @@ set ::clock_tree_built 1
 read_sdc $env(FLOW_SDC)
 estimate_parasitics -placement
 set register_mean [mean_clock_arrival clk_core slow]
-set sram_target [expr {$register_mean - $sram_clock_lead}]
+if {$grade_schedule} {
+    # A grade's schedule aims the SRAM clock pins at an absolute arrival, since the registers' mean
+    # moves with the delays that the schedule adds behind the combine gates
+    set sram_target $sram_clock_at
+} else {
+    set sram_target [expr {$register_mean - $sram_clock_lead}]
+}
 puts [format "clk_core registers at %.3f ns, SRAM clock pins aimed at %.3f ns" $register_mean $sram_target]
 
 # Tree nets that may feed an SRAM: ungated, on clk_core, from a strong cell with room for one more load
@@ -119,12 +125,39 @@ foreach inst $srams {
     }
     puts $report [format "bank %d: from %s, %.0f um away, estimated at %.3f ns" $bank [$driver getName] $distance $estimate]
 }
+
+# A grade's schedule: each bank's combine gate takes its clock through a delay cell
+# The read-data registers and the combine registers beside them hang behind the combine gate, so
+# they take their clock later than the SRAM by the tap's lead and the cell's delay together. The
+# cell sits beside the gate and drives its clock input alone, so its delay does not depend on the
+# tree below the gate.
+if {$grade_schedule} {
+    foreach inst $srams {
+        regexp {u_bank_(\d+)} [$inst getName] -> bank
+        set gate [$block findInst u_bank_$bank.u_combine_gate.u_cell]
+        if {$gate eq "NULL"} {
+            error "bank $bank has no combine gate u_bank_$bank.u_combine_gate.u_cell"
+        }
+        set clock_pin [$gate findITerm CLK]
+        set tree_net [$clock_pin getNet]
+        if {$tree_net eq "NULL" || [clock_root $tree_net] ne "clk_core" || [behind_gate $tree_net]} {
+            error "the combine gate of bank $bank is not on an ungated clk_core tree net"
+        }
+        set delayed [odb::dbNet_create $block combine_clock_delayed_$bank]
+        $delayed setSigType CLOCK
+        $clock_pin disconnect
+        $clock_pin connect $delayed
+        lassign [centre [$gate getBBox]] gx gy
+        add_buffer $combine_delay_cell combine_clock_delay_$bank $tree_net $delayed $gx $gy
+        puts $report [format "bank %d: combine gate clocked through %s from %s" $bank $combine_delay_cell [$tree_net getName]]
+    }
+}
 global_connect
 
-# Legalize the new buffers and keep them, so that repair leaves the lead in place
+# Legalize the new buffers and keep them, so that repair leaves the lead and the delays in place
 detailed_placement
 foreach inst [$block getInsts] {
-    if {[string match sram_clock_buffer_* [$inst getName]]} {
+    if {[string match sram_clock_buffer_* [$inst getName]] || [string match combine_clock_delay_* [$inst getName]]} {
         set_dont_touch [$inst getName]
     }
 }
@@ -153,6 +186,24 @@ foreach inst $srams {
         set arrival [clock_arrival [get_pins [$inst getName]/$pin] slow]
         puts $report [format "%s/%s at %.3f ns, %.3f ns ahead of the registers" \
             [$inst getName] $pin $arrival [expr {$register_mean - $arrival}]]
+    }
+}
+if {$grade_schedule} {
+    # The read-data registers' clock against their bank's SRAM
+    foreach inst $srams {
+        regexp {u_bank_(\d+)} [$inst getName] -> bank
+        set sram_arrival [clock_arrival [get_pins [$inst getName]/B_CLK] slow]
+        set sum 0.0
+        set count 0
+        foreach flop [get_cells -quiet "u_bank_$bank.read_data_q*"] {
+            set sum [expr {$sum + [clock_arrival [get_pins [get_full_name $flop]/CLK] slow]}]
+            incr count
+        }
+        if {!$count} {
+            error "bank $bank has no read-data registers"
+        }
+        puts $report [format "bank %d: read-data registers at %.3f ns, %.3f ns after the SRAM clock pins" \
+            $bank [expr {$sum / $count}] [expr {$sum / $count - $sram_arrival}]]
     }
 }
 close $report

@@ -20,6 +20,7 @@ proc open_corner_stage {name {tree_built 1}} {
     read_corner_libraries
     read_db $::flow_dir/$name.odb
     source $::env(RC_SETTINGS)
+    scale_wire_capacitance {slow fast}
     set ::clock_tree_built $tree_built
     read_sdc $::env(FLOW_SDC)
 }

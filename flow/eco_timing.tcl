@@ -16,7 +16,7 @@ read_liberty $env(STD_LIB_$corner_key)
 read_liberty $env(SRAM_LIB_$corner_key)
 read_db $layout
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $constraint_dir/$mode.sdc
 
 # Extract the routed wires at the corner's capacitance
 # The kit's extraction rules hold one nominal model, so the corner comes from the SPEF's

@@ -18,7 +18,7 @@ if {$corner eq "slow"} {
 }
 read_db $flow_dir/final.odb
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $constraint_dir/$mode.sdc
 
 # Extract the routed wires and hand them to the timer
 # The timer sees an extraction only once it is read back from a SPEF, so without write_spef and

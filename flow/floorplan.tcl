@@ -185,8 +185,26 @@ for {set chain 0} {$chain < 7} {incr chain} {
     set corridor [lindex $corridors [expr {int(($chain + 0.5) * 5 / 7)}]]
     pin_region bottom $corridor [get_ports [list scan_in\[$chain\] scan_out\[$chain\]]]
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -min_distance 1 -min_distance_in_tracks -corner_avoidance 20
+if {![llength $pins_from]} {
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+        -min_distance 1 -min_distance_in_tracks -corner_avoidance 20
+} else {
+    # A grade keeps A0's pins: each at its layer and box in A0's table
+    set table [open $pins_from]
+    set placed 0
+    foreach line [split [read $table] "\n"] {
+        if {$line eq "" || [string match "#*" $line] || [string match "pin,*" $line]} continue
+        lassign [split $line ,] name layer px0 py0 px1 py1
+        if {[$block findBTerm $name] eq "NULL"} {
+            error "pin $name of $pins_from is not a port of the netlist"
+        }
+        place_pin -pin_name $name -layer $layer -location [list [expr {($px0 + $px1) / 2}] [expr {($py0 + $py1) / 2}]] \
+            -pin_size [list [expr {$px1 - $px0}] [expr {$py1 - $py0}]] -placed_status
+        incr placed
+    }
+    close $table
+    puts "placed $placed pins from $pins_from"
+}
 
 # Check the pins and the macros
 foreach bterm [$block getBTerms] {

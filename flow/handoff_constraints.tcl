@@ -22,7 +22,7 @@ foreach corner $corners {
     read_spef -corner $corner $handoff_dir/${top}_$corner.spef
 }
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $constraint_dir/$mode.sdc
 
 # Write the constraints as the timer holds them
 set written $handoff_dir/work/${mode}_written.sdc
@@ -76,7 +76,7 @@ dict for {clock pins} $references {
 set sdc $handoff_dir/${top}_$mode.sdc
 set channel [open $sdc.part w]
 puts $channel "# $top $mode mode, hand-off constraints"
-puts $channel "# Written on $flow_dir/final.odb from constraints/$mode.sdc."
+puts $channel "# Written on $flow_dir/final.odb from $constraint_dir/$mode.sdc."
 puts $channel "# Port budgets count from the clock arrival at the -reference_pin register of their clock, the"
 puts $channel "# register nearest the mean clock arrival at the slow, typical and fast corners."
 puts $channel $text

@@ -46,7 +46,7 @@ repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 # Legalize around the fixed spares, then repair setup on the legal placement
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 detailed_placement
 check_placement -verbose
 global_connect

@@ -17,7 +17,7 @@ buffer_ports -inputs -outputs
 # horizontal tracks above them, so those cells keep three sites free on each side.
 set_placement_padding -masters $padded_cells -left 3 -right 3
 global_placement -density $place_density -pad_left 1 -pad_right 1 \
-    -routability_driven -routability_target_rc_metric $routability_target {*}$outline_place_options
+    -routability_driven -routability_target_rc_metric $routability_target {*}$outline_place_options {*}$grade_place_options
 
 # Report where the units landed
 estimate_parasitics -placement

@@ -17,7 +17,7 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 sram_hold_uncertainty
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

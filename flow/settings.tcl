@@ -34,6 +34,58 @@ switch -- $outline {
         error "outline '$outline' is neither a0 nor compact"
     }
 }
+# Speed grade
+# One netlist, two grades, chosen by GRADE in the environment (make's variable of that name): the
+# base grade at 106 MHz, and g125, the frozen A0 design laid out again on A0's outline and pins and
+# closed at a clk_core period of 8.0 ns. The grade's period is set here and nowhere else: its
+# constraints and design file are written from A0's by scripts/grade_views.py with this value
+# (see the specification's section on the speed grade for the clock schedule).
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "base"}]
+switch -- $grade {
+    base {
+        set core_period_ns 9.433
+        set grade_schedule 0
+        set pins_from {}
+        set grade_place_options {}
+        set corner_capacitance_scale {}
+        set setup_repair_options {}
+    }
+    g125 {
+        if {$outline ne "a0"} {
+            error "grade g125 lies on A0's outline, not on '$outline'"
+        }
+        set core_period_ns 8.0
+        # A0's pins, from the table that scripts/pin_table.py wrote from A0's routed DEF
+        set pins_from [file join [file dirname [info script]] pins_a0.csv]
+        # Clock schedule of the grade (specification, speed grade, clock schedule):
+        # - the SRAM clock pins hang on the earliest tree net that may feed them, aimed at an
+        #   absolute arrival at the slow corner, since the registers' mean moves with the schedule;
+        # - the combine gate of each bank takes its clock through a kept delay cell, so that the
+        #   read-data registers (and the combine registers beside them) take their clock later.
+        set grade_schedule 1
+        set sram_clock_at 0.80
+        set combine_delay_cell sg13g2_dlygate4sd3_1
+        # The schedule as placement and the repair before the tree see it, as clock latencies on
+        # ideal clocks, relative to the registers: the SRAM clock pins this much earlier, the
+        # registers behind the combine gates this much later (written into the grade's flow
+        # constraints by scripts/grade_views.py).
+        set schedule_sram_latency -0.75
+        set schedule_combine_latency 0.60
+        # The read path binds placement, so the placer weighs timing too on this grade.
+        set grade_place_options {-timing_driven}
+        # Sign-off times the slow corner with 12% more wire capacitance than the kit's extraction
+        # rules give, and the fast corner with 12% less. At 8.0 ns that cost weakly driven nets in
+        # the tag unit 0.45 ns against the flow's own figure (run g125-1), so on this grade every
+        # wire estimate of the flow is scaled the same way by corner, and setup repair keeps
+        # 0.1 ns in hand for the extraction's resistance, which the scale does not cover.
+        set corner_capacitance_scale {slow 1.12 fast 0.88}
+        set setup_repair_options {-setup_margin 0.1}
+    }
+    default {
+        error "grade '$grade' is neither base nor g125"
+    }
+}
+
 set core_margin_x 10.08
 set core_margin_y 11.34
 set channel_height 260.0

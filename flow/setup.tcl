@@ -2,6 +2,8 @@
 
 set flow_dir $env(FLOW_DIR)
 set top $env(TOP)
+# Constraints of the grade: A0's own, or a grade's copy written with its period
+set constraint_dir [expr {[info exists ::env(CONSTRAINT_DIR)] ? $::env(CONSTRAINT_DIR) : "constraints"}]
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $env(THREADS)
 
@@ -19,6 +21,34 @@ proc open_stage {name} {
     read_db $::flow_dir/$name.odb
     read_sdc $::env(FLOW_SDC)
     source $::env(RC_SETTINGS)
+    scale_wire_capacitance {}
+}
+
+# Scale the wire capacitance of the kit's estimates by corner, where the grade asks for it
+# With no corner given, the one corner of the session takes the slow corner's scale.
+proc scale_wire_capacitance {corners} {
+    if {![llength $::corner_capacitance_scale]} return
+    set channel [open $::env(RC_SETTINGS)]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    foreach corner [expr {[llength $corners] ? $corners : {{}}}] {
+        set scale [dict get $::corner_capacitance_scale [expr {$corner eq "" ? "slow" : $corner}]]
+        set corner_option [expr {$corner eq "" ? {} : [list -corner $corner]}]
+        set count 0
+        foreach line $lines {
+            if {[regexp {^\s*set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+                set_layer_rc {*}$corner_option -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+                incr count
+            } elseif {[regexp {^\s*set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind resistance capacitance]} {
+                set_wire_rc {*}$corner_option -$kind -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+                incr count
+            }
+        }
+        if {$count != 7} {
+            error "expected 7 layer and wire capacitances in $::env(RC_SETTINGS), read $count"
+        }
+        puts "wire capacitance scaled by $scale[expr {$corner eq {} ? {} : " at the $corner corner"}]"
+    }
 }
 
 # Source the placer's own settings for a stage, where there are any.

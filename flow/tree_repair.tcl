@@ -9,7 +9,7 @@ estimate_parasitics -placement
 
 # Repair setup at the slow corner, then hold at both
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 sram_hold_uncertainty
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -6,10 +6,11 @@
 # ECO1 and A1 those of release 1.0, by the hashes that run release-1 left in runs/release-1.layouts,
 # and the compact derivative that of release 1.1, by the hashes of run compact-hash-1 in
 # runs/release-1.1.layouts. Only a verdict of SIGNOFF PASS passes. The compact derivative is A0's
-# netlist on its own outline (OUTLINE=compact).
+# netlist on its own outline (OUTLINE=compact). The speed grade g125 (GRADE=g125) is A0's netlist at
+# 125 MHz on A0's outline; in place of a held layout it must keep A0's die, macros and pins.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-SIGNOFF_REVISIONS ?= a0 eco1 a1 compact
+SIGNOFF_REVISIONS ?= a0 eco1 a1 compact g125
 released_layouts_a0 := runs/release-1.layouts
 released_layouts_eco1 := runs/release-1.layouts
 released_layouts_a1 := runs/release-1.layouts
@@ -31,13 +32,20 @@ revision_flow_compact := build/compact/flow
 revision_config_compact := harq_combiner_compact
 revision_layout_compact := route
 revision_design_compact := design.json
-# Outline of each revision, for its layout and the floorplan check's bars
+revision_flow_g125 := build/g125/flow
+revision_config_g125 := harq_combiner_g125
+revision_layout_g125 := route
+revision_design_g125 := design_g125.json
+# Outline and grade of each revision, for its layout, constraints and the floorplan check's bars
 revision_outline_a0 := a0
 revision_outline_eco1 := a0
 revision_outline_a1 := a0
 revision_outline_compact := compact
+revision_outline_g125 := a0
+revision_grade_g125 := g125
+revision_grade = $(or $(revision_grade_$(1)),base)
 # Sub-makes inherit FLOW_DIR from this one, so each names its own
-revision_make = OUTLINE=$(revision_outline_$(1)) FLOW_DIR=$(revision_flow_$(1))
+revision_make = OUTLINE=$(revision_outline_$(1)) GRADE=$(call revision_grade,$(1)) FLOW_DIR=$(revision_flow_$(1))
 
 # check_layers walks every wire in the database and needs over 20 GB on the routed block, so the
 # routed layers are read from the DEF instead.
@@ -54,7 +62,7 @@ signoff-run-$(1): layout-$(1)
 	  || { grep -i "fail\|error" build/signoff/$(revision_config_$(1)).log | head -20; echo "FAIL: $(revision_config_$(1)) is not signed off"; exit 1; }
 
 layout-$(1): $(if $(filter eco1,$(1)),layout-a0)$(if $(filter a1,$(1)),layout-eco1)
-	$(MAKE) OUTLINE=$(revision_outline_$(1)) $(if $(filter compact,$(1)),FLOW_DIR=$(revision_flow_$(1))) $(revision_layout_$(1))
+	$(MAKE) OUTLINE=$(revision_outline_$(1)) GRADE=$(call revision_grade,$(1)) $(if $(filter compact g125,$(1)),FLOW_DIR=$(revision_flow_$(1))) $(revision_layout_$(1))
 
 # Own checks on the routed revision
 own-checks-$(1): layout-$(1)
@@ -82,11 +90,17 @@ held-$(1): layout-$(1)
 	@echo "== $(1) against the layout in $(released_layouts_$(1))"
 	python3 scripts/layout_hash.py check $(released_layouts_$(1)) . $(revision_flow_$(1))/
 
-signoff-$(1): signoff-run-$(1) own-checks-$(1) $(if $(filter eco1 a1,$(1)),compare-$(1)) held-$(1)
+signoff-$(1): signoff-run-$(1) own-checks-$(1) $(if $(filter eco1 a1,$(1)),compare-$(1)) $(if $(filter g125,$(1)),pins-$(1),held-$(1))
 
 .PHONY: signoff-run-$(1) layout-$(1) own-checks-$(1) held-$(1) signoff-$(1)
 endef
-$(foreach revision,a0 eco1 a1 compact,$(eval $(call signoff_rules,$(revision))))
+$(foreach revision,a0 eco1 a1 compact g125,$(eval $(call signoff_rules,$(revision))))
+
+# The grade's die, macros and pins against A0's routed DEF
+pins-g125: layout-g125 layout-a0
+	$(MAKE) --no-print-directory check-pins
+
+.PHONY: pins-g125
 
 # The layer comparison reads the revision's GDS, so it waits for the layout; on the compact
 # outline it waits for that outline's ECO stages.
