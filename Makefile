@@ -68,6 +68,7 @@ include make/revisions.mk
 include make/signoff.mk
 include make/eco.mk
 include make/compare.mk
+include make/budget.mk
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a stage is redone on new
