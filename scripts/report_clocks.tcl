@@ -109,6 +109,7 @@ if {$routed} {
 # Sort clock pins into those of registers, clock gates and SRAMs, with each rising-edge arrival
 # midway between early and late
 set times {}
+set pin_times {}
 set unclocked 0
 # CLOCK_ARRIVALS, when set, names a file that gets every pin's early and late arrival
 set arrivals_file {}
@@ -122,6 +123,7 @@ proc add_pin {pin kind} {
         return
     }
     dict lappend ::times "$clock $kind" [expr {($early + $late) / 2}]
+    dict set ::pin_times [get_full_name $pin] [expr {($early + $late) / 2}]
     if {$::arrivals_file ne ""} {
         puts $::arrivals_file "[get_full_name $pin] $clock $kind $early $late"
     }
@@ -168,4 +170,23 @@ dict for {clock kinds} $means {
     if {[dict exists $kinds sram] && [dict exists $kinds register]} {
         puts [format "%s SRAM lead at %s: %.3f ns" $clock $corner [expr {[dict get $kinds register] - [dict get $kinds sram]}]]
     }
+}
+
+# Each bank's SRAM clock against its read-data registers
+for {set bank 0} {$bank < 8} {incr bank} {
+    set sram_pin u_bank_$bank.u_sram_bank.u_sram/B_CLK
+    set reads {}
+    dict for {name time} $pin_times {
+        if {[string match "u_bank_$bank.read_data_q\\\[*/CLK" $name]} {
+            lappend reads $time
+        }
+    }
+    if {![dict exists $pin_times $sram_pin] || [llength $reads] != 32} {
+        puts "FAIL: bank $bank has no clocked $sram_pin or not 32 clocked read-data registers ([llength $reads])"
+        exit 1
+    }
+    set sram_time [dict get $pin_times $sram_pin]
+    set read_mean [expr {[tcl::mathop::+ {*}$reads] / 32.0}]
+    puts [format "bank %d at %s: SRAM clock %.3f ns, read-data registers %.3f to %.3f ns, %.3f ns after the SRAM" \
+        $bank $corner $sram_time [tcl::mathfunc::min {*}$reads] [tcl::mathfunc::max {*}$reads] [expr {$read_mean - $sram_time}]]
 }
