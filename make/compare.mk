@@ -48,10 +48,12 @@ SPARE_FLOW_a0 ?= $(FLOW_DIR)
 SPARE_FLOW_eco1 ?= build/eco1/flow
 SPARE_FLOW_a1 ?= build/a1/flow
 SPARE_FLOW_compact ?= build/compact/flow
+SPARE_FLOW_g125 ?= build/g125/flow
 SPARE_NAME_a0 := A0
 SPARE_NAME_eco1 := ECO1
 SPARE_NAME_a1 := A1
 SPARE_NAME_compact := Compact
+SPARE_NAME_g125 := g125
 SPARE_LOGS := $(COMPARE_DIR)/logs
 
 # Run the map script: $(1) DEF, $(2) revision name, $(3) document, $(4) table, $(5) picture, $(6) log
@@ -60,7 +62,7 @@ spare_map = CHECK_DEF=$(1) SPARE_REVISION=$(2) SPARE_DOC=$(3) SPARE_CSV=$(4) SPA
   || { grep -v "^\[INFO" $(6) | tail -20; exit 1; }; \
   grep -v "^\[INFO\|^\[WARNING GUI\|QStandardPaths\|propagateSizeHints\|^$$" $(6); :
 
-spare-map-a0 spare-map-eco1 spare-map-a1 spare-map-compact: spare-map-%:
+spare-map-a0 spare-map-eco1 spare-map-a1 spare-map-compact spare-map-g125: spare-map-%:
 	@echo "== spare map of $(SPARE_NAME_$*) from $(SPARE_FLOW_$*)/final.def"
 	@test -f $(SPARE_FLOW_$*)/final.def || { echo "FAIL: no $(SPARE_FLOW_$*)/final.def"; exit 1; }
 	@mkdir -p $(SPARE_LOGS) doc/images
@@ -83,4 +85,4 @@ spare-map-selftest:
 	  echo "spare-map-selftest: PASS, used spares $$(tr '\n' ' ' < $(SPARE_SELFTEST)/found.txt)"; \
 	else echo "spare-map-selftest: FAIL, used spares differ from the connected ones (< expected, > found)"; exit 1; fi
 
-.PHONY: compare-eco1 compare-a1 compare-selftest spare-map-a0 spare-map-eco1 spare-map-a1 spare-map-compact spare-map-selftest
+.PHONY: compare-eco1 compare-a1 compare-selftest spare-map-a0 spare-map-eco1 spare-map-a1 spare-map-compact spare-map-g125 spare-map-selftest
