@@ -8,7 +8,8 @@ fixed. A second reading of the plan, against the requirements, found three
 more cases (C1 to C3). The model checking of the ring protocol and of the
 combine pipeline added its own findings (M rows), the closure of revision A0
 found more (P rows), and so did the verification of revision A1 (E rows),
-the compact derivative (D rows) and a reading of release 1.1 (G rows). This table keeps the result, with the test or
+the compact derivative (D rows), a reading of release 1.1 and the plan of
+the 125 MHz speed grade (G rows). This table keeps the result, with the test or
 run that covers each row.
 
 Severity is high where the decoder would get wrong values with no error, medium
@@ -434,3 +435,96 @@ low where it costs margin only.
        0.548 ns (report) and 0.527 ns (timer) on A0, the specification's
        about 0.5 ns.
      - run ``clocks-1``
+   * - G2
+     - At 8.0 ns the SRAM read path is 0.64 ns short on A0's layout, and
+       the SRAM taps cannot lead by more than about 0.25 ns more. The delay
+       that closes it moves the clock of the combine registers too, which load
+       straight from the access registers, so each of those paths and their
+       scan links loses about 0.3 ns of hold at the fast corner.
+     - medium
+     - The grade's tree stage clocks each combine gate through a kept delay
+       cell (0.57 to 0.62 ns slow, 0.25 to 0.27 ns fast) and aims the SRAM
+       clock pins at 0.80 ns; hold repair at the fast corner closes the
+       lost hold (1,121 endpoints, 1,243 hold buffers against A0's 488 and
+       649).
+     - runs ``g125-2`` (sign-off setup and hold pass) and ``budget-1``;
+       the clocks report of ``make signoff`` on the grade
+   * - G3
+     - With ideal clocks the grade's read paths read -0.51 ns before the tree
+       is built, so placement and the repair before the tree would chase
+       paths that only the tree's schedule closes.
+     - low
+     - Until the trees are built, the grade's flow constraints set the
+       planned schedule as ideal-clock latencies (-0.75 ns on the SRAM clock
+       pins, +0.60 ns on the registers behind the combine gates); placed,
+       the grade reads +0.78 ns.
+     - runs ``g125-1`` and ``g125-2`` (placement figures);
+       ``make check-grade-views`` (the latencies equal the settings)
+   * - G4
+     - A grade's constraints carry values that follow from the period (the
+       ``clk_core`` period, the one-period ``set_max_delay`` on crossings and
+       resets, the quarter-period scan budgets, the hand-off tolerance), and
+       a copy edited by hand could drift from A0's in any other value.
+     - medium
+     - The period is set once in the flow's settings; the grade's
+       constraints and design file are written from A0's by
+       ``scripts/grade_views.py``, and the hand-off tolerance is 1% of the
+       same setting.
+     - ``make check-grade-views`` in CI: the files against A0's and against
+       a fresh run of the generator, and ten edited copies refused
+   * - G10
+     - The grade's timing budget must come from A0's routed timing, class by
+       class, not from the period alone.
+     - low
+     - The specification's section on the grade gives each path class's
+       slack at 9.433 and 8.0 ns on A0's layout and what the grade's schedule
+       and repair make of it.
+     - run ``budget-1`` (``make path-classes``, seen to fail on a missing
+       SPEF, bare nets and an empty class)
+   * - G11
+     - The grade must take A0's place in the chip: a floorplan of its own
+       would move pins even on the same outline, since the pin placer orders
+       them by the netlist.
+     - medium
+     - The grade's floorplan places every signal pin from a table written
+       from A0's routed DEF; the die and macros come from A0's settings.
+     - ``make check-pins`` (die, eight macros and 334 pins against A0's DEF,
+       and three edited copies refused), in CI at placement and in ``make
+       signoff`` on the routed DEF; the hand-off's LEF pins against A0's
+   * - G12
+     - In the tree stage the grade's constraints are read a second time once
+       the trees are built, and the planned schedule's ideal-clock latencies
+       stayed on the pins, so the stage's report gave every SRAM clock pin
+       at -0.750 ns.
+     - low
+     - With the trees built, the grade's flow constraints take those
+       latencies off again.
+     - run ``g125-1``
+   * - G13
+     - Sign-off's extraction puts 12% more wire capacitance on the slow
+       corner than the flow's estimates. On the first layout of the grade a
+       tag-unit path that the flow read at +0.405 ns missed sign-off by
+       0.041 ns: it drives 138 fF from a one-fold inverter.
+     - medium
+     - On the grade, the flow's wire estimates are scaled by 1.12 at the slow
+       corner and 0.88 at the fast one, and setup repair keeps 0.1 ns in
+       hand. A0's flow is unchanged, so its released layouts stay.
+     - runs ``g125-1`` (sign-off fails) and ``g125-2`` (passes)
+   * - G14
+     - The grade's budget took the SRAM's input hold time as 1.0 ns at the
+       slow corner. The Liberty gives 0.896 ns there and 0.338 ns at the fast
+       corner, which is the corner that judges hold.
+     - low
+     - The specification gives both and budgets hold into the SRAM pins at
+       the fast corner (+0.371 ns on A0, +0.427 ns on the grade).
+     - run ``budget-1``
+   * - G15
+     - Moving the read registers' clock later lets placement put them
+       beside their SRAM's outputs, so their outputs drive up to 0.19 pF back
+       to the adders: the combine stage loses 1.1 ns at 8.0 ns, not the
+       0.6 ns of the schedule.
+     - low
+     - Not changed: the stage keeps +1.72 ns on the flow's extraction. A
+       stronger register or a buffer on those wires is the remedy if it ever
+       binds.
+     - run ``budget-1``

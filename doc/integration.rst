@@ -49,17 +49,20 @@ That mean arrival, from the block's clock pin, with the routed wires (clocks
 report, run ``clocks-1``; ns, midway between early and late, with the
 registers' skew):
 
-==============  ======  =======================  =======================
-clock           corner  A0, ECO1, A1             compact derivative
-==============  ======  =======================  =======================
-``clk_core``    slow    1.679 (skew 0.231)       1.347 (skew 0.205)
-``clk_core``    fast    0.776 (skew 0.119)       0.630 (skew 0.095)
-``clk_ring``    slow    0.715 (skew 0.017)       0.583 (skew 0.010)
-``clk_ring``    fast    0.317 (skew 0.011)       0.258 (skew 0.009)
-==============  ======  =======================  =======================
+==============  ======  =======================  =======================  =======================
+clock           corner  A0, ECO1, A1             compact derivative       speed grade g125
+==============  ======  =======================  =======================  =======================
+``clk_core``    slow    1.679 (skew 0.231)       1.347 (skew 0.205)       1.551 (skew 0.830)
+``clk_core``    fast    0.776 (skew 0.119)       0.630 (skew 0.095)       0.728 (skew 0.345)
+``clk_ring``    slow    0.715 (skew 0.017)       0.583 (skew 0.010)       0.729 (skew 0.014)
+``clk_ring``    fast    0.317 (skew 0.011)       0.258 (skew 0.009)       0.323 (skew 0.009)
+==============  ======  =======================  =======================  =======================
 
-The SRAM clock pins arrive 0.548 ns (A0) and 0.592 ns (compact) before that
-mean at the slow corner. The timer on the flow's routed netlist and SPEF
+The SRAM clock pins arrive 0.548 ns (A0), 0.592 ns (compact) and 0.794 ns
+(g125, run ``g125-2``) before that mean at the slow corner. The grade's
+``clk_core`` skew is its clock schedule: the read and combine registers take
+their clock about 0.6 ns later than the rest on purpose (see the section on
+the grade below). The timer on the flow's routed netlist and SPEF
 reads these means 0.01 to 0.07 ns earlier, since the two extractions differ.
 
 ==========  ==============================================
@@ -163,6 +166,37 @@ signed-off one on every layer (``make handoff-compact``).
 Only the derivative's base design is signed off. Its ECO1 and A1 stages have
 run on it and pass their equivalence proofs and layer comparisons, but they
 are not signed off and have no views.
+
+Speed grade g125
+----------------
+
+``harq_combiner_g125`` is the A0 design closed at a ``clk_core`` period of
+8.0 ns (125 MHz), for a chip whose core clock runs at that rate
+(specification, Speed grade g125). Its outline, pins (each on A0's layer and
+at A0's box), ports, registers, reset and scan rules, ``clk_ring``, the
+``shift`` mode and the port budgets in ns are A0's, so it takes A0's place
+in the chip unchanged. What differs for integration:
+
+- Timing views. Its Liberty at each corner and its stand-alone constraints
+  time ``clk_core`` at 8.0 ns, and the crossings and resets carry a
+  one-period bound of 8.0 ns. Use its own views, never A0's, at 125 MHz.
+- Clock schedule inside the block. The SRAM clock pins arrive 0.63 to
+  0.90 ns after ``clk_core`` at the slow corner (0.27 to 0.42 ns fast), and
+  each bank's read and combine registers take their clock through a delay
+  cell, 1.25 to 1.45 ns after their SRAM (0.56 to 0.69 ns fast). Nothing of
+  this reaches a port: the port budgets still count from the registers' mean
+  arrival in the table above.
+- Power. The block draws 42.0 mW at 125 MHz with the specification's
+  workload at the typical corner, against A0's 35.8 mW at 106 MHz (runs
+  ``g125-2`` and ``release-4``): clock tree 6.97 mW, registers 17.78 mW,
+  logic 8.44 mW and SRAMs 8.83 mW.
+- Cell name. Its views carry the cell name ``harq_combiner_g125``, made
+  from the signed-off layout under the name ``harq_combiner`` and renamed as
+  the compact derivative's are, so A0 and the grade can stand in one chip
+  database.
+
+Only the grade's base design is signed off. No metal-only revision of the
+grade has been made, and it has no ECO views.
 
 Views
 -----

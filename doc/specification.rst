@@ -722,3 +722,155 @@ core) of 52.5% to 65%. The derivative has its own:
   ``compact-3``); the 90% bar keeps the rows below full with all repair.
 
 The floorplan check reads the bars of the outline that the flow is given.
+
+Speed grade g125
+----------------
+
+The grade ``harq_combiner_g125`` is the frozen A0 design (RTL of commit
+1660bd0, NCHAN = 48, and A0's testbench) laid out again with ``clk_core`` at
+8.0 ns (125 MHz), for a chip whose core clock runs at that rate. It keeps
+A0's die of 3129.60 x 1576.26 um, A0's macro places and A0's pins (each on
+its layer and at its box), so it drops into A0's place in the chip. Every
+other target of this specification holds unchanged: the slow corner with 5%
+OCV and 0.28 ns setup uncertainty, hold at the fast corner with 0.05 ns, the
+``shift`` mode at 25 MHz, ``clk_ring`` at 20 MHz, the port budgets in ns
+(3.4 ns on the LLRs, 3.8 ns to the decoder, 20 ns on the ring), the constant
+latency of 8 cycles (64 ns at 125 MHz), the layers, the grid, the IR drop,
+scan, clock gating and spare cells. At eight values a cycle the peak
+throughput is 1,000 M values/s; the frame still needs 520 M values/s.
+
+Only what follows from the period differs in the grade's constraints: the
+``clk_core`` period, the one-period ``set_max_delay`` on the crossings and on
+the reset inputs, and the scan-port budgets of a quarter period (2.0 ns) that
+hold while the flow leaves the scan controls free. The hand-off checks its
+stand-alone constraints against the flow to 1% of the period, 0.080 ns.
+
+Timing budget at 8.0 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A0's routed layout, timed at 8.0 ns, shows what the grade must win back. The
+figures are the static timer's on the flow's own extraction of the release
+1.1 layout (run ``budget-1``): one session a corner, the routed netlist and
+its SPEF, and the functional constraints at 9.433 ns and then at 8.0 ns with
+propagated clocks. Setup is read at the slow corner and hold at the fast
+corner unless a row says otherwise.
+
+=============================================  ==============  ==============
+path class                                     A0 at 9.433 ns  A0 at 8.0 ns
+=============================================  ==============  ==============
+SRAM read data into ``read_data_q``            +0.796          -0.637
+``read_data_q`` to ``write_data_q`` (combine)  +4.250          +2.817
+registers into the SRAM pins                   +4.031          +2.598
+other register to register                     +1.254          -0.179
+crossings under ``set_max_delay``              +3.176          +1.743
+reset recovery                                 +5.011          +3.578
+hold into the SRAM pins, fast corner           +0.371          +0.371
+hold into the SRAM pins, slow corner           +0.874          +0.874
+=============================================  ==============  ==============
+
+Every setup class loses the 1.433 ns of the period, and the crossings and
+resets lose it through their one-period bound. Two classes fail on A0's
+layout at 8.0 ns:
+
+- The read path. At the slow corner the ``clk_core`` registers take their
+  clock at 1.64 ns on the mean and the SRAM clock pins 0.53 ns earlier
+  (0.42 to 0.67 ns by bank, run ``clocks-1``). The SRAM's read access is
+  7.41 ns at the slow corner (2.72 ns at the fast corner), 7.84 ns with its
+  load and the late derate, and the read register's setup time is 0.3 to
+  0.5 ns. The read path therefore needs 0.64 to 0.69 ns more between the
+  SRAM's clock and the read register's clock than A0 gives it.
+- The other register paths, in the tag unit (``u_tag.address_q``), the input
+  steering (``u_steer_in.row_q``) and the position counter
+  (``u_position.lane_position``), 0.18 ns short. These are logic that the
+  flow repairs at the new period.
+
+The SRAM's Liberty gives no minimum cycle time, only a minimum pulse width
+of 0.4 ns on each clock pin, so the grade's read timing rests on the
+Liberty's access time alone. Its hold time on the inputs is 0.896 ns at the
+slow corner and 0.338 ns at the fast corner.
+
+Clock schedule
+~~~~~~~~~~~~~~
+
+The SRAM taps hang on the earliest tree net that the clock-tree stage
+accepts: a net from a cell of at least four-fold strength with room for one
+more load. On the grade's tree that is the root for six banks and the net
+below it for the other two, once the root has its eight loads. Against A0's
+taps that gains about 0.25 ns of lead (0.794 ns against 0.548 ns at the slow
+corner), well short of the 0.64 to 0.69 ns needed. The grade therefore takes
+its clock to the read registers later as well, through a step of the
+clock-tree stage that only the grade takes:
+
+- each bank's combine gate (``u_bank_*.u_combine_gate``) takes its clock
+  through a delay cell (``sg13g2_dlygate4sd3_1``) placed beside it, which
+  drives the gate's clock input alone and is kept through repair; and
+- the SRAM clock pins are aimed at an absolute arrival of 0.80 ns at the slow
+  corner, not at a lead under the registers' mean, because the schedule
+  itself moves that mean.
+
+The delay cell gives 0.57 to 0.62 ns at the slow corner and 0.25 to 0.27 ns
+at the fast corner. Routed (run ``g125-2``, clocks report), the schedule
+reads:
+
+=============================================  ==============  ==============
+figure                                         slow corner     fast corner
+=============================================  ==============  ==============
+``clk_core`` registers, mean                   1.551 ns        0.728 ns
+SRAM clock pins                                0.63 to 0.90    0.27 to 0.42
+                                               ns              ns
+read registers after their SRAM, by bank       1.25 to 1.45    0.56 to 0.69
+                                               ns              ns
+=============================================  ==============  ==============
+
+The same branch clocks the combine registers (``combine_*_q``, 48 a bank),
+which load straight from the access registers (``access_*_q``) behind the
+access gate, and the scan links into them and into the read registers. At
+the fast corner the delay cell and the gate's own later clock cost those
+paths about 0.3 ns of hold, with the late derate on the capture clock and the
+early derate on the launch. The flow repairs hold at the fast corner after
+the tree, with 0.1 ns in hand everywhere: on the grade 1,121 endpoints miss
+before repair, against 488 on A0, and repair inserts 1,243 hold buffers
+against A0's 649.
+
+What the schedule costs, on the flow's extraction of the grade (run
+``budget-1``, final layout) and at sign-off (run ``g125-2``):
+
+- The combine stage gives up the 0.6 ns by which its launch moves, and the
+  read registers now sit nearer their SRAM's outputs, so their outputs drive
+  longer wires back to the adders: +1.720 ns left.
+- Setup into the SRAM pins gives up the SRAM clock's earlier arrival:
+  +2.381 ns left.
+- Hold into the SRAM pins gains from it: +0.427 ns at the fast corner.
+- OCV: the delay cell adds 0.6 ns of clock path that is not shared with the
+  SRAM's, so the 5% derate costs about 0.03 ns on the read path.
+- The read path keeps +0.581 ns on the flow's extraction; the tightest hold
+  is a scan link into a read register, +0.097 ns.
+
+Sign-off's timing of the grade, whose extraction puts 12% more wire
+capacitance on the slow corner and 12% less on the fast one, reads +0.614 ns
+of setup slack, on the read path of bank 7, and +0.063 ns of hold slack, on a
+scan input into a read register in ``shift`` (run ``g125-2``).
+
+Closing the logic paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow closes the other register paths at the new period at their cause:
+
+- Synthesis, placement and repair read the grade's constraints at 8.0 ns,
+  and global placement on the grade weighs timing.
+- Before the tree is built, the grade's flow constraints model the schedule
+  as ideal-clock latencies (-0.75 ns on the SRAM clock pins and +0.60 ns on
+  the registers behind the combine gates), so that placement and the repair
+  before the tree see the read paths as the tree will leave them; with ideal
+  clocks alone they would read -0.51 ns. Placed, the grade reads +0.78 ns.
+- The first layout (run ``g125-1``) passed the flow's timing by +0.38 ns
+  and missed sign-off by 0.041 ns in the tag unit, on a path that drives
+  138 fF from a one-fold inverter: sign-off's heavier extraction cost it
+  0.45 ns against the flow's. The grade's wire estimates are therefore scaled
+  as sign-off scales its extraction (1.12 at the slow corner, 0.88 at the
+  fast one), and setup repair keeps 0.1 ns in hand. The tag unit's path then
+  reads +1.415 ns.
+
+With the scaled estimates the repair reached the tag unit and the input
+steering where placement put them, and no placement constraint on either was
+needed.

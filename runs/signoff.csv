@@ -59,3 +59,18 @@ harq_combiner_eco1,setup_slack_ns,0.74046
 harq_combiner_eco1,synth_cells,24359
 harq_combiner_eco1,timed_endpoints,29180
 harq_combiner_eco1,wire_length_um,2.23065e+06
+harq_combiner_g125,bench_frame_msps,985.7
+harq_combiner_g125,bench_peak_msps,1000
+harq_combiner_g125,cell_area_um2,575114
+harq_combiner_g125,core_area_um2,1.49272e+06
+harq_combiner_g125,die_area_um2,4.93306e+06
+harq_combiner_g125,excepted_endpoints,12264
+harq_combiner_g125,exceptions,13
+harq_combiner_g125,hold_slack_ns,0.062774
+harq_combiner_g125,max_delays_ns,8
+harq_combiner_g125,period_ns,8
+harq_combiner_g125,power_mw,42.0132
+harq_combiner_g125,setup_slack_ns,0.614222
+harq_combiner_g125,synth_cells,24271
+harq_combiner_g125,timed_endpoints,29172
+harq_combiner_g125,wire_length_um,2.25226e+06
