@@ -12,6 +12,9 @@ HANDOFF_FLOW_a1 ?= build/a1/flow
 # renamed to its own cell name for the chip.
 HANDOFF_FLOW_compact-signed ?= build/compact/flow
 COMPACT_CELL := harq_combiner_compact
+# Speed grade g125 is A0's design laid out again at its own period, handed off the same way.
+HANDOFF_FLOW_g125-signed ?= build/g125/flow
+G125_CELL := harq_combiner_g125
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 
@@ -20,11 +23,20 @@ HANDOFF_TIMING_RUNS_a0 := func_slow func_fast shift_slow shift_fast
 HANDOFF_TIMING_RUNS_eco1 := $(foreach mode,$(HANDOFF_MODES),$(mode)_slow $(mode)_typ $(mode)_fast)
 HANDOFF_TIMING_RUNS_a1 := $(HANDOFF_TIMING_RUNS_eco1)
 HANDOFF_TIMING_RUNS_compact-signed := $(HANDOFF_TIMING_RUNS_a0)
+HANDOFF_TIMING_RUNS_g125-signed := $(HANDOFF_TIMING_RUNS_a0)
 handoff_database = final.odb final.def final.v final.gds $(sort $(foreach run,$(1),final_$(lastword $(subst _, ,$(run))).spef)) \
   $(patsubst %,logs/final_timing_%.log,$(1))
 
-# Worst slack of the stand-alone SDC may differ from the flow's final timing by 1% of the core period.
-HANDOFF_SDC_TOLERANCE := 0.094
+# Speed grade and constraint folder of each revision
+HANDOFF_GRADE_g125-signed := g125
+handoff_grade = $(or $(HANDOFF_GRADE_$(1)),base)
+handoff_constraints = $(constraints_$(call handoff_grade,$(1)))
+
+# Worst slack of the stand-alone SDC may differ from the flow's final timing by 1% of the grade's
+# core period, to the picosecond (0.094 ns at 9.433 ns, 0.080 ns at 8.0 ns). The period is read
+# from the flow settings when a recipe needs it.
+handoff_period = $(shell printf 'source flow/settings.tcl\nputs $$core_period_ns\n' | GRADE=$(1) OUTLINE=a0 tclsh)
+handoff_tolerance = $(shell printf 'puts [format %%.3f [expr {%s / 100.0}]]\n' '$(call handoff_period,$(1))' | tclsh)
 
 handoff_views = $(addprefix $(1)/$(TOP),.gds .lef .v _power.v $(HANDOFF_MODES:%=_%.sdc) \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
@@ -49,18 +61,22 @@ $(3)/$(TOP).gds: $(3)/work/database.stamp
 
 $(3)/$(TOP).lef $(3)/$(TOP).v $(3)/$(TOP)_power.v &: $(3)/work/database.stamp flow/handoff_abstract.tcl
 	@echo "== $(1): abstract and netlists"
-	FLOW_DIR=$(2) HANDOFF_DIR=$(3) $$(RUN_LAYOUT) flow/handoff_abstract.tcl > $(3)/logs/abstract.log 2>&1 \
+	FLOW_DIR=$(2) HANDOFF_DIR=$(3) GRADE=$(call handoff_grade,$(1)) CONSTRAINT_DIR=$(call handoff_constraints,$(1)) \
+	  $$(RUN_LAYOUT) flow/handoff_abstract.tcl > $(3)/logs/abstract.log 2>&1 \
 	  || { tail -20 $(3)/logs/abstract.log; rm -f $(3)/$(TOP).lef $(3)/$(TOP).v $(3)/$(TOP)_power.v; exit 1; }
 
 $(HANDOFF_CORNERS:%=$(3)/$(TOP)_%.spef) &: $(3)/work/database.stamp flow/handoff_parasitics.tcl
 	@echo "== $(1): parasitics"
-	FLOW_DIR=$(2) HANDOFF_DIR=$(3) $$(RUN_LAYOUT) flow/handoff_parasitics.tcl > $(3)/logs/parasitics.log 2>&1 \
+	FLOW_DIR=$(2) HANDOFF_DIR=$(3) GRADE=$(call handoff_grade,$(1)) CONSTRAINT_DIR=$(call handoff_constraints,$(1)) \
+	  $$(RUN_LAYOUT) flow/handoff_parasitics.tcl > $(3)/logs/parasitics.log 2>&1 \
 	  || { tail -20 $(3)/logs/parasitics.log; rm -f $(HANDOFF_CORNERS:%=$(3)/$(TOP)_%.spef); exit 1; }
 
 # Stand-alone SDC of each mode, with the port budgets' reference registers resolved on the routed block
-$(3)/$(TOP)_%.sdc: constraints/%.sdc constraints/common.sdc $(HANDOFF_CORNERS:%=$(3)/$(TOP)_%.spef) flow/handoff_constraints.tcl
-	@echo "== $(1): $$* constraints"
-	FLOW_DIR=$(2) HANDOFF_DIR=$(3) HANDOFF_MODE=$$* $$(RUN_LAYOUT) flow/handoff_constraints.tcl > $(3)/logs/constraints_$$*.log 2>&1 \
+$(3)/$(TOP)_%.sdc: $(call handoff_constraints,$(1))/%.sdc $(call handoff_constraints,$(1))/common.sdc \
+  $(HANDOFF_CORNERS:%=$(3)/$(TOP)_%.spef) flow/handoff_constraints.tcl
+	@echo "== $(1): $$* constraints from $(call handoff_constraints,$(1))"
+	FLOW_DIR=$(2) HANDOFF_DIR=$(3) HANDOFF_MODE=$$* GRADE=$(call handoff_grade,$(1)) CONSTRAINT_DIR=$(call handoff_constraints,$(1)) \
+	  $$(RUN_LAYOUT) flow/handoff_constraints.tcl > $(3)/logs/constraints_$$*.log 2>&1 \
 	  || { tail -20 $(3)/logs/constraints_$$*.log; rm -f $$@; exit 1; }
 	@grep " reference " $(3)/logs/constraints_$$*.log
 
@@ -74,7 +90,7 @@ $(3)/work/func_model.sdc: $(3)/$(TOP)_func.sdc
 $(3)/$(TOP)_%.lib: $(3)/$(TOP)_%.spef $(3)/work/func_model.sdc flow/handoff_timing.tcl
 	@echo "== $(1): timing view, $$* corner"
 	FLOW_DIR=$(2) HANDOFF_DIR=$(3) HANDOFF_CORNER=$$* HANDOFF_SDC=$(3)/work/func_model.sdc \
-	  $$(RUN_LAYOUT) flow/handoff_timing.tcl > $(3)/logs/timing_$$*.log 2>&1 \
+	  GRADE=$(call handoff_grade,$(1)) CONSTRAINT_DIR=$(call handoff_constraints,$(1)) $$(RUN_LAYOUT) flow/handoff_timing.tcl > $(3)/logs/timing_$$*.log 2>&1 \
 	  || { tail -20 $(3)/logs/timing_$$*.log; rm -f $$@; exit 1; }
 	@grep "WNS" $(3)/logs/timing_$$*.log
 
@@ -94,7 +110,7 @@ $(3)/reports/sdc_check.txt: $(3)/work/database.stamp $(HANDOFF_MODES:%=$(3)/$(TO
 	  mode=$$$${run%_*}; corner=$$$${run#*_}; log=$(3)/logs/sdc_check_$$$$run.log; \
 	  CHECK_TOP=$(TOP) CHECK_MODE=$$$$mode CHECK_CORNER=$$$$corner CHECK_SDC=$(3)/$(TOP)_$$$$mode.sdc \
 	  CHECK_NETLIST=$(2)/final.v CHECK_SPEF=$(2)/final_$$$$corner.spef CHECK_FLOW_LOG=$(2)/logs/final_timing_$$$$run.log \
-	  CHECK_TOLERANCE=$(HANDOFF_SDC_TOLERANCE) CHECK_REPORT=$(3)/reports/timing_$$$$run.txt \
+	  CHECK_TOLERANCE=$$(call handoff_tolerance,$(call handoff_grade,$(1))) CHECK_REPORT=$(3)/reports/timing_$$$$run.txt \
 	    sta -no_splash -threads $(THREADS) -exit scripts/check_handoff_sdc.tcl > $$$$log 2>&1; status=$$$$?; \
 	  grep -h "^FAIL\|^Warning\|^Error\|^check_handoff_sdc" $$$$log | tee -a $$@.part; \
 	  test $$$$status -eq 0 || { rm -f $$@.part; exit 1; }; \
@@ -105,65 +121,130 @@ handoff-$(1): $(call handoff_views,$(3)) $(3)/reports/ir_drop.txt $(3)/reports/s
 endef
 $(foreach revision,$(HANDOFF_REVISIONS), \
   $(eval $(call handoff_rules,$(revision),$(HANDOFF_FLOW_$(revision)),$(HANDOFF_ROOT)/$(revision))))
-$(eval $(call handoff_rules,compact-signed,$(HANDOFF_FLOW_compact-signed),$(HANDOFF_ROOT)/compact/signed))
+$(foreach revision,compact g125, \
+  $(eval $(call handoff_rules,$(revision)-signed,$(HANDOFF_FLOW_$(revision)-signed),$(HANDOFF_ROOT)/$(revision)/signed)))
 
-# The compact derivative under its own cell name
-# Each view of signed/ is renamed from the signed-off cell name to the derivative's: the GDS top
-# cell by the layout viewer, the LEF macro, Liberty cell and library, netlist module, SPEF design
-# and SDC design by name. The renamed GDS must equal the signed-off one on every layer, and the
-# view check then reads every name.
-COMPACT_HANDOFF := $(HANDOFF_ROOT)/compact
-COMPACT_SIGNED := $(COMPACT_HANDOFF)/signed
-compact_views = $(patsubst $(COMPACT_SIGNED)/$(TOP)%,$(COMPACT_HANDOFF)/$(COMPACT_CELL)%,$(call handoff_views,$(COMPACT_SIGNED)))
+# Views under a cell name of their own
+# The compact derivative and speed grade g125 are signed off as harq_combiner. Each view of their
+# signed/ folder is renamed to the chip's cell name: the GDS top cell by the layout viewer, the LEF
+# macro, Liberty cell and library, netlist module, SPEF design and SDC design by name. The renamed
+# GDS must equal the signed-off one on every layer, and the view check then reads every name.
+renamed_views = $(patsubst $(1)/signed/$(TOP)%,$(1)/$(2)%,$(call handoff_views,$(1)/signed))
 
-$(COMPACT_HANDOFF)/$(COMPACT_CELL).gds: $(COMPACT_SIGNED)/$(TOP).gds scripts/rename_gds.py
-	klayout -zz -r scripts/rename_gds.py -rd input=$< -rd output=$@ -rd old=$(TOP) -rd new=$(COMPACT_CELL) \
-	  > $(COMPACT_HANDOFF)/logs/rename_gds.log 2>&1 || { cat $(COMPACT_HANDOFF)/logs/rename_gds.log; rm -f $@; exit 1; }
-	@cat $(COMPACT_HANDOFF)/logs/rename_gds.log
+# Rules of one renamed revision: $(1) its name, $(2) its cell name, $(3) its hand-off folder, $(4) a
+# check of its own, run after the others
+define renamed_rules
+$(3)/$(2).gds: $(3)/signed/$(TOP).gds scripts/rename_gds.py
+	klayout -zz -r scripts/rename_gds.py -rd input=$$< -rd output=$$@ -rd old=$(TOP) -rd new=$(2) \
+	  > $(3)/logs/rename_gds.log 2>&1 || { cat $(3)/logs/rename_gds.log; rm -f $$@; exit 1; }
+	@cat $(3)/logs/rename_gds.log
 
-$(COMPACT_HANDOFF)/$(COMPACT_CELL)%: $(COMPACT_SIGNED)/$(TOP)% scripts/rename_views.py
-	python3 scripts/rename_views.py $< $@ $(TOP) $(COMPACT_CELL)
+$(3)/$(2)%: $(3)/signed/$(TOP)% scripts/rename_views.py
+	python3 scripts/rename_views.py $$< $$@ $(TOP) $(2)
 
-$(COMPACT_HANDOFF)/reports/gds_layers.txt: $(COMPACT_SIGNED)/$(TOP).gds $(COMPACT_HANDOFF)/$(COMPACT_CELL).gds scripts/compare_layers.py
+$(3)/reports/gds_layers.txt: $(3)/signed/$(TOP).gds $(3)/$(2).gds scripts/compare_layers.py
 	@echo "== renamed GDS against the signed-off GDS, every layer"
-	@mkdir -p $(@D)
-	klayout -b -r scripts/compare_layers.py -rd old=$(COMPACT_SIGNED)/$(TOP).gds -rd new=$(COMPACT_HANDOFF)/$(COMPACT_CELL).gds \
-	  -rd top=$(TOP) -rd new_top=$(COMPACT_CELL) -rd allow=none -rd layer_props=$(LAYER_PROPS) -rd threads=$(THREADS) \
-	  > $@.part 2>&1; status=$$?; cat $@.part; test $$status -eq 0 && grep -q "^compare_layers: PASS" $@.part || { rm -f $@.part; exit 1; }
-	mv $@.part $@
+	@mkdir -p $$(@D)
+	klayout -b -r scripts/compare_layers.py -rd old=$(3)/signed/$(TOP).gds -rd new=$(3)/$(2).gds \
+	  -rd top=$(TOP) -rd new_top=$(2) -rd allow=none -rd layer_props=$$(LAYER_PROPS) -rd threads=$$(THREADS) \
+	  > $$@.part 2>&1; status=$$$$?; cat $$@.part; test $$$$status -eq 0 && grep -q "^compare_layers: PASS" $$@.part || { rm -f $$@.part; exit 1; }
+	mv $$@.part $$@
 
 # The renamed stand-alone SDC, timed in a fresh session on the renamed netlist, against the flow's
 # final timing. That timing read the flow's own SPEF, whose capacitance is not scaled by corner as
 # the hand-off SPEF's is (C_UNIT), so the check reads a renamed copy of the flow's SPEF.
-COMPACT_FLOW_SPEFS := $(sort $(foreach run,$(HANDOFF_TIMING_RUNS_compact-signed),$(COMPACT_HANDOFF)/work/final_$(lastword $(subst _, ,$(run))).spef))
-$(COMPACT_HANDOFF)/work/final_%.spef: $(HANDOFF_FLOW_compact-signed)/final_%.spef scripts/rename_views.py
-	@mkdir -p $(@D)
-	python3 scripts/rename_views.py $< $@ $(TOP) $(COMPACT_CELL)
+$(3)/work/final_%.spef: $(HANDOFF_FLOW_$(1)-signed)/final_%.spef scripts/rename_views.py
+	@mkdir -p $$(@D)
+	python3 scripts/rename_views.py $$< $$@ $(TOP) $(2)
 
-$(COMPACT_HANDOFF)/reports/sdc_check.txt: $(call compact_views) $(COMPACT_FLOW_SPEFS) scripts/check_handoff_sdc.tcl
-	@echo "== compact: renamed stand-alone SDC against the final timing"
-	@mkdir -p $(@D) $(COMPACT_HANDOFF)/logs && rm -f $@ $@.part; for run in $(HANDOFF_TIMING_RUNS_compact-signed); do \
-	  mode=$${run%_*}; corner=$${run#*_}; log=$(COMPACT_HANDOFF)/logs/sdc_check_$$run.log; \
-	  CHECK_TOP=$(COMPACT_CELL) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=$(COMPACT_HANDOFF)/$(COMPACT_CELL)_$$mode.sdc \
-	  CHECK_NETLIST=$(COMPACT_HANDOFF)/$(COMPACT_CELL).v CHECK_SPEF=$(COMPACT_HANDOFF)/work/final_$$corner.spef \
-	  CHECK_FLOW_LOG=$(HANDOFF_FLOW_compact-signed)/logs/final_timing_$$run.log \
-	  CHECK_TOLERANCE=$(HANDOFF_SDC_TOLERANCE) CHECK_REPORT=$(COMPACT_HANDOFF)/reports/timing_$$run.txt \
-	    sta -no_splash -threads $(THREADS) -exit scripts/check_handoff_sdc.tcl > $$log 2>&1; status=$$?; \
-	  grep -h "^FAIL\|^Warning\|^Error\|^check_handoff_sdc" $$log | tee -a $@.part; \
-	  test $$status -eq 0 || { rm -f $@.part; exit 1; }; \
-	done; mv $@.part $@
+$(3)/reports/sdc_check.txt: $(call renamed_views,$(3),$(2)) scripts/check_handoff_sdc.tcl \
+  $(sort $(foreach run,$(HANDOFF_TIMING_RUNS_$(1)-signed),$(3)/work/final_$(lastword $(subst _, ,$(run))).spef))
+	@echo "== $(1): renamed stand-alone SDC against the final timing"
+	@mkdir -p $$(@D) $(3)/logs && rm -f $$@ $$@.part; for run in $(HANDOFF_TIMING_RUNS_$(1)-signed); do \
+	  mode=$$$${run%_*}; corner=$$$${run#*_}; log=$(3)/logs/sdc_check_$$$$run.log; \
+	  CHECK_TOP=$(2) CHECK_MODE=$$$$mode CHECK_CORNER=$$$$corner CHECK_SDC=$(3)/$(2)_$$$$mode.sdc \
+	  CHECK_NETLIST=$(3)/$(2).v CHECK_SPEF=$(3)/work/final_$$$$corner.spef \
+	  CHECK_FLOW_LOG=$(HANDOFF_FLOW_$(1)-signed)/logs/final_timing_$$$$run.log \
+	  CHECK_TOLERANCE=$$(call handoff_tolerance,$(call handoff_grade,$(1)-signed)) CHECK_REPORT=$(3)/reports/timing_$$$$run.txt \
+	    sta -no_splash -threads $$(THREADS) -exit scripts/check_handoff_sdc.tcl > $$$$log 2>&1; status=$$$$?; \
+	  grep -h "^FAIL\|^Warning\|^Error\|^check_handoff_sdc" $$$$log | tee -a $$@.part; \
+	  test $$$$status -eq 0 || { rm -f $$@.part; exit 1; }; \
+	done; mv $$@.part $$@
 
-handoff-compact: handoff-compact-signed $(call compact_views) $(COMPACT_HANDOFF)/reports/gds_layers.txt \
-  $(COMPACT_HANDOFF)/reports/sdc_check.txt scripts/check_handoff.tcl scripts/check_gds_name.py
-	@mkdir -p $(COMPACT_HANDOFF)/reports
-	cp $(COMPACT_SIGNED)/reports/ir_drop.txt $(COMPACT_HANDOFF)/reports/
-	tclsh scripts/check_handoff.tcl $(COMPACT_CELL) $(HANDOFF_FLOW_compact-signed)/final.def $(call compact_views)
-	klayout -zz -r scripts/check_gds_name.py -rd gds=$(COMPACT_HANDOFF)/$(COMPACT_CELL).gds -rd top=$(COMPACT_CELL) -rd old=$(TOP)
+handoff-$(1): handoff-$(1)-signed $(call renamed_views,$(3),$(2)) $(3)/reports/gds_layers.txt \
+  $(3)/reports/sdc_check.txt scripts/check_handoff.tcl scripts/check_gds_name.py
+	@mkdir -p $(3)/reports
+	cp $(3)/signed/reports/ir_drop.txt $(3)/reports/
+	tclsh scripts/check_handoff.tcl $(2) $(HANDOFF_FLOW_$(1)-signed)/final.def $(call renamed_views,$(3),$(2))
+	klayout -zz -r scripts/check_gds_name.py -rd gds=$(3)/$(2).gds -rd top=$(2) -rd old=$(TOP)
+	$(4)
 
-$(COMPACT_HANDOFF)/logs:
-	mkdir -p $@
-$(call compact_views): | $(COMPACT_HANDOFF)/logs
+$(3)/logs:
+	mkdir -p $$@
+$(call renamed_views,$(3),$(2)): | $(3)/logs
+endef
+$(eval $(call renamed_rules,compact,$(COMPACT_CELL),$(HANDOFF_ROOT)/compact))
 
-handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS) compact)
+# Speed grade g125 against A0's pins and its own period
+# The grade keeps A0's outline and pins, so its LEF must match A0's hand-off LEF in every pin but
+# for the macro name. Its functional SDC must run clk_core at the grade's period, and the
+# minimum_period of every timing view must fit in it.
+G125_HANDOFF := $(HANDOFF_ROOT)/g125
+A0_HANDOFF_LEF := $(HANDOFF_ROOT)/a0/$(TOP).lef
+grade_views_check = python3 scripts/check_grade_views_handoff.py --cell $(G125_CELL) --period $(call handoff_period,g125) \
+  --lef $(1) --reference-lef $(A0_HANDOFF_LEF) --liberty $(2) --sdc $(3) --model-sdc $(4)
+G125_CHECK = $(call grade_views_check,$(G125_HANDOFF)/$(G125_CELL).lef,$(HANDOFF_CORNERS:%=$(G125_HANDOFF)/$(G125_CELL)_%.lib), \
+  $(G125_HANDOFF)/$(G125_CELL)_func.sdc,$(G125_HANDOFF)/signed/work/func_model.sdc) \
+  > $(G125_HANDOFF)/reports/grade_views.txt 2>&1; status=$$?; cat $(G125_HANDOFF)/reports/grade_views.txt; exit $$status
+$(eval $(call renamed_rules,g125,$(G125_CELL),$(G125_HANDOFF),$$(G125_CHECK)))
+handoff-g125: $(A0_HANDOFF_LEF) scripts/check_grade_views_handoff.py
 
-.PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS) compact compact-signed)
+# The grade check on bad views
+# Each case must fail with its own message: the grade's LEF with clk_core moved, the functional SDC with
+# clk_core back at A0's period, and A0's slow timing view. The slow view is also written again from
+# an SDC at A0's period, to show how little of the SDC period the Liberty keeps.
+SELFTEST_ROOT := build/handoff_selftest/g125
+G125_VIEWS = $(call renamed_views,$(G125_HANDOFF),$(G125_CELL))
+handoff-g125-selftest: $(G125_VIEWS) $(A0_HANDOFF_LEF) $(HANDOFF_ROOT)/a0/$(TOP)_slow.lib \
+  scripts/check_grade_views_handoff.py scripts/rename_views.py flow/handoff_timing.tcl
+	@rm -rf $(SELFTEST_ROOT) && mkdir -p $(SELFTEST_ROOT)/work
+	@echo "== selftest: clk_core pin moved by 0.48 um"
+	awk '/^ *PIN clk_core *$$/ { pin = 1 } pin && $$1 == "RECT" && !moved { $$2 += 0.48; $$4 += 0.48; $$0 = "        " $$0; moved = 1 } \
+	  /^ *END clk_core *$$/ { pin = 0 } { print }' $(G125_HANDOFF)/$(G125_CELL).lef > $(SELFTEST_ROOT)/moved_pin.lef
+	@echo "== selftest: functional SDC at A0's period"
+	sed 's/^\(create_clock -name clk_core -period \)[0-9.]*/\1$(call handoff_period,base)/' \
+	  $(G125_HANDOFF)/$(G125_CELL)_func.sdc > $(SELFTEST_ROOT)/$(G125_CELL)_func.sdc
+	sed 's/^\(create_clock -name clk_core -period \)[0-9.]*/\1$(call handoff_period,base)/' \
+	  $(G125_HANDOFF)/signed/work/func_model.sdc > $(SELFTEST_ROOT)/work/func_model.sdc
+	@echo "== selftest: slow timing view written at A0's period"
+	ln -sf $(abspath $(G125_HANDOFF)/signed/$(TOP)_slow.spef) $(SELFTEST_ROOT)/$(TOP)_slow.spef
+	FLOW_DIR=$(HANDOFF_FLOW_g125-signed) HANDOFF_DIR=$(SELFTEST_ROOT) HANDOFF_CORNER=slow HANDOFF_SDC=$(SELFTEST_ROOT)/work/func_model.sdc \
+	  GRADE=g125 CONSTRAINT_DIR=$(constraints_g125) $(RUN_LAYOUT) flow/handoff_timing.tcl > $(SELFTEST_ROOT)/timing_slow.log 2>&1 \
+	  || { tail -20 $(SELFTEST_ROOT)/timing_slow.log; exit 1; }
+	@grep "WNS" $(SELFTEST_ROOT)/timing_slow.log
+	@echo "selftest: the slow view written at $(call handoff_period,base) ns differs from the one at $(call handoff_period,g125) ns in" \
+	  "$$(diff $(SELFTEST_ROOT)/$(TOP)_slow.lib $(G125_HANDOFF)/signed/$(TOP)_slow.lib | grep -c '^<') of $$(wc -l < $(SELFTEST_ROOT)/$(TOP)_slow.lib) lines"
+	@diff $(SELFTEST_ROOT)/$(TOP)_slow.lib $(G125_HANDOFF)/signed/$(TOP)_slow.lib | head -8 || true
+	python3 scripts/rename_views.py $(SELFTEST_ROOT)/$(TOP)_slow.lib $(SELFTEST_ROOT)/$(G125_CELL)_slow.lib $(TOP) $(G125_CELL)
+	@echo "== selftest: A0's slow timing view under the grade's cell name"
+	python3 scripts/rename_views.py $(HANDOFF_ROOT)/a0/$(TOP)_slow.lib $(SELFTEST_ROOT)/a0_slow.lib $(TOP) $(G125_CELL)
+	@good_libs="$(HANDOFF_CORNERS:%=$(G125_HANDOFF)/$(G125_CELL)_%.lib)"; \
+	for case in moved_pin sdc_period a0_liberty; do \
+	  lef=$(G125_HANDOFF)/$(G125_CELL).lef; libs=$$good_libs; sdc=$(G125_HANDOFF)/$(G125_CELL)_func.sdc; model=$(G125_HANDOFF)/signed/work/func_model.sdc; \
+	  case $$case in \
+	    moved_pin) lef=$(SELFTEST_ROOT)/moved_pin.lef; expect="FAIL: pin clk_core differs from A0's";; \
+	    sdc_period) sdc=$(SELFTEST_ROOT)/$(G125_CELL)_func.sdc; model=$(SELFTEST_ROOT)/work/func_model.sdc; \
+	      libs="$(SELFTEST_ROOT)/$(G125_CELL)_slow.lib $(filter-out %_slow.lib,$(HANDOFF_CORNERS:%=$(G125_HANDOFF)/$(G125_CELL)_%.lib))"; \
+	      expect="FAIL: $(SELFTEST_ROOT)/$(G125_CELL)_func.sdc gives clk_core a period of $(call handoff_period,base) ns";; \
+	    a0_liberty) libs=$(SELFTEST_ROOT)/a0_slow.lib; expect="FAIL: $(SELFTEST_ROOT)/a0_slow.lib needs clk_core at";; \
+	  esac; \
+	  $(call grade_views_check,$$lef,$$libs,$$sdc,$$model) > $(SELFTEST_ROOT)/$$case.txt 2>&1; status=$$?; \
+	  line=$$(grep -F "$$expect" $(SELFTEST_ROOT)/$$case.txt | head -1); \
+	  if [ $$status -ne 0 ] && [ -n "$$line" ]; then echo "selftest $$case: fails as it must, $$line"; \
+	  else cat $(SELFTEST_ROOT)/$$case.txt; echo "selftest $$case: FAIL, the check did not fail with '$$expect'"; exit 1; fi; \
+	done
+	@echo "selftest: 3 bad cases fail as they must"
+
+handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS) compact g125)
+
+.PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS) compact compact-signed g125 g125-signed g125-selftest)
