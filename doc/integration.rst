@@ -202,8 +202,9 @@ Views
 -----
 
 Each revision is handed off from its own routed database into a folder of its
-own. ``make handoff-a0``, ``make handoff-eco1``, ``make handoff-a1`` and ``make
-handoff-compact`` write and check one each, and ``make handoff`` does all four:
+own. ``make handoff-a0``, ``make handoff-eco1``, ``make handoff-a1``, ``make
+handoff-compact`` and ``make handoff-g125`` write and check one each, and
+``make handoff`` does all five:
 
 ==========  ==========================  ===========================
 revision    routed database             views
@@ -212,23 +213,33 @@ A0          ``build/flow``              ``build/handoff/a0``
 ECO1        ``build/eco1/flow``         ``build/handoff/eco1``
 A1          ``build/a1/flow``           ``build/handoff/a1``
 compact     ``build/compact/flow``      ``build/handoff/compact``
+g125        ``build/g125/flow``         ``build/handoff/g125``
 ==========  ==========================  ===========================
+
+The grade's views also pass a check of their own: its LEF pins equal those
+of A0's LEF (name, layer and box, 336 pins), its functional SDC times
+``clk_core`` at 8.0 ns, and each Liberty's minimum period of ``clk_core``
+fits in 8.0 ns (7.403 ns at the slow corner). The stand-alone SDC check
+allows 1% of the grade's period, 0.080 ns.
 
 The target never lays a revision out. It takes the database as it finds it,
 stops when a file of it is missing or older than the layout, and writes every view again when the
 database's content changes, so lay the revision out first (``make route`` for
 A0, ``make eco1`` and ``make a1`` for the others, ``make OUTLINE=compact
-route`` for the derivative). ``HANDOFF_ROOT`` moves the views, and
+route`` for the derivative, ``make GRADE=g125 route`` for the grade).
+``HANDOFF_ROOT`` moves the views, and
 ``HANDOFF_FLOW_a0``, ``HANDOFF_FLOW_eco1``, ``HANDOFF_FLOW_a1`` and
 ``HANDOFF_FLOW_compact-signed`` name other databases.
 
 Revision folders
 ----------------
 
-Every revision folder holds the same files; in the derivative's folder each
-file name begins with ``harq_combiner_compact`` instead, the views under the
-signed-off name stay in its ``signed/`` folder, and ``reports/gds_layers.txt``
-holds the comparison of the renamed GDS with the signed-off one:
+Every revision folder holds the same files; in the derivative's and the
+grade's folders each file name begins with ``harq_combiner_compact`` or
+``harq_combiner_g125`` instead, the views under the signed-off name stay in
+the ``signed/`` folder, and ``reports/gds_layers.txt`` holds the comparison
+of the renamed GDS with the signed-off one (the grade's folder also has
+``reports/grade_views.txt``, its check against A0's pins and its period):
 
 ==============================  ===============================================
 file                            contents

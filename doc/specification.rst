@@ -773,8 +773,9 @@ resets lose it through their one-period bound. Two classes fail on A0's
 layout at 8.0 ns:
 
 - The read path. At the slow corner the ``clk_core`` registers take their
-  clock at 1.64 ns on the mean and the SRAM clock pins 0.53 ns earlier
-  (0.42 to 0.67 ns by bank, run ``clocks-1``). The SRAM's read access is
+  clock at 1.64 ns on the mean and the SRAM clock pins 0.53 ns earlier, by
+  the timer (run ``clocks-1``), and each bank's read registers take theirs
+  0.42 to 0.67 ns after its SRAM (run ``budget-1``). The SRAM's read access is
   7.41 ns at the slow corner (2.72 ns at the fast corner), 7.84 ns with its
   load and the late derate, and the read register's setup time is 0.3 to
   0.5 ns. The read path therefore needs 0.64 to 0.69 ns more between the

@@ -462,3 +462,33 @@ Runs
      - 0
      - 55.5%, 83.6%
      - ``release-4.rst``
+   * - budget-1
+     - ad6d2fb and 1cbb583 on release-4's A0 and the grade
+     - path classes at 9.433 and 8.0 ns
+     - A0 at 8.0: -0.637 (read), -0.179 (other)
+     - -
+     - +0.090 (A0, fast)
+     - -
+     - -
+     - -
+     - ``budget-1.rst``
+   * - g125-1
+     - ad6d2fb without the corner scale and setup margin
+     - grade to GDS; full sign-off stopped in DRC, slack FAIL
+     - +0.378 (flow), -0.041 (sign-off)
+     - -0.041 (sign-off)
+     - +0.083 (flow, fast)
+     - 0
+     - 0 (router)
+     - 56%
+     - ``g125-1.rst``
+   * - g125-2
+     - ad6d2fb
+     - grade to GDS; whole sign-off PASS, recorded; own checks
+     - +0.614
+     - 0
+     - +0.063 (shift, fast)
+     - 0
+     - 0
+     - 55.7%
+     - ``g125-2.rst``
