@@ -43,6 +43,8 @@ clock         period     use
 ============  =========  ===========================================
 
 In scan shift (``scan_en`` = 1, ``scan_mode`` = 1) both clocks run at 40 ns.
+The speed grade g125 runs ``clk_core`` at 8.0 ns and keeps everything else
+of this table (see Speed grade g125).
 
 Header beat
 -----------
