@@ -19,6 +19,10 @@ new setting is empty on the base grade.
 Before and after
 ----------------
 
+Global routing ended with no overflow (final congestion report, every
+layer 0 / 0 / 0; tightest area 94% of what detailed routing can fill, at the
+middle of the channel), and detailed routing left no violation.
+
 =============================================  ==============  ==============
 figure                                         g125-1          g125-2
 =============================================  ==============  ==============
@@ -57,11 +61,20 @@ Clocks report on the routed DEF (``make own-checks-g125``):
 figure                           slow corner         fast corner
 ===============================  ==================  ==================
 ``clk_core`` registers, mean     1.551 ns            0.728 ns
+``clk_core`` registers, skew     0.830 ns            0.345 ns
 SRAM clock pins                  0.635 to 0.897 ns   0.273 to 0.420 ns
 read registers after the SRAM    1.249 to 1.449 ns   0.558 to 0.691 ns
 SRAM lead under the mean         0.794 ns            0.381 ns
 ``clk_ring`` registers, mean     0.729 ns            0.323 ns
+``clk_ring`` registers, skew     0.014 ns            0.009 ns
+hold into the SRAM pins          +0.924 ns           +0.427 ns
 ===============================  ==================  ==================
+
+The ``clk_core`` skew is the schedule: the registers behind the eight
+combine gates take their clock about 0.6 ns after the rest (slow corner).
+Hold into the SRAM pins is the timer's on the flow's SPEF (``make
+path-classes``, run ``budget-1``); the SRAMs' own hold times are 0.896 ns
+slow and 0.338 ns fast.
 
 Six banks' SRAM taps hang on the tree's root (a ``buf_16`` on this tree) and
 banks 6 and 7 on the net below it, once the root has eight loads; bank 7's is
