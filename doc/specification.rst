@@ -781,11 +781,13 @@ layout at 8.0 ns:
   7.41 ns at the slow corner (2.72 ns at the fast corner), 7.84 ns with its
   load and the late derate, and the read register's setup time is 0.3 to
   0.5 ns. The read path therefore needs 0.64 to 0.69 ns more between the
-  SRAM's clock and the read register's clock than A0 gives it.
+  SRAM's clock and the read register's clock than A0 gives it (0.69 ns on
+  sign-off's extraction).
 - The other register paths, in the tag unit (``u_tag.address_q``), the input
   steering (``u_steer_in.row_q``) and the position counter
-  (``u_position.lane_position``), 0.18 ns short. These are logic that the
-  flow repairs at the new period.
+  (``u_position.lane_position``), 0.18 ns short (0.57 ns on sign-off's
+  extraction, whose heavier wires weigh most on the tag unit's weak
+  drivers). These are logic that the flow repairs at the new period.
 
 The SRAM's Liberty gives no minimum cycle time, only a minimum pulse width
 of 0.4 ns on each clock pin, so the grade's read timing rests on the
@@ -835,24 +837,41 @@ the tree, with 0.1 ns in hand everywhere: on the grade 1,121 endpoints miss
 before repair, against 488 on A0, and repair inserts 1,243 hold buffers
 against A0's 649.
 
-What the schedule costs, on the flow's extraction of the grade (run
-``budget-1``, final layout) and at sign-off (run ``g125-2``):
+What the schedule costs, judged on sign-off's own extraction: the path
+classes timed on the SPEFs of sign-off's runs, A0's of run ``release-4`` and
+the grade's of run ``g125-2``, both at 8.0 ns (run ``budget-1``). On this
+extraction A0 at 9.433 ns reads +0.740 ns on its read path, sign-off's
+figure.
+
+=============================================  ==============  ==============
+path class                                     A0 at 8.0 ns    g125 at 8.0 ns
+=============================================  ==============  ==============
+SRAM read data into ``read_data_q``            -0.693          +0.614
+``read_data_q`` to ``write_data_q`` (combine)  +2.704          +1.506
+registers into the SRAM pins                   +2.162          +1.998
+other register to register                     -0.571          +0.963
+crossings under ``set_max_delay``              +1.441          +2.094
+reset recovery                                 +3.476          +3.743
+hold into the SRAM pins, fast corner           +0.383          +0.443
+hold, everything, fast corner (``func``)       +0.092          +0.090
+=============================================  ==============  ==============
 
 - The combine stage gives up the 0.6 ns by which its launch moves, and the
   read registers now sit nearer their SRAM's outputs, so their outputs drive
-  longer wires back to the adders: +1.720 ns left.
-- Setup into the SRAM pins gives up the SRAM clock's earlier arrival:
-  +2.381 ns left.
-- Hold into the SRAM pins gains from it: +0.427 ns at the fast corner.
-- OCV: the delay cell adds 0.6 ns of clock path that is not shared with the
-  SRAM's, so the 5% derate costs about 0.03 ns on the read path.
-- The read path keeps +0.581 ns on the flow's extraction; the tightest hold
-  is a scan link into a read register, +0.097 ns.
+  longer wires back to the adders (review row G15).
+- Setup into the SRAM pins gives up the SRAM clock's earlier arrival and
+  sign-off's heavier wires.
+- Hold into the SRAM pins gains from the earlier SRAM clock.
+- OCV: the delay cell adds 0.6 ns of clock path that the SRAM's clock does
+  not share, so the 5% derate costs about 0.03 ns on the read path and as
+  much on the hold of the delayed registers.
+- The margin left is the read path's +0.614 ns, the whole sign-off's worst
+  setup slack, and +0.063 ns of hold on a scan input into a read register in
+  ``shift`` at the fast corner, the whole sign-off's worst hold slack
+  (run ``g125-2``).
 
-Sign-off's timing of the grade, whose extraction puts 12% more wire
-capacitance on the slow corner and 12% less on the fast one, reads +0.614 ns
-of setup slack, on the read path of bank 7, and +0.063 ns of hold slack, on a
-scan input into a read register in ``shift`` (run ``g125-2``).
+Sign-off's timing reads the slow corner with 12% more wire capacitance than
+the kit's extraction rules give and the fast corner with 12% less.
 
 Closing the logic paths
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -215,6 +215,41 @@ read register (a spare flop's ``Q`` into ``u_bank_3.read_data_q[31]/SCD``,
 +0.097 ns at the fast corner), which the later clock of the read registers
 makes the tightest kind of link.
 
+On sign-off's extraction
+------------------------
+
+The same script on the SPEFs that sign-off extracted for its own timing
+(slow and fast corners), with the flow's netlist of each layout: A0's from
+run ``release-4`` and the grade's from run ``g125-2``::
+
+  make path-classes GRADE=g125 CLASS_FLOW=build/budget/a0_signoff CLASS_OUT=build/budget/a0_8000_signoff_%.txt
+  make path-classes CLASS_FLOW=build/budget/a0_signoff CLASS_OUT=build/budget/a0_9433_signoff_%.txt
+  make path-classes GRADE=g125 CLASS_FLOW=build/budget/g125_signoff CLASS_OUT=build/budget/g125_signoff_%.txt
+
+Each folder holds links to ``final.v`` and to sign-off's
+``slow_1p08V_125C.spef`` and ``fast_1p32V_m40C.spef``. No loaded net was
+left without parasitics. A0's read path reads +0.740 ns at 9.433 ns and the
+grade's +0.614 ns at 8.0 ns, each equal to its sign-off's worst setup slack.
+
+============================================  ==========  ==========  ==========
+class                                         A0, 9.433   A0, 8.0     g125-2
+============================================  ==========  ==========  ==========
+read data into ``read_data_q``                +0.740      -0.693      +0.614
+combine, ``read_data_q`` to ``write_data_q``  -           +2.704      +1.506
+into the SRAM pins                            -           +2.162      +1.998
+other register to register                    -           -0.571      +0.963
+crossing ``clk_ring`` to ``clk_core``         -           +1.441      +2.094
+reset recovery                                -           +3.476      +3.743
+hold into the SRAM pins, fast                 -           +0.383      +0.443
+hold, everything, fast                        -           +0.092      +0.090
+============================================  ==========  ==========  ==========
+
+Only the read path was read at 9.433 ns here. On A0's layout, the paths
+into the SRAM pins and the tag unit's path lose most to sign-off's
+extraction against the flow's, 0.44 and 0.39 ns, since they drive long wires
+from small cells; the read path loses 0.06 ns. The tag unit's loss is the
+cause that run ``g125-1`` met at sign-off.
+
 Against the other extraction
 ----------------------------
 
