@@ -16,7 +16,7 @@ release     release commit              laid out and signed off from        run
 ==========  ==========================  ==================================  ==================
 1.0         f2eff91                     61e3007                             ``release-1``
 1.1         312fb34                     57ec1dd                             ``release-3``
-1.2         the Release 1.2 commit      8ca36c1                             ``release-5``
+1.2         2a8618f                     8ca36c1                             ``release-5``
 ==========  ==========================  ==================================  ==================
 
 Each release commit carries the README and the records of its run, and is
