@@ -7,7 +7,8 @@
 # and the compact derivative that of release 1.1, by the hashes of run compact-hash-1 in
 # runs/release-1.1.layouts. Only a verdict of SIGNOFF PASS passes. The compact derivative is A0's
 # netlist on its own outline (OUTLINE=compact). The speed grade g125 (GRADE=g125) is A0's netlist at
-# 125 MHz on A0's outline; in place of a held layout it must keep A0's die, macros and pins.
+# 125 MHz on A0's outline: it must keep A0's die, macros and pins, and be the layout of release 1.2
+# by the hashes that run release-5 left in runs/release-1.2.layouts.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_REVISIONS ?= a0 eco1 a1 compact g125
@@ -15,6 +16,7 @@ released_layouts_a0 := runs/release-1.layouts
 released_layouts_eco1 := runs/release-1.layouts
 released_layouts_a1 := runs/release-1.layouts
 released_layouts_compact := runs/release-1.1.layouts
+released_layouts_g125 := runs/release-1.2.layouts
 
 revision_flow_a0 := build/flow
 revision_flow_eco1 := build/eco1/flow
@@ -90,7 +92,7 @@ held-$(1): layout-$(1)
 	@echo "== $(1) against the layout in $(released_layouts_$(1))"
 	python3 scripts/layout_hash.py check $(released_layouts_$(1)) . $(revision_flow_$(1))/
 
-signoff-$(1): signoff-run-$(1) own-checks-$(1) $(if $(filter eco1 a1,$(1)),compare-$(1)) $(if $(filter g125,$(1)),pins-$(1),held-$(1))
+signoff-$(1): signoff-run-$(1) own-checks-$(1) $(if $(filter eco1 a1,$(1)),compare-$(1)) $(if $(filter g125,$(1)),pins-$(1)) held-$(1)
 
 .PHONY: signoff-run-$(1) layout-$(1) own-checks-$(1) held-$(1) signoff-$(1)
 endef

@@ -24,8 +24,9 @@ tagged ``v1.0``, ``v1.1`` or ``v1.2`` where tags are kept. ``release-1.layouts``
 the content hashes of the A0, ECO1 and A1 layouts of release 1.0 (generated
 by ``scripts/layout_hash.py`` from the layouts of run ``release-1``), and
 ``release-1.1.layouts`` those of the compact derivative of release 1.1
-(from run ``compact-hash-1``, a clean checkout of 312fb34), which ``make
-signoff`` requires of every rebuild.
+(from run ``compact-hash-1``, a clean checkout of 312fb34), and
+``release-1.2.layouts`` those of the speed grade of release 1.2 (from run
+``release-5``), which ``make signoff`` requires of every rebuild.
 
 Runs
 ----

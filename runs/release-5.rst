@@ -88,5 +88,8 @@ grade, 0.067 ns at most, at the fast corner's setup, against its limit of
   build/handoff/g125/harq_combiner_g125_slow.lib: minimum_period 7.40297 ns, margin +0.597 ns (ok)
   check_grade_views_handoff: PASS
 
-Not run in this record: the fresh-clone CI of the release commit, recorded
-in the README with it.
+After the release, ``runs/release-1.2.layouts`` holds the grade's DEF and
+GDS hashes from this run's build, and ``make signoff`` checks them
+(``held-g125``); the working tree's build of run ``g125-2`` passes that
+check. The fresh-clone CI of the release commit (with its hash named,
+162053f) passed in 9.6 minutes.
