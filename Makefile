@@ -64,6 +64,7 @@ all: place
 include tools/flow.mk
 include tools/xcheck.mk
 include tools/scan_sim.mk
+include make/configs.mk
 include make/revisions.mk
 include make/signoff.mk
 include make/eco.mk
@@ -338,28 +339,40 @@ model:
 # Speed grades
 # The grade's constraints and design file are written from A0's with the grade's period
 # (scripts/grade_views.py); the check sets them beside A0's and against a fresh run, then refuses
-# each edited copy in tests/cases/grade_views_edits.txt.
+# each edited copy in tests/cases/grade_views_edits.txt. The design files of the grade's revisions
+# are written from the A0 revisions' by the same script and checked the same way, with the edited
+# copies of tests/cases/grade_revision_edits.txt.
 grade-views:
 	python3 scripts/grade_views.py g125 .
 
-check-grade-views:
+check-grade-views: sources-g125_eco1 sources-g125_a1
 	python3 scripts/check_grade_views.py g125
 	python3 scripts/grade_views_cases.py g125 tests/cases/grade_views_edits.txt build/grade_views_cases
+	@for revision in eco1 a1; do \
+	  echo "== design file of g125_$$revision against $$revision's"; \
+	  python3 scripts/check_grade_views.py g125 --design build/$$revision/src/design.json build/g125/$$revision/src/design.json || exit 1; \
+	  python3 scripts/grade_views_cases.py g125 --design build/$$revision/src/design.json build/g125/$$revision/src/design.json \
+	    tests/cases/grade_revision_edits.txt build/grade_views_cases/$$revision || exit 1; \
+	done
 
-# A grade's die, macros and pins against A0's, from the DEFs at one stage; the check must also
-# refuse copies of A0's DEF with one pin moved, one pin on another layer and one macro moved.
+# A grade's die, macros and pins against A0's, from the DEFs at one stage (or the DEF that
+# PINS_DEF names, a grade revision's for example); the check must also refuse copies of A0's DEF
+# with one pin moved, one pin on another layer and one macro moved.
 PINS_STAGE ?= final
+PINS_DEF ?= build/g125/flow/$(PINS_STAGE).def
+PINS_REFERENCE ?= build/flow/$(PINS_STAGE).def
+PINS_SELFTEST ?= build/pins_selftest
 check-pins:
-	python3 scripts/pin_table.py compare build/g125/flow/$(PINS_STAGE).def build/flow/$(PINS_STAGE).def
-	@mkdir -p build/pins_selftest
+	python3 scripts/pin_table.py compare $(PINS_DEF) $(PINS_REFERENCE)
+	@mkdir -p $(PINS_SELFTEST)
 	sed -e '/^ *- llr_data\[0\] /,/PLACED/s/PLACED ( \([0-9]*\) \([0-9]*\) )/PLACED ( \1 \2480 )/' \
-	  build/flow/$(PINS_STAGE).def > build/pins_selftest/moved.def
-	sed -e '/^ *- out_valid /,/LAYER/s/LAYER Metal3/LAYER Metal4/' build/flow/$(PINS_STAGE).def > build/pins_selftest/layer.def
-	sed -e 's/^\( *- u_bank_3.u_sram_bank.u_sram RM_[^ ]* + FIXED ( \)\([0-9]*\)/\11\2/' build/flow/$(PINS_STAGE).def > build/pins_selftest/macro.def
+	  $(PINS_REFERENCE) > $(PINS_SELFTEST)/moved.def
+	sed -e '/^ *- out_valid /,/LAYER/s/LAYER Metal3/LAYER Metal4/' $(PINS_REFERENCE) > $(PINS_SELFTEST)/layer.def
+	sed -e 's/^\( *- u_bank_3.u_sram_bank.u_sram RM_[^ ]* + FIXED ( \)\([0-9]*\)/\11\2/' $(PINS_REFERENCE) > $(PINS_SELFTEST)/macro.def
 	@for copy in moved layer macro; do \
-	  python3 scripts/pin_table.py compare build/pins_selftest/$$copy.def build/flow/$(PINS_STAGE).def > build/pins_selftest/$$copy.log 2>&1 \
-	    && { echo "WRONG: the pin check passed build/pins_selftest/$$copy.def"; exit 1; }; \
-	  echo "$$copy copy refused: $$(grep -m1 '^FAIL' build/pins_selftest/$$copy.log)"; \
+	  python3 scripts/pin_table.py compare $(PINS_SELFTEST)/$$copy.def $(PINS_REFERENCE) > $(PINS_SELFTEST)/$$copy.log 2>&1 \
+	    && { echo "WRONG: the pin check passed $(PINS_SELFTEST)/$$copy.def"; exit 1; }; \
+	  echo "$$copy copy refused: $$(grep -m1 '^FAIL' $(PINS_SELFTEST)/$$copy.log)"; \
 	done
 
 .PHONY: grade-views check-grade-views check-pins

@@ -1,6 +1,7 @@
 # ECO1: lost_first makes a burst fresh
 
 source [file join [file dirname [info script]] eco_setup.tcl]
+set eco_skip [turned_down_spares eco1]
 open_eco_base $env(ECO_BASE)
 run_hook eco_change1
 set block [ord::get_db_block]

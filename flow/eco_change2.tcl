@@ -1,6 +1,7 @@
 # A1: sticky saturation flag on STATUS bit 8
 
 source [file join [file dirname [info script]] eco_setup.tcl]
+set eco_skip [turned_down_spares a1]
 open_eco_base $env(ECO_BASE)
 run_hook eco_change2
 set block [ord::get_db_block]

@@ -1,6 +1,6 @@
 # Timing of a revision's routed layout at one corner in one mode
 
-source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] eco_setup.tcl]
 set mode $env(TIMING_MODE)
 set corner $env(TIMING_CORNER)
 set corner_key [string toupper $corner]
@@ -81,6 +81,37 @@ if {[llength $eco_nets]} {
     report_checks -path_delay max -through $eco_nets -format full_clock_expanded -fields {slew cap fanout} >> ${prefix}_eco.txt
 }
 
+# Tabulate each new net with its driver, routed length and worst slacks
+set block [ord::get_db_block]
+set table [open ${prefix}_eco_nets.txt w]
+puts $table [format "%-34s %-22s %-16s %9s %8s %8s" net driver cell length_um setup_ns hold_ns]
+set short {}
+foreach net [lsort [lmap eco_net $eco_nets { get_full_name $eco_net }]] {
+    set db_net [$block findNet $net]
+    set wire [$db_net getWire]
+    set length [expr {$wire eq "NULL" ? 0.0 : [um [$wire getLength]]}]
+    set driver [net_driver $db_net]
+    set driver_name [expr {$driver eq "" ? "-" : [[$driver getInst] getName]}]
+    set driver_cell [expr {$driver eq "" ? "-" : [[[$driver getInst] getMaster] getName]}]
+    set slacks {}
+    foreach kind {max min} {
+        set worst ""
+        foreach path [find_timing_paths -through [get_nets $net] -path_delay $kind] {
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+        lappend slacks [expr {$worst eq "" ? "-" : [format %.3f $worst]}]
+    }
+    lassign $slacks setup hold
+    puts $table [format "%-34s %-22s %-16s %9.1f %8s %8s" $net $driver_name $driver_cell $length $setup $hold]
+    if {$mode eq "func" && $corner eq "slow" && $eco_path_margin ne "" && $setup ne "-" && $setup < $eco_path_margin} {
+        lappend short "$net ($driver_name, $setup ns)"
+    }
+}
+close $table
+
 set setup_wns [sta::format_time [sta::worst_slack_cmd max] 3]
 set hold_wns [sta::format_time [sta::worst_slack_cmd min] 3]
 set setup_tns [sta::format_time [sta::total_negative_slack_cmd max] 3]
@@ -89,3 +120,8 @@ set summary [open ${prefix}_summary.txt w]
 puts $summary [format "%-6s %-5s setup WNS %7s TNS %8s  hold WNS %7s TNS %8s" $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
 close $summary
 puts [read [open ${prefix}_summary.txt]]
+
+# Hold the grade's new paths to their setup margin
+if {[llength $short]} {
+    error "new paths keep less than $eco_path_margin ns of setup slack at the slow corner: [join $short {, }]"
+}

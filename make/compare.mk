@@ -1,23 +1,29 @@
 # Layer comparison of the revisions' GDS, and the spare-cell maps
 
 # A metal-only revision may change Metal1 to Metal5 and Via1 to Via4 and nothing else. Each
-# comparison holds a revision's GDS against A0's and leaves its report in COMPARE_DIR.
-# On the compact outline (OUTLINE=compact) the same comparisons hold the compact ECO stages'
-# GDS against the compact GDS, in build/compact/compare.
+# comparison holds a revision's GDS against its own base's (A0's, the compact derivative's or the
+# speed grade's) and leaves its report in the base's compare folder, as layers_STAGE.txt. It waits
+# for the revision's layout and reads no other base's files.
 COMPARE_DIR ?= $(BUILD_ROOT)/compare
 COMPARE_GDS_a0 ?= $(FLOW_DIR)/final.gds
-COMPARE_GDS_eco1 ?= $(BUILD_ROOT)/eco1/flow/final.gds
-COMPARE_GDS_a1 ?= $(BUILD_ROOT)/a1/flow/final.gds
 LAYER_PROPS := $(PLATFORM)/sg13g2.lyp
 
 compare_layers = klayout -b -r scripts/compare_layers.py -rd old=$(1) -rd new=$(2) -rd top=$(TOP) \
   -rd layer_props=$(LAYER_PROPS) -rd threads=$(THREADS)
 
-compare-eco1 compare-a1: compare-%:
-	@echo "== layers of $* against A0"
-	@mkdir -p $(COMPARE_DIR)
-	@$(call compare_layers,$(COMPARE_GDS_a0),$(COMPARE_GDS_$*)) > $(COMPARE_DIR)/layers_$*.txt 2>&1; \
-	  status=$$?; cat $(COMPARE_DIR)/layers_$*.txt; echo "report in $(COMPARE_DIR)/layers_$*.txt"; exit $$status
+# $(1) configuration
+define compare_rules
+compare-$(1): layout-$(1)
+	@echo "== layers of $(1) against $(call config_base,$(1))"
+	@mkdir -p $(config_root_$(call config_base,$(1)))/compare
+	@$$(call compare_layers,$(call config_flow,$(call config_base,$(1)))/final.gds,$(call config_flow,$(1))/final.gds) \
+	  > $(config_root_$(call config_base,$(1)))/compare/layers_$(call config_stage,$(1)).txt 2>&1; \
+	  status=$$$$?; cat $(config_root_$(call config_base,$(1)))/compare/layers_$(call config_stage,$(1)).txt; \
+	  echo "report in $(config_root_$(call config_base,$(1)))/compare/layers_$(call config_stage,$(1)).txt"; exit $$$$status
+
+.PHONY: compare-$(1)
+endef
+$(foreach config,$(ECO_CONFIGS),$(eval $(call compare_rules,$(config))))
 
 # Edited copies of the A0 GDS, each of which must give its expected result and name its expected
 # layer or cause, in a FAIL line where it must fail. The copies are removed once all cases agree.
@@ -45,24 +51,25 @@ compare-selftest:
 # Spare-cell maps from each revision's routed DEF, with the picture drawn by the layout viewer.
 # The viewer runs without a screen, and a time limit stops it should the script not reach its end.
 SPARE_FLOW_a0 ?= $(FLOW_DIR)
-SPARE_FLOW_eco1 ?= build/eco1/flow
-SPARE_FLOW_a1 ?= build/a1/flow
-SPARE_FLOW_compact ?= build/compact/flow
-SPARE_FLOW_g125 ?= build/g125/flow
+$(foreach config,$(filter-out a0,$(CONFIGS)),$(eval SPARE_FLOW_$(config) ?= $(call config_flow,$(config))))
 SPARE_NAME_a0 := A0
 SPARE_NAME_eco1 := ECO1
 SPARE_NAME_a1 := A1
 SPARE_NAME_compact := Compact
+SPARE_NAME_compact_eco1 := Compact ECO1
+SPARE_NAME_compact_a1 := Compact A1
 SPARE_NAME_g125 := g125
+SPARE_NAME_g125_eco1 := g125 ECO1
+SPARE_NAME_g125_a1 := g125 A1
 SPARE_LOGS := $(COMPARE_DIR)/logs
 
 # Run the map script: $(1) DEF, $(2) revision name, $(3) document, $(4) table, $(5) picture, $(6) log
-spare_map = CHECK_DEF=$(1) SPARE_REVISION=$(2) SPARE_DOC=$(3) SPARE_CSV=$(4) SPARE_IMAGE=$(5) QT_QPA_PLATFORM=offscreen \
+spare_map = CHECK_DEF=$(1) SPARE_REVISION='$(2)' SPARE_DOC=$(3) SPARE_CSV=$(4) SPARE_IMAGE=$(5) QT_QPA_PLATFORM=offscreen \
   timeout 900 openroad -no_splash -gui -threads $(THREADS) scripts/spare_map.tcl > $(6) 2>&1 \
   || { grep -v "^\[INFO" $(6) | tail -20; exit 1; }; \
   grep -v "^\[INFO\|^\[WARNING GUI\|QStandardPaths\|propagateSizeHints\|^$$" $(6); :
 
-spare-map-a0 spare-map-eco1 spare-map-a1 spare-map-compact spare-map-g125: spare-map-%:
+$(addprefix spare-map-,$(CONFIGS)): spare-map-%:
 	@echo "== spare map of $(SPARE_NAME_$*) from $(SPARE_FLOW_$*)/final.def"
 	@test -f $(SPARE_FLOW_$*)/final.def || { echo "FAIL: no $(SPARE_FLOW_$*)/final.def"; exit 1; }
 	@mkdir -p $(SPARE_LOGS) doc/images
@@ -85,4 +92,4 @@ spare-map-selftest:
 	  echo "spare-map-selftest: PASS, used spares $$(tr '\n' ' ' < $(SPARE_SELFTEST)/found.txt)"; \
 	else echo "spare-map-selftest: FAIL, used spares differ from the connected ones (< expected, > found)"; exit 1; fi
 
-.PHONY: compare-eco1 compare-a1 compare-selftest spare-map-a0 spare-map-eco1 spare-map-a1 spare-map-compact spare-map-g125 spare-map-selftest
+.PHONY: compare-selftest $(addprefix spare-map-,$(CONFIGS)) spare-map-selftest

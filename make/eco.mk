@@ -1,15 +1,15 @@
 # Metal-only revisions ECO1 and A1
 
-# ECO1 is change 1 on the routed A0 database, and A1 is change 2 on the ECO1 database. Both build
-# under the folder of the outline (OUTLINE): build/eco1 and build/a1 for A0's, build/compact/eco1
-# and build/compact/a1 for the compact derivative's. Each
-# revision is synthesized from its own patched sources with the A0 synthesis script, which gives
-# the reference of its equivalence check. The A0 database is taken as it stands and never rebuilt
-# from here.
+# ECO1 is change 1 on the routed database of its base, and A1 is change 2 on the ECO1 database.
+# Both build under the folder of the base that OUTLINE and GRADE select: build/eco1 and build/a1
+# for A0's, build/compact/eco1 and build/compact/a1 for the compact derivative's, build/g125/eco1
+# and build/g125/a1 for the speed grade's. Each revision is synthesized from its own patched
+# sources with the A0 synthesis script and its base's constraints, which gives the reference of its
+# equivalence check. The base database is taken as it stands and never rebuilt from here.
 A0_DIR ?= $(BUILD_ROOT)/flow
 ECO_REVISIONS := eco1 a1
 eco_flow = $(BUILD_ROOT)/$(1)/flow
-eco_design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' build/$(1)/src/design.json)
+eco_design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(call config_src,$(call stage_config,$(1)))/design.json)
 
 ECO_BASE_eco1 = $(A0_DIR)/final.odb
 ECO_BASE_a1 = $(call eco_flow,eco1)/final.odb
@@ -21,7 +21,7 @@ ECO_TIMING_RUNS := func_slow func_typ func_fast shift_slow shift_typ shift_fast
 
 # Synthesis of the patched sources
 define eco_synth_rules
-synth-$(1): sources-$(1)
+synth-$(1): sources-$(call stage_config,$(1))
 	$$(MAKE) --no-print-directory FLOW_DIR=$(call eco_flow,$(1)) DESIGN_FILES="$$(call eco_design_files,$(1))" $(call eco_flow,$(1))/1_synth.v
 
 .PHONY: synth-$(1)
@@ -42,7 +42,7 @@ $(call eco_flow,$(1))/final.odb $(call eco_flow,$(1))/final.def $(call eco_flow,
 	@grep -h "^spare \|^net .* spans\|rerouting\|violations:\|markers:" $(call eco_flow,$(1))/logs/eco_$(1).log
 
 # Timing in both modes at the slow, typical and fast corners, one session each
-$(call eco_flow,$(1))/reports/final_timing.txt: $(call eco_flow,$(1))/final.odb flow/eco_timing.tcl flow/setup.tcl $(SDC_FILES)
+$(call eco_flow,$(1))/reports/final_timing.txt: $(call eco_flow,$(1))/final.odb flow/eco_timing.tcl flow/eco_setup.tcl flow/setup.tcl $(SDC_FILES)
 	@echo "== timing of $(1)"
 	@for run in $(ECO_TIMING_RUNS); do \
 	  FLOW_DIR=$(call eco_flow,$(1)) TIMING_MODE=$$$${run%_*} TIMING_CORNER=$$$${run#*_} $$(RUN_LAYOUT) flow/eco_timing.tcl \
@@ -72,9 +72,24 @@ $(foreach revision,$(ECO_REVISIONS),$(if $(filter $(call eco_flow,$(revision)),$
 
 include tools/eco_equiv.mk
 
-# The ECO stages on the compact derivative, in build/compact/eco1 and build/compact/a1, with both
-# equivalence proofs and the layer comparisons against the compact GDS
-compact-eco:
-	$(MAKE) OUTLINE=compact FLOW_DIR=build/compact/flow eco1 a1 equiv-eco1 equiv-a1 compare-eco1 compare-a1
+# The ECO stages of a derivative with both equivalence proofs and the layer comparisons against
+# the derivative's own GDS
+compact-eco g125-eco: %-eco: prove-%_eco1 prove-%_a1 compare-%_eco1 compare-%_a1
 
-.PHONY: compact-eco
+.PHONY: compact-eco g125-eco
+
+# The grade's setup margin on new paths must stop a stage that misses it: the grade's A1 timed at
+# the slow corner with a margin of 1.0 ns, over its worst new path, must fail and name that path.
+MARGIN_SELFTEST := build/g125/a1/margin_selftest
+eco-margin-selftest: layout-g125_a1
+	@rm -rf $(MARGIN_SELFTEST) && mkdir -p $(MARGIN_SELFTEST)
+	@echo "== grade A1 timed with a new-path margin of 1.0 ns"
+	@FLOW_DIR=$(MARGIN_SELFTEST) TIMING_DB=$(call config_flow,g125_a1)/final.odb TIMING_MODE=func TIMING_CORNER=slow \
+	  GRADE=g125 CONSTRAINT_DIR=$(constraints_g125) FLOW_SDC=$(constraints_g125)/flow.sdc ECO_PATH_MARGIN=1.0 \
+	  $(RUN_LAYOUT) flow/eco_timing.tcl > $(MARGIN_SELFTEST)/timing.log 2>&1 \
+	  && { echo "WRONG: the margin check passed at 1.0 ns"; exit 1; }; \
+	  grep -o "new paths keep less than 1.0 ns.*" $(MARGIN_SELFTEST)/timing.log \
+	  || { tail -5 $(MARGIN_SELFTEST)/timing.log; echo "WRONG: the stage failed without naming the short paths"; exit 1; }
+	@echo "eco-margin-selftest: PASS, the margin check fails as it must"
+
+.PHONY: eco-margin-selftest

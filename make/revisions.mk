@@ -1,27 +1,32 @@
-# Sources of revision A1
+# Sources of the metal-only revisions
 
-# ECO1 carries change 1, A1 carries changes 1 and 2. Each copy holds the RTL, reference model,
-# testbench, test cases and documents with the patches of eco/ applied, and a design.json whose
-# paths point into the copy, so that rtl/ and the A0 flow stay as they are.
-REVISIONS := eco1 a1
+# ECO1 carries change 1, A1 carries changes 1 and 2. Each revision of each base has its own copy
+# of the RTL, reference model, testbench, test cases and documents with the patches of eco/
+# applied, under its base's folder (build/eco1/src, build/compact/eco1/src, build/g125/eco1/src
+# and so on), and a design.json whose paths point into the copy, so that rtl/ and the bases' flows
+# stay as they are. The grade's design file is written from the A0 revision's by
+# scripts/grade_views.py, at the grade's period and with the grade's constraints.
 REVISION_CHANGES_eco1 := change1
 REVISION_CHANGES_a1 := change1 change2
 REVISION_TREES := rtl model tb tests doc design.json
 REVISION_INPUTS = $(shell git ls-files $(REVISION_TREES) eco 2>/dev/null || find $(REVISION_TREES) eco -type f)
 
-revision_src = build/$(1)/src
-
+# $(1) configuration
 define revision_rules
-$(call revision_src,$(1))/design.json: $$(REVISION_INPUTS)
+$(call config_src,$(1))/design.json: $$(REVISION_INPUTS) $(if $(filter g125,$(call config_base,$(1))),$(call config_src,$(call config_stage,$(1)))/design.json scripts/grade_views.py flow/settings.tcl)
 	@echo "== sources of $(1)"
-	rm -rf $(call revision_src,$(1)) && mkdir -p $(call revision_src,$(1))
-	cp -r $(REVISION_TREES) $(call revision_src,$(1))/
-	@for change in $$(REVISION_CHANGES_$(1)); do \
+	rm -rf $(call config_src,$(1)) && mkdir -p $(call config_src,$(1))
+	cp -r $(REVISION_TREES) $(call config_src,$(1))/
+	@for change in $(REVISION_CHANGES_$(call config_stage,$(1))); do \
 	  for patch in $$$$(ls eco/$$$$change/*.patch | sort); do \
 	    echo "apply $$$$patch"; \
-	    patch -s -p1 --no-backup-if-mismatch -d $(call revision_src,$(1)) < $$$$patch || { rm -rf $(call revision_src,$(1)); exit 1; }; \
+	    patch -s -p1 --no-backup-if-mismatch -d $(call config_src,$(1)) < $$$$patch || { rm -rf $(call config_src,$(1)); exit 1; }; \
 	  done; \
 	done
+ifeq ($(call config_base,$(1)),g125)
+	python3 scripts/grade_views.py g125 --design $(call config_src,$(call config_stage,$(1)))/design.json $$@ \
+	  || { rm -rf $(call config_src,$(1)); exit 1; }
+else
 	python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); pre=sys.argv[2]; \
 	  fix=lambda p: p if p.startswith("/") or p.startswith("$$$$") else pre + "/" + p; \
 	  d["files"]=[fix(p) for p in d["files"]]; \
@@ -31,20 +36,24 @@ $(call revision_src,$(1))/design.json: $$(REVISION_INPUTS)
 	  d["bench"]["data"]=[fix(p) for p in d["bench"].get("data", [])]; \
 	  d["spec"]=fix(d["spec"]) if "spec" in d else d.get("spec"); \
 	  d["model"]=fix(d["model"]) if d.get("model") else d.get("model"); \
-	  json.dump(d, open(sys.argv[1], "w"), indent=1)' $$@ $(call revision_src,$(1))
+	  json.dump(d, open(sys.argv[1], "w"), indent=1)' $$@ $(call config_src,$(1))
+endif
 
-sources-$(1): $(call revision_src,$(1))/design.json
+sources-$(1): $(call config_src,$(1))/design.json
 endef
-$(foreach revision,$(REVISIONS),$(eval $(call revision_rules,$(revision))))
+$(foreach config,$(ECO_CONFIGS),$(eval $(call revision_rules,$(config))))
 
-.PHONY: $(addprefix sources-,$(REVISIONS))
+.PHONY: $(addprefix sources-,$(ECO_CONFIGS))
 
-# Function checks of both revisions on their patched sources
+# Function checks of the revisions on their patched sources
+# A0's revisions at A0's period and the grade's at 8.0 ns. The compact derivative's revisions
+# have the A0 revisions' design file but for the paths, so their whole sign-off runs these.
+TEST_REVISIONS ?= eco1 a1 g125_eco1 g125_a1
 REVISION_CHECKS := lock,design,bench,coverage,mutants
-test-revisions: $(addprefix sources-,$(REVISIONS))
-	@for revision in $(REVISIONS); do \
+test-revisions: $(addprefix sources-,$(TEST_REVISIONS))
+	@for revision in $(TEST_REVISIONS); do \
 	  echo "== $$revision"; \
-	  signoff run signoff/$(TOP)_$$revision.toml --only $(REVISION_CHECKS) || exit 1; \
+	  signoff run signoff/$(TOP)_$$revision.toml --only $(REVISION_CHECKS) --out build/signoff/test_$$revision || exit 1; \
 	done
 
 .PHONY: test-revisions

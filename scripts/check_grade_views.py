@@ -2,6 +2,7 @@
 """Check a speed grade's constraints and design file against A0's.
 
 Usage: check_grade_views.py GRADE [ROOT] [--compare-only]
+       check_grade_views.py GRADE --design A0_REV_JSON GRADE_REV_JSON [--compare-only]
 
 ROOT (default .) holds constraints/GRADE/*.sdc and design_GRADE.json. The grade's func, shift,
 common and flow constraints may differ from A0's only in what follows from the period: the
@@ -11,6 +12,12 @@ the schedule's settings. The design file may differ only in the first clock's pe
 and in the constraint files that it names. The period and the schedule are read from
 flow/settings.tcl. Unless --compare-only is given, the files must also equal what
 scripts/grade_views.py writes now.
+
+The second form checks the design file of one of the grade's revisions against the A0
+revision's, value by value. Besides the two items above, the only difference allowed is in the
+strings that begin with A0_REV_JSON's folder and a slash, which must begin with GRADE_REV_JSON's
+folder instead. Folders are taken relative to the working copy. Unless --compare-only is given,
+the file must also equal what scripts/grade_views.py --design writes now.
 """
 import difflib
 import json
@@ -135,15 +142,150 @@ def compare_design(grade, root, period):
         print("%s: equal to design.json but for clk_core at %s ns and the grade's constraints" % (path, period))
 
 
+def folder(path):
+    return os.path.relpath(os.path.dirname(os.path.abspath(path)))
+
+
+def strings(value):
+    if isinstance(value, dict):
+        value = list(value.values())
+    if isinstance(value, list):
+        return [text for item in value for text in strings(item)]
+    return [value] if isinstance(value, str) else []
+
+
+def show(value):
+    return json.dumps(value)
+
+
+def compare_revision(grade, base_path, path, period):
+    for name in (base_path, path):
+        if not os.path.isfile(name):
+            fail("no %s" % name)
+            return False
+    old, new = folder(base_path), folder(path)
+    if new == old or new.startswith(old + "/"):
+        fail("%s lies in the folder of %s, %s" % (path, base_path, old))
+        return False
+    base = json.load(open(base_path))
+    design = json.load(open(path))
+    if (base.get("clocks") or [{}])[0].get("port") != "clk_core":
+        fail("%s: the first clock is not clk_core" % base_path)
+    moved = [text for text in strings(base) if text.startswith(old + "/")]
+    if not moved:
+        fail("%s: no path begins with %s/" % (base_path, old))
+
+    def member(where, key):
+        return "%s.%s" % (where, key) if where else key
+
+    # what the grade's revision must hold in place of one value of A0's
+    def expected(value, where):
+        if isinstance(value, dict):
+            return {key: expected(item, member(where, key)) for key, item in value.items()}
+        if isinstance(value, list):
+            return [expected(item, "%s[%d]" % (where, index)) for index, item in enumerate(value)]
+        if where in ("clocks[0].period_ns", "clocks[0].target_ns"):
+            return period
+        if isinstance(value, str) and re.fullmatch(r"flow\.sdc\[\d+\]", where):
+            m = re.fullmatch(r"constraints/(\w+\.sdc)", value)
+            return "constraints/%s/%s" % (grade, m.group(1)) if m else value
+        if isinstance(value, str) and value.startswith(old + "/"):
+            return new + value[len(old):]
+        return value
+
+    def number(value):
+        return isinstance(value, (int, float)) and not isinstance(value, bool)
+
+    def walk(a, b, where):
+        if isinstance(a, dict) and isinstance(b, dict):
+            for key in a:
+                if key not in b:
+                    fail("%s: %s is missing (%s in A0's revision)" % (path, member(where, key), show(a[key])))
+                else:
+                    walk(a[key], b[key], member(where, key))
+            for key in b:
+                if key not in a:
+                    fail("%s: %s is added (%s)" % (path, member(where, key), show(b[key])))
+            return
+        if isinstance(a, list) and isinstance(b, list):
+            if len(a) == len(b):
+                for index in range(len(a)):
+                    walk(a[index], b[index], "%s[%d]" % (where, index))
+                return
+            # match the items first, so that one missing item reads as one difference
+            want = [json.dumps(item, sort_keys=True) for item in expected(a, where)]
+            have = [json.dumps(item, sort_keys=True) for item in b]
+            matcher = difflib.SequenceMatcher(None, want, have, autojunk=False)
+            for op, i0, i1, j0, j1 in matcher.get_opcodes():
+                if op == "equal":
+                    continue
+                if op == "replace" and i1 - i0 == j1 - j0:
+                    for i, j in zip(range(i0, i1), range(j0, j1)):
+                        walk(a[i], b[j], "%s[%d]" % (where, i))
+                    continue
+                for i in range(i0, i1):
+                    fail("%s: %s[%d] is missing (%s in A0's revision)" % (path, where, i, show(a[i])))
+                for j in range(j0, j1):
+                    fail("%s: %s[%d] is added (%s)" % (path, where, j, show(b[j])))
+            return
+        want = expected(a, where)
+        if isinstance(b, str) and (b == old or b.startswith(old + "/")):
+            fail("%s: %s still points into %s: %s" % (path, where, old, show(b)))
+        elif number(want) and number(b):
+            if abs(want - b) > 1e-9:
+                fail("%s: %s is %s, not %s" % (path, where, show(b), show(want)))
+        elif want != b or type(want) is not type(b):
+            fail("%s: %s is %s, not %s" % (path, where, show(b), show(want)))
+
+    count = len(failures)
+    walk(base, design, "")
+    if len(failures) == count:
+        print("%s: equal to %s but for clk_core at %s ns, the grade's constraints and %d paths moved from %s/ to %s/"
+              % (path, base_path, period, len(moved), old, new))
+    return True
+
+
+def fresh_revision(grade, base_path, path):
+    # The generator takes the new folder from its output's, so the fresh copy is written beside the
+    # checked file under a hidden name and removed again.
+    handle, fresh = tempfile.mkstemp(prefix=".fresh_", suffix=".json", dir=os.path.dirname(os.path.abspath(path)))
+    os.close(handle)
+    try:
+        out = subprocess.run([sys.executable, "scripts/grade_views.py", grade, "--design", base_path, fresh],
+                             capture_output=True, text=True)
+        if out.returncode != 0:
+            fail("scripts/grade_views.py: %s" % (out.stdout + out.stderr).strip())
+        elif open(fresh).read() != open(path).read():
+            fail("%s is not what scripts/grade_views.py --design writes now" % path)
+        else:
+            print("check_grade_views: %s equals a fresh run of scripts/grade_views.py --design" % path)
+    finally:
+        os.remove(fresh)
+
+
 def main():
-    args = [a for a in sys.argv[1:] if not a.startswith("--")]
+    args = [a for a in sys.argv[1:] if a != "--compare-only"]
     compare_only = "--compare-only" in sys.argv
-    if not args or len(args) > 2:
+    design = len(args) == 4 and args[1] == "--design"
+    if not design and (not args or len(args) > 2 or any(a.startswith("--") for a in args)):
         sys.exit(__doc__)
     grade = args[0]
-    root = args[1] if len(args) == 2 else "."
     base_period = float(setting("base", "$core_period_ns"))
     period = float(setting(grade, "$core_period_ns"))
+
+    # one revision's design file
+    if design:
+        base_path, path = args[2], args[3]
+        print("check_grade_views: grade %s, %s against %s with clk_core at %s ns" % (grade, path, base_path, period))
+        if compare_revision(grade, base_path, path, period) and not compare_only:
+            fresh_revision(grade, base_path, path)
+        if failures:
+            print("check_grade_views: FAIL: %d findings in %s" % (len(failures), path))
+            sys.exit(1)
+        print("check_grade_views: PASS: %s" % path)
+        return
+
+    root = args[1] if len(args) == 2 else "."
     latencies = setting(grade, "[list $schedule_sram_latency $schedule_combine_latency]").split()
     print("check_grade_views: grade %s, clk_core at %s ns against A0's %s ns" % (grade, period, base_period))
     for name in NAMES:

@@ -2,10 +2,12 @@
 """Write a speed grade's constraints and design file from A0's.
 
 Usage: grade_views.py GRADE OUT_ROOT
+       grade_views.py GRADE --design IN_JSON OUT_JSON
 
 The grade's clk_core period, and the clock schedule that its flow constraints model before the
 trees are built, are read from flow/settings.tcl (by tclsh, with GRADE set), and nowhere else.
-From constraints/{common,func,shift,flow}.sdc and design.json it writes, under OUT_ROOT:
+From constraints/{common,func,shift,flow}.sdc and design.json the first form writes, under
+OUT_ROOT:
 
   constraints/GRADE/{common,func,shift,flow}.sdc
   design_GRADE.json
@@ -17,8 +19,16 @@ that the constraints source. The grade's flow constraints also gain the planned 
 as ideal-clock latencies that hold only until the trees are built. The design file differs in the
 first clock's period and target and in the constraint files that it names.
 
+The second form writes the design file of one of the grade's revisions (ECO1, A1) from the A0
+revision's (for example build/eco1/src/design.json to build/g125/eco1/src/design.json). It
+differs from IN_JSON in the same two items, and in that every string that begins with IN_JSON's
+folder and a slash begins with OUT_JSON's folder instead. Folders are taken relative to the
+working copy, as the design files name them. The grade's constraints are the ones that the first
+form writes.
+
 Each rule must match at least once, and the written files must contain no trace of A0's period, or
-the script fails. scripts/check_grade_views.py compares the output with A0's files on its own.
+the script fails. A revision's design file must name at least one path in IN_JSON's folder, and
+none after the rewrite. scripts/check_grade_views.py compares the output with A0's files on its own.
 """
 import json
 import os
@@ -120,14 +130,78 @@ EXPECTED = {
 }
 
 
+def folder(path):
+    return os.path.relpath(os.path.dirname(os.path.abspath(path)))
+
+
+def strings(value):
+    if isinstance(value, dict):
+        for item in value.values():
+            yield from strings(item)
+    elif isinstance(value, list):
+        for item in value:
+            yield from strings(item)
+    elif isinstance(value, str):
+        yield value
+
+
+def move(value, old, new):
+    if isinstance(value, dict):
+        return {key: move(item, old, new) for key, item in value.items()}
+    if isinstance(value, list):
+        return [move(item, old, new) for item in value]
+    if isinstance(value, str) and value.startswith(old + "/"):
+        return new + value[len(old):]
+    return value
+
+
+def write_design(source, target, grade, period, prefix=None):
+    design = json.load(open(source))
+    clock = design["clocks"][0]
+    if clock["port"] != "clk_core":
+        sys.exit("grade_views: FAIL: the first clock of %s is not clk_core" % source)
+    clock["period_ns"] = period
+    clock["target_ns"] = period
+    design["flow"]["sdc"] = ["constraints/%s/%s" % (grade, os.path.basename(p)) for p in design["flow"]["sdc"]]
+
+    # move the revision's paths to the grade's copy of its sources
+    if prefix:
+        old, new = prefix
+        if not any(text.startswith(old + "/") for text in strings(design)):
+            sys.exit("grade_views: FAIL: no path of %s begins with %s/" % (source, old))
+        design = move(design, old, new)
+        stale = [text for text in strings(design) if text == old or text.startswith(old + "/")]
+        if stale:
+            sys.exit("grade_views: FAIL: %s still names %s after the move to %s" % (target, stale[0], new))
+
+    os.makedirs(os.path.dirname(os.path.abspath(target)), exist_ok=True)
+    with open(target, "w") as f:
+        json.dump(design, f, indent=1)
+
+
 def main():
-    if len(sys.argv) != 3:
+    args = sys.argv[1:]
+    if len(args) == 4 and args[1] == "--design":
+        grade, source, target = args[0], args[2], args[3]
+    elif len(args) == 2 and not args[1].startswith("-"):
+        grade, root = args
+    else:
         sys.exit(__doc__)
-    grade, root = sys.argv[1], sys.argv[2]
     base_period, _, _ = settings("base")
     period, schedule, latencies = settings(grade)
     if grade == "base":
         sys.exit("grade_views: FAIL: the base grade's files are A0's own")
+
+    # one revision's design file
+    if len(args) == 4:
+        old, new = folder(source), folder(target)
+        if old == new:
+            sys.exit("grade_views: FAIL: %s and %s lie in one folder" % (source, target))
+        write_design(source, target, grade, period, (old, new))
+        print("grade_views: wrote %s from %s (clk_core at %s ns, paths %s/ to %s/)"
+              % (target, source, number(period), old, new))
+        return
+
     out_dir = os.path.join(root, "constraints", grade)
     os.makedirs(out_dir, exist_ok=True)
     for name in SDC_NAMES:
@@ -151,15 +225,7 @@ def main():
         with open(os.path.join(out_dir, name + ".sdc"), "w") as f:
             f.write(text)
 
-    design = json.load(open("design.json"))
-    clock = design["clocks"][0]
-    if clock["port"] != "clk_core":
-        sys.exit("grade_views: FAIL: the first clock of design.json is not clk_core")
-    clock["period_ns"] = period
-    clock["target_ns"] = period
-    design["flow"]["sdc"] = ["constraints/%s/%s" % (grade, os.path.basename(p)) for p in design["flow"]["sdc"]]
-    with open(os.path.join(root, "design_%s.json" % grade), "w") as f:
-        json.dump(design, f, indent=1)
+    write_design("design.json", os.path.join(root, "design_%s.json" % grade), grade, period)
     print("grade_views: wrote constraints/%s and design_%s.json (clk_core at %s ns)" % (grade, grade, number(period)))
 
 
