@@ -15,6 +15,14 @@ COMPACT_CELL := harq_combiner_compact
 # Speed grade g125 is A0's design laid out again at its own period, handed off the same way.
 HANDOFF_FLOW_g125-signed ?= build/g125/flow
 G125_CELL := harq_combiner_g125
+# The metal-only revisions of both derivatives keep their base's cell name, so each is handed off
+# into a folder of its own, signed off and renamed as its base is.
+COMPACT_REVISIONS := compact_eco1 compact_a1
+G125_REVISIONS := g125_eco1 g125_a1
+HANDOFF_FLOW_compact_eco1-signed ?= build/compact/eco1/flow
+HANDOFF_FLOW_compact_a1-signed ?= build/compact/a1/flow
+HANDOFF_FLOW_g125_eco1-signed ?= build/g125/eco1/flow
+HANDOFF_FLOW_g125_a1-signed ?= build/g125/a1/flow
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 
@@ -24,11 +32,15 @@ HANDOFF_TIMING_RUNS_eco1 := $(foreach mode,$(HANDOFF_MODES),$(mode)_slow $(mode)
 HANDOFF_TIMING_RUNS_a1 := $(HANDOFF_TIMING_RUNS_eco1)
 HANDOFF_TIMING_RUNS_compact-signed := $(HANDOFF_TIMING_RUNS_a0)
 HANDOFF_TIMING_RUNS_g125-signed := $(HANDOFF_TIMING_RUNS_a0)
+$(foreach revision,$(COMPACT_REVISIONS) $(G125_REVISIONS), \
+  $(eval HANDOFF_TIMING_RUNS_$(revision)-signed := $(HANDOFF_TIMING_RUNS_eco1)))
 handoff_database = final.odb final.def final.v final.gds $(sort $(foreach run,$(1),final_$(lastword $(subst _, ,$(run))).spef)) \
   $(patsubst %,logs/final_timing_%.log,$(1))
 
 # Speed grade and constraint folder of each revision
 HANDOFF_GRADE_g125-signed := g125
+HANDOFF_GRADE_g125_eco1-signed := g125
+HANDOFF_GRADE_g125_a1-signed := g125
 handoff_grade = $(or $(HANDOFF_GRADE_$(1)),base)
 handoff_constraints = $(constraints_$(call handoff_grade,$(1)))
 
@@ -121,14 +133,15 @@ handoff-$(1): $(call handoff_views,$(3)) $(3)/reports/ir_drop.txt $(3)/reports/s
 endef
 $(foreach revision,$(HANDOFF_REVISIONS), \
   $(eval $(call handoff_rules,$(revision),$(HANDOFF_FLOW_$(revision)),$(HANDOFF_ROOT)/$(revision))))
-$(foreach revision,compact g125, \
+$(foreach revision,compact g125 $(COMPACT_REVISIONS) $(G125_REVISIONS), \
   $(eval $(call handoff_rules,$(revision)-signed,$(HANDOFF_FLOW_$(revision)-signed),$(HANDOFF_ROOT)/$(revision)/signed)))
 
 # Views under a cell name of their own
-# The compact derivative and speed grade g125 are signed off as harq_combiner. Each view of their
-# signed/ folder is renamed to the chip's cell name: the GDS top cell by the layout viewer, the LEF
-# macro, Liberty cell and library, netlist module, SPEF design and SDC design by name. The renamed
-# GDS must equal the signed-off one on every layer, and the view check then reads every name.
+# The compact derivative, speed grade g125 and their metal-only revisions are signed off as
+# harq_combiner. Each view of their signed/ folder is renamed to the chip's cell name: the GDS top
+# cell by the layout viewer, the LEF macro, Liberty cell and library, netlist module, SPEF design
+# and SDC design by name. The renamed GDS must equal the signed-off one on every layer, and the
+# view check then reads every name.
 renamed_views = $(patsubst $(1)/signed/$(TOP)%,$(1)/$(2)%,$(call handoff_views,$(1)/signed))
 
 # Rules of one renamed revision: $(1) its name, $(2) its cell name, $(3) its hand-off folder, $(4) a
@@ -183,21 +196,23 @@ $(3)/logs:
 	mkdir -p $$@
 $(call renamed_views,$(3),$(2)): | $(3)/logs
 endef
-$(eval $(call renamed_rules,compact,$(COMPACT_CELL),$(HANDOFF_ROOT)/compact))
+$(foreach revision,compact $(COMPACT_REVISIONS), \
+  $(eval $(call renamed_rules,$(revision),$(COMPACT_CELL),$(HANDOFF_ROOT)/$(revision))))
 
 # Speed grade g125 against A0's pins and its own period
-# The grade keeps A0's outline and pins, so its LEF must match A0's hand-off LEF in every pin but
-# for the macro name. Its functional SDC must run clk_core at the grade's period, and the
-# minimum_period of every timing view must fit in it.
+# The grade and its revisions keep A0's outline and pins, so each LEF must match A0's hand-off LEF
+# in every pin but for the macro name. Each functional SDC must run clk_core at the grade's period,
+# and the minimum_period of every timing view must fit in it.
 G125_HANDOFF := $(HANDOFF_ROOT)/g125
 A0_HANDOFF_LEF := $(HANDOFF_ROOT)/a0/$(TOP).lef
 grade_views_check = python3 scripts/check_grade_views_handoff.py --cell $(G125_CELL) --period $(call handoff_period,g125) \
   --lef $(1) --reference-lef $(A0_HANDOFF_LEF) --liberty $(2) --sdc $(3) --model-sdc $(4)
-G125_CHECK = $(call grade_views_check,$(G125_HANDOFF)/$(G125_CELL).lef,$(HANDOFF_CORNERS:%=$(G125_HANDOFF)/$(G125_CELL)_%.lib), \
-  $(G125_HANDOFF)/$(G125_CELL)_func.sdc,$(G125_HANDOFF)/signed/work/func_model.sdc) \
-  > $(G125_HANDOFF)/reports/grade_views.txt 2>&1; status=$$?; cat $(G125_HANDOFF)/reports/grade_views.txt; exit $$status
-$(eval $(call renamed_rules,g125,$(G125_CELL),$(G125_HANDOFF),$$(G125_CHECK)))
-handoff-g125: $(A0_HANDOFF_LEF) scripts/check_grade_views_handoff.py
+g125_check = $(call grade_views_check,$(1)/$(G125_CELL).lef,$(HANDOFF_CORNERS:%=$(1)/$(G125_CELL)_%.lib), \
+  $(1)/$(G125_CELL)_func.sdc,$(1)/signed/work/func_model.sdc) \
+  > $(1)/reports/grade_views.txt 2>&1; status=$$?; cat $(1)/reports/grade_views.txt; exit $$status
+$(foreach revision,g125 $(G125_REVISIONS), \
+  $(eval $(call renamed_rules,$(revision),$(G125_CELL),$(HANDOFF_ROOT)/$(revision),$$(call g125_check,$(HANDOFF_ROOT)/$(revision)))))
+$(addprefix handoff-,g125 $(G125_REVISIONS)): $(A0_HANDOFF_LEF) scripts/check_grade_views_handoff.py
 
 # The grade check on bad views
 # Each case must fail with its own message: the grade's LEF with clk_core moved, the functional SDC with
@@ -245,6 +260,77 @@ handoff-g125-selftest: $(G125_VIEWS) $(A0_HANDOFF_LEF) $(HANDOFF_ROOT)/a0/$(TOP)
 	done
 	@echo "selftest: 3 bad cases fail as they must"
 
-handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS) compact g125)
+# Metal-only revisions against their base's pins
+# A metal-only revision must keep its base's macro size, pins and obstructions, so its hand-off LEF
+# is compared with the base's own, and the revision's hand-off waits for that LEF.
+HANDOFF_BASE_eco1 := a0
+HANDOFF_BASE_a1 := a0
+HANDOFF_BASE_compact_eco1 := compact
+HANDOFF_BASE_compact_a1 := compact
+HANDOFF_BASE_g125_eco1 := g125
+HANDOFF_BASE_g125_a1 := g125
+HANDOFF_CELL_a0 := $(TOP)
+HANDOFF_CELL_compact := $(COMPACT_CELL)
+HANDOFF_CELL_g125 := $(G125_CELL)
+# Hand-off LEF of a folder: $(1) the folder's name, $(2) the base whose cell name it carries
+handoff_lef = $(HANDOFF_ROOT)/$(1)/$(HANDOFF_CELL_$(2)).lef
 
-.PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS) compact compact-signed g125 g125-signed g125-selftest)
+# Rules of one metal-only revision, $(1)
+define base_lef_rules
+$(HANDOFF_ROOT)/$(1)/reports/base_lef.txt: $(call handoff_lef,$(1),$(HANDOFF_BASE_$(1))) \
+  $(call handoff_lef,$(HANDOFF_BASE_$(1)),$(HANDOFF_BASE_$(1))) scripts/compare_lef.py
+	@echo "== $(1): LEF against $$(word 2,$$^)"
+	@mkdir -p $$(@D)
+	python3 scripts/compare_lef.py $$(word 2,$$^) $$< > $$@.part 2>&1; status=$$$$?; cat $$@.part; \
+	  test $$$$status -eq 0 && grep -q "^compare_lef: PASS" $$@.part || { rm -f $$@.part; exit 1; }
+	mv $$@.part $$@
+
+handoff-$(1): $(HANDOFF_ROOT)/$(1)/reports/base_lef.txt
+endef
+$(foreach revision,eco1 a1 $(COMPACT_REVISIONS) $(G125_REVISIONS),$(eval $(call base_lef_rules,$(revision))))
+
+# The LEF comparison on bad copies
+# A0's hand-off LEF is edited three ways, and each copy must fail against the original with exactly
+# one difference of its own. An empty and a missing LEF must fail too, and an unedited copy must pass.
+LEF_SELFTEST_ROOT := build/handoff_selftest/lef
+handoff-lef-selftest: $(A0_HANDOFF_LEF) scripts/compare_lef.py
+	@rm -rf $(LEF_SELFTEST_ROOT) && mkdir -p $(LEF_SELFTEST_ROOT)
+	cp $(A0_HANDOFF_LEF) $(LEF_SELFTEST_ROOT)/same.lef
+	@echo "== selftest: clk_core pin rectangle moved by 0.48 um"
+	awk '/^ *PIN clk_core *$$/ { pin = 1 } pin && $$1 == "RECT" && !moved { $$2 += 0.48; $$4 += 0.48; $$0 = "        " $$0; moved = 1 } \
+	  /^ *END clk_core *$$/ { pin = 0 } { print }' $(A0_HANDOFF_LEF) > $(LEF_SELFTEST_ROOT)/moved_pin.lef
+	@echo "== selftest: Metal3 obstruction removed"
+	awk '/^ *OBS *$$/ { obs = 1 } obs && $$1 == "LAYER" { layer = $$2 } \
+	  obs && layer == "Metal3" && $$1 == "RECT" && !removed { removed = 1; next } { print }' $(A0_HANDOFF_LEF) > $(LEF_SELFTEST_ROOT)/removed_obstruction.lef
+	@echo "== selftest: clk_core pin on another layer"
+	awk '/^ *PIN clk_core *$$/ { pin = 1 } pin && $$1 == "LAYER" && !changed { $$0 = "      LAYER " ($$2 == "Metal3" ? "Metal2" : "Metal3") " ;"; changed = 1 } \
+	  /^ *END clk_core *$$/ { pin = 0 } { print }' $(A0_HANDOFF_LEF) > $(LEF_SELFTEST_ROOT)/pin_layer.lef
+	: > $(LEF_SELFTEST_ROOT)/empty.lef
+	@for case in same moved_pin removed_obstruction pin_layer empty missing; do \
+	  case $$case in \
+	    same) expect="";; \
+	    moved_pin) expect="^FAIL: pin clk_core: [^ ]+ RECT .* moved to RECT ";; \
+	    removed_obstruction) expect="^FAIL: obstruction: the base's Metal3 RECT .* is missing$$";; \
+	    pin_layer) expect="^FAIL: pin clk_core: RECT .* is on layer [^ ]+, the base has it on ";; \
+	    empty) expect="^FAIL: $(LEF_SELFTEST_ROOT)/empty.lef is empty$$";; \
+	    missing) expect="^FAIL: cannot read $(LEF_SELFTEST_ROOT)/missing.lef";; \
+	  esac; \
+	  python3 scripts/compare_lef.py $(A0_HANDOFF_LEF) $(LEF_SELFTEST_ROOT)/$$case.lef > $(LEF_SELFTEST_ROOT)/$$case.txt 2>&1; status=$$?; \
+	  failures=$$(grep -c "^FAIL:" $(LEF_SELFTEST_ROOT)/$$case.txt); \
+	  if [ -z "$$expect" ]; then \
+	    if [ $$status -eq 0 ] && [ $$failures -eq 0 ] && grep -q "^compare_lef: PASS" $(LEF_SELFTEST_ROOT)/$$case.txt; then \
+	      echo "selftest $$case: passes as it must"; \
+	    else cat $(LEF_SELFTEST_ROOT)/$$case.txt; echo "selftest $$case: FAIL, the unedited copy did not pass"; exit 1; fi; \
+	    continue; \
+	  fi; \
+	  line=$$(grep -E "$$expect" $(LEF_SELFTEST_ROOT)/$$case.txt | head -1); \
+	  if [ $$status -ne 0 ] && [ $$failures -eq 1 ] && [ -n "$$line" ] && grep -q "^compare_lef: FAIL" $(LEF_SELFTEST_ROOT)/$$case.txt; then \
+	    echo "selftest $$case: fails as it must, $$line"; \
+	  else cat $(LEF_SELFTEST_ROOT)/$$case.txt; echo "selftest $$case: FAIL, the comparison did not fail with exactly '$$expect'"; exit 1; fi; \
+	done
+	@echo "selftest: 5 bad cases fail as they must"
+
+handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS) compact $(COMPACT_REVISIONS) g125 $(G125_REVISIONS))
+
+.PHONY: handoff handoff-g125-selftest handoff-lef-selftest \
+  $(addprefix handoff-,$(HANDOFF_REVISIONS) $(foreach revision,compact g125 $(COMPACT_REVISIONS) $(G125_REVISIONS),$(revision) $(revision)-signed))
