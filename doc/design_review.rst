@@ -9,7 +9,8 @@ more cases (C1 to C3). The model checking of the ring protocol and of the
 combine pipeline added its own findings (M rows), the closure of revision A0
 found more (P rows), and so did the verification of revision A1 (E rows),
 the compact derivative (D rows), a reading of release 1.1 and the plan of
-the 125 MHz speed grade (G rows). This table keeps the result, with the test or
+the 125 MHz speed grade (G rows), and the second stepping of both derivatives
+(S rows). This table keeps the result, with the test or
 run that covers each row.
 
 Severity is high where the decoder would get wrong values with no error, medium
@@ -528,3 +529,74 @@ low where it costs margin only.
        stronger register or a buffer on those wires is the remedy if it ever
        binds.
      - run ``budget-1``
+   * - S1
+     - On the grade, change 2's clamp paths run from a combine register
+       behind a delayed gate to a spare flop on an undelayed leaf, through
+       spare gates of one-fold drive, and sign-off's extraction weighs most
+       on such weak drivers. On A0's placement the worst would keep about
+       +0.35 ns at 8.0 ns.
+     - medium
+     - Each ECO stage on the grade times every new path at the slow corner
+       with sign-off's wire scale and fails below 0.1 ns. A spare is turned
+       down by name in the grade's own list of the ECO set-up, and the stage
+       then takes the next one; the other bases' lists are empty, so their
+       layouts stay. On the grade the worst new path keeps +0.934 ns, and no
+       spare is turned down.
+     - run ``g125-eco-1`` (new-path table at both corners), ``make
+       eco-margin-selftest`` (the check fails at a margin of 1.0 ns), run
+       ``g125-eco-probe`` (a spare turned down, the stage takes the next)
+   * - S2
+     - The grade's revisions must be timed and simulated at 8.0 ns: their
+       design files may differ from the A0 revisions' only in the period,
+       the constraints and the folder of the copied sources. All bases
+       shared one folder of revision sources, so one base's revision could
+       overwrite another's.
+     - medium
+     - Each revision's patched sources lie under its base's folder. The
+       grade's design files are written from the A0 revisions' by the
+       generator of the grade's own design file, with input and output as
+       arguments.
+     - ``make check-grade-views`` in CI (both design files against the A0
+       revisions' and a fresh run, twelve edited copies of each refused);
+       ``make test-revisions`` runs the grade's revisions at 8.0 ns
+   * - S3
+     - The own checks and layer comparisons were keyed by outline: the pin
+       check read the grade's base DEF alone, and a revision's comparison
+       took A0's GDS unless the whole make ran on another outline.
+     - medium
+     - A table of the nine configurations gives each its folders, base and
+       design file. ``make check-pins`` takes the DEF that it is given, and
+       each comparison holds a revision's GDS against its own base's and
+       waits only for that revision's layout.
+     - ``make signoff`` (``pins-*`` on each grade revision's DEF,
+       ``compare-*`` per configuration), run ``release-6``
+   * - S4
+     - The README's scan row said "512 bits a chain", which reads as a chain
+       length; 512 is the shift simulation's pattern in all, 64 bits a chain.
+     - low
+     - The row gives each configuration's chain lengths from its layout's
+       scan report beside the pattern.
+     - README, run ``release-6``
+   * - S5
+     - A named subset of ``make signoff`` could start an ECO stage from a
+       base that the same run had not held to its release.
+     - medium
+     - Each revision's layout waits for its base's hash check (and, once
+       released, for the check of the revision it starts from).
+     - ``make -n signoff-g125_a1`` lists ``held-g125`` ahead of the stages;
+       run ``release-6``
+   * - S6
+     - ``make test-revisions`` wrote into the folder that a whole sign-off of
+       the same configuration uses, and a run empties its folder first, so
+       the two could not run side by side.
+     - low
+     - The function checks of each revision write to a folder of their own
+       (``build/signoff/test_*``).
+     - ``make test-revisions`` beside ``make signoff``
+   * - S7
+     - The pin check's edited copies were written to one folder, which three
+       grade configurations checked at once under ``make -j3`` would share.
+     - low
+     - Each configuration's pin check writes its copies to a folder of its
+       own.
+     - run ``release-6``

@@ -485,6 +485,51 @@ gathers the eight flags, and nand2(inv(``status_reserved_next``), the tree's
 NOR) feeds the status flop, so that a set wins over a clear. A new wire longer
 than 350 um is led through a spare buffer.
 
+Revisions of the derivatives
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact derivative and the speed grade take the same two stages on their
+own routed databases (``make compact-eco``, ``make g125-eco``), each starting
+from its base's released layout once that layout has held its hashes. Each
+revision keeps every target of its base: the compact revisions the compact
+outline at 106 MHz, the grade's revisions 8.0 ns with A0's outline and pins
+and a peak of at least 1,000 M values/s. The rules above hold for all of
+them. The grade's patched sources differ from the A0 revisions' only in the
+``clk_core`` period of their design file, the grade's constraints and the
+folder that the paths name.
+
+The spare flops of change 2 hang on ungated leaves of ``clk_core``, which the
+grade's clock schedule does not delay, so each new path is captured on an
+undelayed leaf and launched at the same time or later. Hold is not where the
+risk lies on the grade, setup is: the clamp paths start at a combine
+register behind a delayed gate and end at a spare flop, through spare gates
+of one-fold drive. Each stage on the grade therefore times every new path at
+the slow corner right after routing, on the flow's extraction with sign-off's
+wire scale of 1.12, and fails when one keeps less than 0.1 ns. A spare whose
+path keeps less is turned down by name in the grade's list of the ECO set-up,
+and the stage then takes the next free spare of that kind; the list holds
+nothing for A0 and the compact derivative, so their layouts stay as they are.
+
+=====================  ======  ======  ================  =======================================
+revision               spares  nets    worst new path    flag nets through spare buffers
+=====================  ======  ======  ================  =======================================
+A0 ECO1                3       9       +6.69 ns          -
+A0 A1                  54      132     +1.78 ns          532 and 965 um
+compact ECO1           3       9       +7.09 ns          -
+compact A1             51      115     +2.19 ns          486 and 869 um
+g125 ECO1              3       8       +5.44 ns          -
+g125 A1                52      119     +0.934 ns         408, 509 and 898 um
+=====================  ======  ======  ================  =======================================
+
+The figures are those of the ECO timing at the slow corner (A0's at
+9.433 ns, the grade's at 8.0 ns) and the routed lengths (runs ``eco-a1``,
+``eco-compact-2`` and ``g125-eco-1``, the new-path tables from run
+``g125-eco-1``'s commit). On the grade the tightest new path is
+bank 1's clamp through a spare ``nor2_1`` that drives 285 um to the bank's
+``a21oi_1``, +0.934 ns against the +0.35 ns that A0's placement would give at
+8.0 ns, so no spare is turned down. Each flag net's buffer is a spare
+``buf_1``, and the flag tree keeps at least +3.77 ns.
+
 Size
 ----
 
