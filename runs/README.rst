@@ -504,3 +504,33 @@ Runs
      - 0
      - 55.5%, 83.6%, 55.7%
      - ``release-5.rst``
+   * - g125-eco-1
+     - 80682b6 on release-5's grade
+     - ECO1 and A1 on the grade, proofs, layer comparisons
+     - +0.597 (flow); new paths +0.934 and more
+     - 0
+     - +0.028 (shift, fast)
+     - -
+     - 0 (router)
+     - 55.7%
+     - ``g125-eco-1.rst``
+   * - g125-eco-probe
+     - 80682b6, scratch copy of the stage scripts
+     - grade A1 with one spare turned down
+     - bank 1 clamp +0.934 to +1.02
+     - -
+     - -
+     - -
+     - 0 (router)
+     - -
+     - ``g125-eco-1.rst``
+   * - signoff-rev-1
+     - 80682b6 layouts of eco-compact-2 and g125-eco-1
+     - whole sign-off of compact A1 and grade A1; record not yet written
+     - +0.906 (compact A1), +0.614 (g125 A1)
+     - 0
+     - +0.082, +0.063
+     - 0
+     - 0
+     - 83.6%, 55.7%
+     - ``signoff-rev-1.rst``

@@ -70,6 +70,59 @@ a1_status_d                     spare_48_nand2_1    50 um   +2.36   +0.330
 eco1_fresh_copy0                spare_83_nand2_1    27 um   +5.44   +0.343
 ==============================  ==================  ======  ======  ======
 
+Every new net of the grade's A1 (ECO1's three included), from the two
+reports of A1, with setup at the slow corner and hold at the fast corner in
+ns and the routed length in um::
+
+  net                          driver             cell            length   setup    hold
+  a1_flags_0_0                 spare_64_nor2_1    sg13g2_nor2_1        4   3.769   0.975
+  a1_flags_0_0_repeater0       spare_64_buf_1     sg13g2_buf_1       408   3.769   0.975
+  a1_flags_0_1                 spare_60_nor2_1    sg13g2_nor2_1        4    4.16   0.818
+  a1_flags_0_2                 spare_56_nor2_1    sg13g2_nor2_1        4   4.649   0.562
+  a1_flags_0_2_repeater0       spare_56_buf_1     sg13g2_buf_1       509   4.649   0.562
+  a1_flags_0_3                 spare_85_nor2_1    sg13g2_nor2_1        4    5.45   0.388
+  a1_flags_1_0                 spare_60_nand2_1   sg13g2_nand2_1       6   3.769   0.818
+  a1_flags_1_0_repeater0       spare_60_buf_1     sg13g2_buf_1       898   3.769   0.818
+  a1_flags_1_1                 spare_85_nand2_1   sg13g2_nand2_1     116   4.649   0.388
+  a1_flags_2_0                 spare_51_nor2_1    sg13g2_nor2_1      284   3.769   0.388
+  a1_status_d                  spare_48_nand2_1   sg13g2_nand2_1      50   2.365    0.33
+  a1_status_next_n             spare_48_inv_1     sg13g2_inv_1         3   2.365    0.33
+  a1_u_bank_0_clamp_high_n     spare_119_nor2_1   sg13g2_nor2_1      106   1.439   0.636
+  a1_u_bank_0_clamp_low_n      spare_118_nor2_1   sg13g2_nor2_1        4   1.665   0.588
+  a1_u_bank_0_saturation_d     spare_118_a21oi_1  sg13g2_a21oi_1      11   1.439   0.317
+  a1_u_bank_0_valid_n          spare_117_inv_1    sg13g2_inv_1       116   6.249   0.317
+  a1_u_bank_1_clamp_high_n     spare_92_nor2_1    sg13g2_nor2_1      285   0.934   0.815
+  a1_u_bank_1_clamp_low_n      spare_89_nor2_1    sg13g2_nor2_1        3   1.422   0.586
+  a1_u_bank_1_saturation_d     spare_89_a21oi_1   sg13g2_a21oi_1      11   0.934   0.287
+  a1_u_bank_1_valid_n          spare_89_inv_1     sg13g2_inv_1         6   6.528   0.287
+  a1_u_bank_2_clamp_high_n     spare_95_nor2_1    sg13g2_nor2_1        4   1.814   0.637
+  a1_u_bank_2_clamp_low_n      spare_94_nor2_1    sg13g2_nor2_1      100   1.398    0.68
+  a1_u_bank_2_saturation_d     spare_95_a21oi_1   sg13g2_a21oi_1      11   1.398   0.317
+  a1_u_bank_2_valid_n          spare_96_inv_1     sg13g2_inv_1       100   6.242   0.317
+  a1_u_bank_3_clamp_high_n     spare_98_nor2_1    sg13g2_nor2_1        4   1.355   0.602
+  a1_u_bank_3_clamp_low_n      spare_97_nor2_1    sg13g2_nor2_1       98   1.315   0.709
+  a1_u_bank_3_saturation_d     spare_98_a21oi_1   sg13g2_a21oi_1      11   1.315    0.35
+  a1_u_bank_3_valid_n          spare_99_inv_1     sg13g2_inv_1        94   6.253    0.35
+  a1_u_bank_4_clamp_high_n     spare_53_nor2_1    sg13g2_nor2_1       95   1.548   0.676
+  a1_u_bank_4_clamp_low_n      spare_52_nor2_1    sg13g2_nor2_1        3   2.498   0.567
+  a1_u_bank_4_saturation_d     spare_52_a21oi_1   sg13g2_a21oi_1      11   1.548   0.306
+  a1_u_bank_4_valid_n          spare_51_inv_1     sg13g2_inv_1       100   6.271   0.306
+  a1_u_bank_5_clamp_high_n     spare_58_nor2_1    sg13g2_nor2_1      209   1.217    0.75
+  a1_u_bank_5_clamp_low_n      spare_55_nor2_1    sg13g2_nor2_1      104   1.562   0.699
+  a1_u_bank_5_saturation_d     spare_56_a21oi_1   sg13g2_a21oi_1      16   1.217   0.261
+  a1_u_bank_5_valid_n          spare_56_inv_1     sg13g2_inv_1         6   6.586   0.261
+  a1_u_bank_6_clamp_high_n     spare_62_nor2_1    sg13g2_nor2_1      100   1.079   0.775
+  a1_u_bank_6_clamp_low_n      spare_61_nor2_1    sg13g2_nor2_1        3   1.738   0.651
+  a1_u_bank_6_saturation_d     spare_61_a21oi_1   sg13g2_a21oi_1      11   1.079   0.405
+  a1_u_bank_6_valid_n          spare_62_inv_1     sg13g2_inv_1        91   6.063   0.405
+  a1_u_bank_7_clamp_high_n     spare_65_nor2_1    sg13g2_nor2_1      116   1.272   0.698
+  a1_u_bank_7_clamp_low_n      spare_32_nor2_1    sg13g2_nor2_1        3   1.831   0.593
+  a1_u_bank_7_saturation_d     spare_32_a21oi_1   sg13g2_a21oi_1      11   1.272   0.364
+  a1_u_bank_7_valid_n          spare_33_inv_1     sg13g2_inv_1        94   6.209   0.364
+  eco1_fresh                   spare_83_inv_1     sg13g2_inv_1         3   6.196   0.343
+  eco1_fresh_copy0             spare_83_nand2_1   sg13g2_nand2_1      27   5.449   0.343
+  eco1_fresh_n                 spare_83_nor2_1    sg13g2_nor2_1        6   6.196   0.343
+
 Every new path keeps more than the 0.1 ns that the grade's stages must keep
 at the slow corner, so no spare is turned down and the grade's list in
 ``flow/eco_setup.tcl`` stays empty. The worst is the clamp path of bank 1,
