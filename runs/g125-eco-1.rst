@@ -10,6 +10,14 @@ files written from the A0 revisions' at 8.0 ns. Run ``g125-eco-probe`` then
 turned one spare down on a scratch copy of the stage scripts to show the
 setting at work.
 
+The shared ECO scripts gained the grade's turn-down list, the new-path
+table and the margin check in this commit. On the other bases the list is
+empty and no margin applies, and the stages gave what they gave before:
+``make held-a1`` rebuilt ECO1 and A1 on A0 and found every DEF and GDS of A0,
+ECO1 and A1 equal to release 1.0, and ``make compact-eco`` gave 3 and 51
+spares with 9 and 115 nets rerouted, as run ``eco-compact-2`` did, with both
+proofs and layer comparisons passing.
+
 g125-eco-1: both stages pass
 ----------------------------
 
