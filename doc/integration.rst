@@ -122,7 +122,9 @@ configuration (``signoff/harq_combiner.toml``, ``_eco1.toml``, ``_a1.toml``),
 its own views (below) and its own spare-cell map (``doc/spare_map_a0.rst``,
 ``doc/spare_map_eco1.rst``, ``doc/spare_map_a1.rst``). A layer comparison with
 the A0 GDS (``make compare-eco1``, ``make compare-a1``) shows that only the
-metal and via layers named above differ.
+metal and via layers named above differ. The compact derivative and the
+speed grade carry the same two changes in revisions of their own, each
+made on its own database (below).
 
 Compact derivative
 ------------------
@@ -163,9 +165,19 @@ can stand in one chip database. They are made from the signed-off layout under
 the name ``harq_combiner`` and then renamed; the renamed GDS equals the
 signed-off one on every layer (``make handoff-compact``).
 
-Only the derivative's base design is signed off. Its ECO1 and A1 stages have
-run on it and pass their equivalence proofs and layer comparisons, but they
-are not signed off and have no views.
+The derivative has its own ECO1 and A1, made by the same two stages on its
+routed database and signed off against the derivative's targets. Choose
+between them as for A0: ECO1 carries change 1 alone, A1 both changes. Their
+outline, pins, power stripes, ports and port budgets are the derivative's,
+and each revision's LEF equals the derivative's in size, pins and
+obstructions, so either takes the derivative's place in the chip unchanged.
+In timing they differ from the derivative only inside the block: the worst
+setup and hold paths are the derivative's own (+0.906 and +0.082 ns at
+sign-off), and the new paths keep at least +2.19 ns at the slow corner. A1
+draws 36.4 mW with the workload at the typical corner, against
+36.3 mW for the derivative, and ECO1 36.3 mW. Their views carry the
+cell name ``harq_combiner_compact`` too, so they lie in folders of their own
+(below).
 
 Speed grade g125
 ----------------
@@ -195,29 +207,51 @@ in the chip unchanged. What differs for integration:
   the compact derivative's are, so A0 and the grade can stand in one chip
   database.
 
-Only the grade's base design is signed off. No metal-only revision of the
-grade has been made, and it has no ECO views.
+The grade has its own ECO1 and A1, made by the same two stages on its routed
+database and signed off at 8.0 ns against the grade's targets. Choose
+between them as for A0. Their outline, pins (A0's, each on A0's layer and at
+A0's box), power stripes, ports and port budgets are the grade's, and each
+revision's LEF equals the grade's in size, pins and obstructions and A0's in
+its pins, so either takes the grade's place unchanged. The clock schedule,
+the delay cells and the SRAM taps are the grade's. In timing they differ
+from the grade only inside the block: the worst setup and hold paths are the
+grade's own (+0.614 and +0.063 ns at sign-off). The new paths of change 2
+start at a combine register behind a delayed gate and end at a spare flop
+on an undelayed leaf, so their risk is setup, and each keeps at least
++0.934 ns at the slow corner (specification, Revisions of the derivatives).
+A1 draws 42.1 mW at 125 MHz with the workload at the typical corner,
+against 42.0 mW for the grade, and ECO1 42.0 mW. Use their own
+timing views at 125 MHz, as for the grade.
 
 Views
 -----
 
-Each revision is handed off from its own routed database into a folder of its
-own. ``make handoff-a0``, ``make handoff-eco1``, ``make handoff-a1``, ``make
-handoff-compact`` and ``make handoff-g125`` write and check one each, and
-``make handoff`` does all five:
+Each configuration is handed off from its own routed database into a folder
+of its own. ``make handoff-CONFIG`` writes and checks one, and ``make
+handoff`` does all nine:
 
-==========  ==========================  ===========================
-revision    routed database             views
-==========  ==========================  ===========================
-A0          ``build/flow``              ``build/handoff/a0``
-ECO1        ``build/eco1/flow``         ``build/handoff/eco1``
-A1          ``build/a1/flow``           ``build/handoff/a1``
-compact     ``build/compact/flow``      ``build/handoff/compact``
-g125        ``build/g125/flow``         ``build/handoff/g125``
-==========  ==========================  ===========================
+==============  ==============================  ===============================  ==========================
+configuration   routed database                 views                            cell name
+==============  ==============================  ===============================  ==========================
+A0              ``build/flow``                  ``build/handoff/a0``             ``harq_combiner``
+ECO1            ``build/eco1/flow``             ``build/handoff/eco1``           ``harq_combiner``
+A1              ``build/a1/flow``               ``build/handoff/a1``             ``harq_combiner``
+compact         ``build/compact/flow``          ``build/handoff/compact``        ``harq_combiner_compact``
+compact ECO1    ``build/compact/eco1/flow``     ``build/handoff/compact_eco1``   ``harq_combiner_compact``
+compact A1      ``build/compact/a1/flow``       ``build/handoff/compact_a1``     ``harq_combiner_compact``
+g125            ``build/g125/flow``             ``build/handoff/g125``           ``harq_combiner_g125``
+g125 ECO1       ``build/g125/eco1/flow``        ``build/handoff/g125_eco1``      ``harq_combiner_g125``
+g125 A1         ``build/g125/a1/flow``          ``build/handoff/g125_a1``        ``harq_combiner_g125``
+==============  ==============================  ===============================  ==========================
 
-The grade's views also pass a check of their own: its LEF pins equal those
-of A0's LEF (name, layer and box, 336 pins), its functional SDC times
+A metal-only revision keeps its base's cell name, since it takes its base's
+place, so take a revision's views from its own folder and never mix them
+with its base's. Each revision's LEF is checked against its base's hand-off
+LEF: the macro size, every pin's shapes and layers, and every obstruction
+must be equal.
+
+The grade's views, and its revisions', also pass a check of their own: the
+LEF pins equal those of A0's LEF (name, layer and box, 336 pins), its functional SDC times
 ``clk_core`` at 8.0 ns, and each Liberty's minimum period of ``clk_core``
 fits in 8.0 ns (7.403 ns at the slow corner). The stand-alone SDC check
 allows 1% of the grade's period, 0.080 ns.
@@ -226,10 +260,11 @@ The target never lays a revision out. It takes the database as it finds it,
 stops when a file of it is missing or older than the layout, and writes every view again when the
 database's content changes, so lay the revision out first (``make route`` for
 A0, ``make eco1`` and ``make a1`` for the others, ``make OUTLINE=compact
-route`` for the derivative, ``make GRADE=g125 route`` for the grade).
-``HANDOFF_ROOT`` moves the views, and
-``HANDOFF_FLOW_a0``, ``HANDOFF_FLOW_eco1``, ``HANDOFF_FLOW_a1`` and
-``HANDOFF_FLOW_compact-signed`` name other databases.
+route`` for the derivative, ``make GRADE=g125 route`` for the grade, ``make
+compact-eco`` and ``make g125-eco`` for their revisions).
+``HANDOFF_ROOT`` moves the views, and ``HANDOFF_FLOW_a0``,
+``HANDOFF_FLOW_eco1``, ``HANDOFF_FLOW_a1`` and ``HANDOFF_FLOW_NAME-signed``
+(``NAME`` a derivative or one of its revisions) name other databases.
 
 Revision folders
 ----------------
@@ -317,8 +352,9 @@ Liberty, the revision's routed netlist and the flow's SPEF of the corner. It
 fails on any warning or error while these are read, on a line that still needs
 the sign-off's helper, and when the worst setup or hold slack differs by more
 than 0.094 ns (1% of the ``clk_core`` period) from the flow's final timing of
-the same mode and corner. It compares the slow and fast corners of A0, and the
-typical corner too on ECO1 and A1, whose flows time it.
+the same mode and corner (0.080 ns on the grade and its revisions). It
+compares the slow and fast corners of A0 and the derivatives, and the typical
+corner too on every ECO revision, whose flows time it.
 
 The target ends with a check that fails when a view is missing or empty, when
 the abstract's size differs from the DEF's die or its pins from the ports,

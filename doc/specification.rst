@@ -516,13 +516,14 @@ revision               spares  nets    worst new path    flag nets through spare
 A0 ECO1                3       9       +6.69 ns          -
 A0 A1                  54      132     +1.78 ns          532 and 965 um
 compact ECO1           3       9       +7.09 ns          -
-compact A1             51      115     +2.19 ns          486 and 869 um
+compact A1             54      132     +2.19 ns          486 and 869 um
 g125 ECO1              3       8       +5.44 ns          -
-g125 A1                52      119     +0.934 ns         408, 509 and 898 um
+g125 A1                55      140     +0.934 ns         408, 509 and 898 um
 =====================  ======  ======  ================  =======================================
 
-The figures are those of the ECO timing at the slow corner (A0's at
-9.433 ns, the grade's at 8.0 ns) and the routed lengths (runs ``eco-a1``,
+Spares and nets count against the base, as sign-off counts them, so an A1
+includes its ECO1's. The slacks are those of the ECO timing at the slow
+corner (A0's at 9.433 ns, the grade's at 8.0 ns) and the routed lengths (runs ``eco-a1``,
 ``eco-compact-2`` and ``g125-eco-1``, the new-path tables from run
 ``g125-eco-1``'s commit). On the grade the tightest new path is
 bank 1's clamp through a spare ``nor2_1`` that drives 285 um to the bank's

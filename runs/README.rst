@@ -17,10 +17,11 @@ release     release commit              laid out and signed off from        run
 1.0         f2eff91                     61e3007                             ``release-1``
 1.1         312fb34                     57ec1dd                             ``release-3``
 1.2         2a8618f                     8ca36c1                             ``release-5``
+1.3         tagged ``v1.3``             ae14a6c                             ``release-6``
 ==========  ==========================  ==================================  ==================
 
 Each release commit carries the README and the records of its run, and is
-tagged ``v1.0``, ``v1.1`` or ``v1.2`` where tags are kept. ``release-1.layouts`` holds
+tagged ``v1.0`` to ``v1.3`` where tags are kept. ``release-1.layouts`` holds
 the content hashes of the A0, ECO1 and A1 layouts of release 1.0 (generated
 by ``scripts/layout_hash.py`` from the layouts of run ``release-1``), and
 ``release-1.1.layouts`` those of the compact derivative of release 1.1
@@ -534,3 +535,13 @@ Runs
      - 0
      - 83.6%, 55.7%
      - ``signoff-rev-1.rst``
+   * - release-6
+     - ae14a6c, clean checkout
+     - make signoff of all nine with --record, PASS, layouts held; make handoff
+     - +0.740 (compact and revisions +0.906, g125 and revisions +0.614)
+     - 0
+     - +0.092 (compact +0.082, g125 +0.063)
+     - 0
+     - 0
+     - 55.5%, 83.6%, 55.7%
+     - ``release-6.rst``

@@ -44,6 +44,36 @@ harq_combiner_compact,setup_slack_ns,0.90606
 harq_combiner_compact,synth_cells,24369
 harq_combiner_compact,timed_endpoints,29172
 harq_combiner_compact,wire_length_um,2.19845e+06
+harq_combiner_compact_a1,bench_frame_msps,836.2
+harq_combiner_compact_a1,bench_peak_msps,848.1
+harq_combiner_compact_a1,cell_area_um2,569702
+harq_combiner_compact_a1,core_area_um2,1.49272e+06
+harq_combiner_compact_a1,die_area_um2,3.29935e+06
+harq_combiner_compact_a1,excepted_endpoints,12264
+harq_combiner_compact_a1,exceptions,13
+harq_combiner_compact_a1,hold_slack_ns,0.082013
+harq_combiner_compact_a1,max_delays_ns,9.433
+harq_combiner_compact_a1,period_ns,9.433
+harq_combiner_compact_a1,power_mw,36.367
+harq_combiner_compact_a1,setup_slack_ns,0.906059
+harq_combiner_compact_a1,synth_cells,24349
+harq_combiner_compact_a1,timed_endpoints,29188
+harq_combiner_compact_a1,wire_length_um,2.20647e+06
+harq_combiner_compact_eco1,bench_frame_msps,836.2
+harq_combiner_compact_eco1,bench_peak_msps,848.1
+harq_combiner_compact_eco1,cell_area_um2,569702
+harq_combiner_compact_eco1,core_area_um2,1.49272e+06
+harq_combiner_compact_eco1,die_area_um2,3.29935e+06
+harq_combiner_compact_eco1,excepted_endpoints,12264
+harq_combiner_compact_eco1,exceptions,13
+harq_combiner_compact_eco1,hold_slack_ns,0.082112
+harq_combiner_compact_eco1,max_delays_ns,9.433
+harq_combiner_compact_eco1,period_ns,9.433
+harq_combiner_compact_eco1,power_mw,36.3303
+harq_combiner_compact_eco1,setup_slack_ns,0.90606
+harq_combiner_compact_eco1,synth_cells,24359
+harq_combiner_compact_eco1,timed_endpoints,29172
+harq_combiner_compact_eco1,wire_length_um,2.19885e+06
 harq_combiner_eco1,bench_frame_msps,836.2
 harq_combiner_eco1,bench_peak_msps,848.1
 harq_combiner_eco1,cell_area_um2,567158
@@ -74,3 +104,33 @@ harq_combiner_g125,setup_slack_ns,0.614222
 harq_combiner_g125,synth_cells,24271
 harq_combiner_g125,timed_endpoints,29172
 harq_combiner_g125,wire_length_um,2.25226e+06
+harq_combiner_g125_a1,bench_frame_msps,985.7
+harq_combiner_g125_a1,bench_peak_msps,1000
+harq_combiner_g125_a1,cell_area_um2,575114
+harq_combiner_g125_a1,core_area_um2,1.49272e+06
+harq_combiner_g125_a1,die_area_um2,4.93306e+06
+harq_combiner_g125_a1,excepted_endpoints,12264
+harq_combiner_g125_a1,exceptions,13
+harq_combiner_g125_a1,hold_slack_ns,0.062945
+harq_combiner_g125_a1,max_delays_ns,8
+harq_combiner_g125_a1,period_ns,8
+harq_combiner_g125_a1,power_mw,42.0606
+harq_combiner_g125_a1,setup_slack_ns,0.614326
+harq_combiner_g125_a1,synth_cells,24295
+harq_combiner_g125_a1,timed_endpoints,29188
+harq_combiner_g125_a1,wire_length_um,2.26044e+06
+harq_combiner_g125_eco1,bench_frame_msps,985.7
+harq_combiner_g125_eco1,bench_peak_msps,1000
+harq_combiner_g125_eco1,cell_area_um2,575114
+harq_combiner_g125_eco1,core_area_um2,1.49272e+06
+harq_combiner_g125_eco1,die_area_um2,4.93306e+06
+harq_combiner_g125_eco1,excepted_endpoints,12264
+harq_combiner_g125_eco1,exceptions,13
+harq_combiner_g125_eco1,hold_slack_ns,0.062774
+harq_combiner_g125_eco1,max_delays_ns,8
+harq_combiner_g125_eco1,period_ns,8
+harq_combiner_g125_eco1,power_mw,42.018
+harq_combiner_g125_eco1,setup_slack_ns,0.614222
+harq_combiner_g125_eco1,synth_cells,24367
+harq_combiner_g125_eco1,timed_endpoints,29172
+harq_combiner_g125_eco1,wire_length_um,2.25244e+06
