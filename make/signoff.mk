@@ -6,9 +6,9 @@
 # base. Each must also be the layout that was released: A0, ECO1 and A1 those of release 1.0, by the
 # hashes that run release-1 left in runs/release-1.layouts, the compact derivative that of release
 # 1.1 (runs/release-1.1.layouts) and the speed grade g125 that of release 1.2
-# (runs/release-1.2.layouts). The revisions of the compact derivative and of the grade are held
-# once they are released. An ECO stage starts only after its base has held its hashes in the same
-# run. Only a verdict of SIGNOFF PASS passes. The compact derivative is A0's netlist on its own
+# (runs/release-1.2.layouts), and the revisions of the compact derivative and of the grade those
+# of release 1.3 (runs/release-1.3.layouts). An ECO stage starts only after its base, and an A1
+# stage only after its ECO1, has held its hashes in the same run. Only a verdict of SIGNOFF PASS passes. The compact derivative is A0's netlist on its own
 # outline (OUTLINE=compact); the speed grade g125 (GRADE=g125) is A0's netlist at 125 MHz on A0's
 # outline, and it and its revisions must keep A0's die, macros and pins.
 SIGNOFF_JOBS ?= 8
@@ -19,6 +19,10 @@ released_layouts_eco1 := runs/release-1.layouts
 released_layouts_a1 := runs/release-1.layouts
 released_layouts_compact := runs/release-1.1.layouts
 released_layouts_g125 := runs/release-1.2.layouts
+released_layouts_compact_eco1 := runs/release-1.3.layouts
+released_layouts_compact_a1 := runs/release-1.3.layouts
+released_layouts_g125_eco1 := runs/release-1.3.layouts
+released_layouts_g125_a1 := runs/release-1.3.layouts
 
 # check_layers walks every wire in the database and needs over 20 GB on the routed block, so the
 # routed layers are read from the DEF instead.

@@ -17,7 +17,7 @@ release     release commit              laid out and signed off from        run
 1.0         f2eff91                     61e3007                             ``release-1``
 1.1         312fb34                     57ec1dd                             ``release-3``
 1.2         2a8618f                     8ca36c1                             ``release-5``
-1.3         tagged ``v1.3``             ae14a6c                             ``release-6``
+1.3         1ab0cc4                     ae14a6c                             ``release-6``
 ==========  ==========================  ==================================  ==================
 
 Each release commit carries the README and the records of its run, and is
@@ -27,7 +27,9 @@ by ``scripts/layout_hash.py`` from the layouts of run ``release-1``), and
 ``release-1.1.layouts`` those of the compact derivative of release 1.1
 (from run ``compact-hash-1``, a clean checkout of 312fb34), and
 ``release-1.2.layouts`` those of the speed grade of release 1.2 (from run
-``release-5``), which ``make signoff`` requires of every rebuild.
+``release-5``), and ``release-1.3.layouts`` those of the four revisions of
+the derivatives of release 1.3 (from run ``release-6``), which ``make
+signoff`` requires of every rebuild.
 
 Runs
 ----
