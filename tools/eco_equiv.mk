@@ -3,7 +3,10 @@
 # Each revision's functional netlist is proved equal, register by register, to the netlist that
 # synthesis makes of its patched sources, with scan held off. The reference is written from that
 # netlist without the scan outputs. The ECO's register map goes to the checker as a ladder, and
-# the pairs that the proof found must be exactly those of the map.
+# the pairs that the proof found must be exactly those of the map. On the low-power layout the
+# clock gates that synthesis added are read as the enables they stand for: as cells, the A1 proof
+# on them ends INCONCLUSIVE (unmatched-registers) though every gate and register pairs by name,
+# and as enables it proves A1 in full.
 define eco_equiv_rules
 equiv-$(1): synth-$(1) $(call eco_flow,$(1))/final.odb
 	@echo "== equivalence of $(1)"
@@ -17,6 +20,7 @@ equiv-$(1): synth-$(1) $(call eco_flow,$(1))/final.odb
 	  $(call eco_flow,$(1))/equiv/in/hints/ladder.txt $(TOP)
 	sed -e 's|@TOP@|$(TOP)|g' -e 's|@STD_LIB@|$(STD_LIB_SLOW)|' -e 's|@SRAM_LIB@|$(SRAM_LIB_SLOW)|' \
 	  tools/eco_equiv.yaml > $(call eco_flow,$(1))/equiv/job.yaml
+	$(if $(filter lp,$(POWER)),echo "clock_gates: as_enables" >> $(call eco_flow,$(1))/equiv/job.yaml)
 	cd $$$$(realpath $(call eco_flow,$(1))/equiv) && $$(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; \
 	  status=$$$$?; grep -h "Verdict" equiv.log | cut -c1-400; exit $$$$status
 	python3 tools/eco_pairs.py check $(call eco_flow,$(1))/eco_registers.tsv $(call eco_flow,$(1))/synth/registers.tsv \
