@@ -14,15 +14,21 @@ outline_root_compact := build/compact
 GRADE ?= base
 grade_root_base := $(outline_root_$(OUTLINE))
 grade_root_g125 := $(if $(filter a0,$(OUTLINE)),build/g125)
-BUILD_ROOT := $(grade_root_$(GRADE))
+# Power: the base layout (the default) or lp, A0's design laid out again for power on A0's outline,
+# pins and macros. The one variable selects lp's settings in the flow (flow/settings.tcl), the clock
+# gating of its synthesis and the folder that it builds in.
+POWER ?= base
+power_root_base := $(grade_root_$(GRADE))
+power_root_lp := $(if $(filter a0,$(OUTLINE)),$(if $(filter base,$(GRADE)),build/lp))
+BUILD_ROOT := $(power_root_$(POWER))
 ifeq ($(BUILD_ROOT),)
-$(error OUTLINE is a0 or compact and GRADE is base or g125 (g125 on outline a0 only), not '$(OUTLINE)' and '$(GRADE)')
+$(error OUTLINE is a0 or compact, GRADE base or g125 and POWER base or lp (g125 and lp on outline a0 only, not together), not '$(OUTLINE)', '$(GRADE)' and '$(POWER)')
 endif
 FLOW_DIR ?= $(BUILD_ROOT)/flow
-ifneq ($(patsubst $(BUILD_ROOT)/%,,$(FLOW_DIR))$(if $(filter build,$(BUILD_ROOT)),$(filter build/compact/% build/g125/%,$(FLOW_DIR))),)
-$(error FLOW_DIR $(FLOW_DIR) lies outside the folder of outline $(OUTLINE) and grade $(GRADE))
+ifneq ($(patsubst $(BUILD_ROOT)/%,,$(FLOW_DIR))$(if $(filter build,$(BUILD_ROOT)),$(filter build/compact/% build/g125/% build/lp/%,$(FLOW_DIR))),)
+$(error FLOW_DIR $(FLOW_DIR) lies outside the folder of outline $(OUTLINE), grade $(GRADE) and power $(POWER))
 endif
-export THREADS FLOW_DIR TOP OUTLINE GRADE
+export THREADS FLOW_DIR TOP OUTLINE GRADE POWER
 
 # Design sources as the RTL lists them
 DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || sed 's/\#.*//' rtl/files.f)
@@ -81,27 +87,27 @@ define stamp
 endef
 
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl
-# A0's pins, which a grade takes over
-PIN_TABLE := $(if $(filter-out base,$(GRADE)),flow/pins_a0.csv)
+# A0's pins, which a grade and the low-power layout take over
+PIN_TABLE := $(if $(filter-out base,$(GRADE) $(POWER)),flow/pins_a0.csv)
 
 $(FLOW_DIR)/synth.stamp: FORCE
-	$(call stamp,$(DESIGN_FILES) tools/synth.tcl $(SDC_FILES) $(KIT_VIEWS),$(TOOL_VERSIONS) $(THREADS))
+	$(call stamp,$(DESIGN_FILES) tools/synth.tcl $(SDC_FILES) $(KIT_VIEWS),$(TOOL_VERSIONS) $(THREADS)$(if $(filter-out base,$(POWER)), $(POWER)))
 
 # Layout stages, each from the database of the one before
 $(FLOW_DIR)/2_floorplan.stamp: $(FLOW_DIR)/synth.stamp FORCE
-	$(call stamp,$< flow/floorplan.tcl $(FLOW_COMMON) $(SDC_FILES) $(PIN_TABLE),$(OUTLINE)$(if $(filter-out base,$(GRADE)), $(GRADE)))
+	$(call stamp,$< flow/floorplan.tcl $(wildcard tools/hooks/floorplan.tcl) $(FLOW_COMMON) $(SDC_FILES) $(PIN_TABLE),$(OUTLINE)$(if $(filter-out base,$(GRADE)), $(GRADE))$(if $(filter-out base,$(POWER)), $(POWER)))
 $(FLOW_DIR)/3_scan_swap.stamp: $(FLOW_DIR)/2_floorplan.stamp FORCE
-	$(call stamp,$< flow/scan_swap.tcl $(FLOW_COMMON))
+	$(call stamp,$< flow/scan_swap.tcl $(wildcard tools/hooks/scan_swap.tcl) $(FLOW_COMMON))
 $(FLOW_DIR)/4_power_grid.stamp: $(FLOW_DIR)/3_scan_swap.stamp FORCE
-	$(call stamp,$< flow/power_grid.tcl $(FLOW_COMMON))
+	$(call stamp,$< flow/power_grid.tcl $(wildcard tools/hooks/power_grid.tcl) $(FLOW_COMMON))
 $(FLOW_DIR)/5_place_global.stamp: $(FLOW_DIR)/4_power_grid.stamp FORCE
-	$(call stamp,$< flow/place_global.tcl $(FLOW_COMMON) $(SDC_FILES))
+	$(call stamp,$< flow/place_global.tcl $(wildcard tools/hooks/place_global.tcl) $(FLOW_COMMON) $(SDC_FILES))
 $(FLOW_DIR)/6_spares.stamp: $(FLOW_DIR)/5_place_global.stamp FORCE
-	$(call stamp,$< flow/spares.tcl $(FLOW_COMMON))
+	$(call stamp,$< flow/spares.tcl $(wildcard tools/hooks/spares.tcl) $(FLOW_COMMON))
 $(FLOW_DIR)/7_scan_stitch.stamp: $(FLOW_DIR)/6_spares.stamp FORCE
-	$(call stamp,$< flow/scan_stitch.tcl $(FLOW_COMMON))
+	$(call stamp,$< flow/scan_stitch.tcl $(wildcard tools/hooks/scan_stitch.tcl) $(FLOW_COMMON))
 $(FLOW_DIR)/8_place.stamp: $(FLOW_DIR)/7_scan_stitch.stamp FORCE
-	$(call stamp,$< flow/place_detail.tcl $(FLOW_COMMON) $(SDC_FILES))
+	$(call stamp,$< flow/place_detail.tcl $(wildcard tools/hooks/place_detail.tcl) $(FLOW_COMMON) $(SDC_FILES))
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.stamp $(FLOW_DIR)/1_synth.v
 	$(call layout,floorplan)
@@ -122,20 +128,28 @@ $(FLOW_DIR)/8_place.def $(FLOW_DIR)/8_place.v: $(FLOW_DIR)/8_place.odb
 # Stages behind the clock trees, at the slow and fast corners
 LATE_COMMON := flow/corners.tcl $(FLOW_COMMON) $(SDC_FILES) $(LATE_VIEWS)
 $(FLOW_DIR)/9_clock_tree.stamp: $(FLOW_DIR)/8_place.stamp FORCE
-	$(call stamp,$< flow/clock_tree.tcl $(LATE_COMMON))
+	$(call stamp,$< flow/clock_tree.tcl $(wildcard tools/hooks/clock_tree.tcl) $(LATE_COMMON)$(if $(filter lp,$(POWER)), flow/tree_check.tcl $(STD_LIB_TYP) $(SRAM_LIB_TYP)))
 $(FLOW_DIR)/10_tree_repair.stamp: $(FLOW_DIR)/9_clock_tree.stamp FORCE
-	$(call stamp,$< flow/tree_repair.tcl $(LATE_COMMON))
+	$(call stamp,$< flow/tree_repair.tcl $(wildcard tools/hooks/tree_repair.tcl) $(LATE_COMMON))
 $(FLOW_DIR)/11_route_global.stamp: $(FLOW_DIR)/10_tree_repair.stamp FORCE
-	$(call stamp,$< flow/route_global.tcl $(LATE_COMMON))
+	$(call stamp,$< flow/route_global.tcl $(wildcard tools/hooks/route_global.tcl) $(LATE_COMMON))
 $(FLOW_DIR)/12_route_detail.stamp: $(FLOW_DIR)/11_route_global.stamp FORCE
-	$(call stamp,$< flow/route_detail.tcl $(LATE_COMMON))
+	$(call stamp,$< flow/route_detail.tcl $(wildcard tools/hooks/route_detail.tcl) $(LATE_COMMON))
 $(FLOW_DIR)/13_antennas.stamp: $(FLOW_DIR)/12_route_detail.stamp FORCE
-	$(call stamp,$< flow/antennas.tcl $(LATE_COMMON))
+	$(call stamp,$< flow/antennas.tcl $(wildcard tools/hooks/antennas.tcl) $(LATE_COMMON))
 $(FLOW_DIR)/14_fill.stamp: $(FLOW_DIR)/13_antennas.stamp FORCE
-	$(call stamp,$< flow/fill.tcl $(LATE_COMMON))
+	$(call stamp,$< flow/fill.tcl $(wildcard tools/hooks/fill.tcl) $(LATE_COMMON))
 
 $(FLOW_DIR)/9_clock_tree.odb: $(FLOW_DIR)/9_clock_tree.stamp $(FLOW_DIR)/8_place.odb
 	$(call layout,clock_tree)
+	$(if $(filter lp,$(POWER)),$(call tree_check))
+
+# The low-power layout's tree: its record at three corners, and its clock-pin slew held at typical
+define tree_check
+@echo "== tree check"
+$(RUN_LAYOUT) flow/tree_check.tcl > $(FLOW_DIR)/logs/tree_check.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/tree_check.log; rm -f $@; exit 1; }
+@grep -v "^\[\|^read \|^generated\|^$$" $(FLOW_DIR)/logs/tree_check.log
+endef
 $(FLOW_DIR)/10_tree_repair.odb: $(FLOW_DIR)/10_tree_repair.stamp $(FLOW_DIR)/9_clock_tree.odb
 	$(call layout,tree_repair)
 $(FLOW_DIR)/11_route_global.odb: $(FLOW_DIR)/11_route_global.stamp $(FLOW_DIR)/10_tree_repair.odb

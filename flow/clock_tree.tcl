@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 open_corner_stage 8_place 0
-set tree_options {}
+set tree_options $power_tree_options
 run_hook clock_tree
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers
@@ -48,6 +48,7 @@ proc tree_drivers {} {
         if {![regexp {_(\d+)$} [[$inst getMaster] getName] -> strength] || $strength < $::sram_tap_strength} continue
         if {[llength [$net getITerms]] - 1 >= $::tree_fanout} continue
         if {[clock_root $net] ne "clk_core" || [behind_gate $net]} continue
+        if {[llength $::sram_tap_levels] && [tree_level $net] > $::sram_tap_levels} continue
         lappend drivers $inst
     }
     return $drivers
@@ -208,6 +209,23 @@ if {$grade_schedule} {
 }
 close $report
 puts [read [open $flow_dir/reports/sram_clocks.txt]]
+
+# Hold the SRAM lead to its floors, where the settings give them
+if {[llength $sram_lead_floor]} {
+    set leads {}
+    foreach inst $srams {
+        foreach pin $sram_clock_pins {
+            lappend leads [expr {$register_mean - [clock_arrival [get_pins [$inst getName]/$pin] slow]}]
+        }
+    }
+    set mean_lead [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}]
+    set least_lead [tcl::mathfunc::min {*}$leads]
+    puts [format "SRAM lead at the slow corner: mean %.3f ns (floor %.2f), least %.3f ns (floor %.2f)" \
+        $mean_lead [dict get $sram_lead_floor mean] $least_lead [dict get $sram_lead_floor pin]]
+    if {$mean_lead < [dict get $sram_lead_floor mean] || $least_lead < [dict get $sram_lead_floor pin]} {
+        error "the SRAM clock pins lead the registers by too little"
+    }
+}
 report_clock_latency > $flow_dir/reports/clock_tree_latency.txt
 report_worst_slack -max
 report_worst_slack -min

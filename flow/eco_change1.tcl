@@ -56,6 +56,11 @@ dict for {name inst} $own {
         lappend entries [list $iterm copy $shared]
     }
 }
+# A register whose enable went into a clock gate may read first on its own data pin
+set data [$target findITerm D]
+if {![llength $entries] && [$data getNet] ne "NULL" && [buffered_source [$data getNet]] eq $first} {
+    lappend entries [list $data direct {}]
+}
 if {![llength $entries]} {
     error "first does not reach the data input of [$target getName]"
 }

@@ -45,6 +45,21 @@ dict for {kind count} $kinds {
     puts "swapped $count $kind"
 }
 
+# Give the clock gates that synthesis added the scan enable as test enable
+# Synthesis ties their SCE low; in shift every register must take the clock.
+set tied_gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set test_enable [$inst findITerm SCE]
+    if {[$test_enable getNet] eq $scan_enable} continue
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr tied_gates
+}
+if {$tied_gates} {
+    puts "scan enable on the test enable of $tied_gates clock gates"
+}
+
 # Check that no plain flop is left
 set plain 0
 foreach inst [$block getInsts] {

@@ -86,6 +86,41 @@ switch -- $grade {
     }
 }
 
+# Power
+# One netlist, two layouts of A0's outline at the base grade, chosen by POWER in the environment
+# (make's variable of that name): the base layout and lp, laid out again for power on A0's pins and
+# macros (see the specification's section on power recovery). Synthesis of lp adds clock gates on
+# the enable registers; the settings below are the layout's levers.
+set power [expr {[info exists ::env(POWER)] ? $::env(POWER) : "base"}]
+switch -- $power {
+    base {
+        set power_tree_options {}
+        set sram_tap_levels {}
+        set sram_lead_floor {}
+        set tree_typical_slew_aim {}
+    }
+    lp {
+        if {$outline ne "a0" || $grade ne "base"} {
+            error "the low-power layout lies on A0's outline at the base grade, not on '$outline' at '$grade'"
+        }
+        set pins_from [file join [file dirname [info script]] pins_a0.csv]
+        # Clock tree: no wide rules on the trunks, whose extra width is load on every edge
+        set power_tree_options {-apply_ndr none}
+        # The leaves' slew aim at the slow corner, and the bar that the tree stage holds the clock
+        # pins to at the typical corner, 20 ps inside sign-off's 150 ps for the routes to come
+        set tree_slow_slew_aim 0.18
+        set tree_typical_slew_aim 0.13
+        # The SRAM clock pins hang on nets of the tree's upper levels alone (counted from the
+        # root), so that a shallower tree keeps their lead; the stage fails below a mean lead of
+        # 0.5 ns (the specification's) or a pin lead under the least that A0 has (run clocks-1).
+        set sram_tap_levels 2
+        set sram_lead_floor {mean 0.5 pin 0.42}
+    }
+    default {
+        error "power '$power' is neither base nor lp"
+    }
+}
+
 set core_margin_x 10.08
 set core_margin_y 11.34
 set channel_height 260.0

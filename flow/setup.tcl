@@ -128,6 +128,25 @@ proc clock_root {net} {
     return ""
 }
 
+# Buffers between a clock net and its port
+proc tree_level {net} {
+    set level 0
+    while {![llength [$net getBTerms]]} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set inst [$iterm getInst]
+                set driver [expr {[$inst findITerm CLK] ne "NULL" ? [$inst findITerm CLK] : [$inst findITerm A]}]
+            }
+        }
+        if {$driver eq "" || $driver eq "NULL" || [$driver getNet] eq "NULL" || [incr level] > 64} {
+            error "no way from [$net getName] back to its clock port"
+        }
+        set net [$driver getNet]
+    }
+    return $level
+}
+
 # Tell whether the clock path of a net passes a clock gate.
 proc behind_gate {net} {
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {

@@ -61,6 +61,9 @@ SPARE_NAME_compact_a1 := Compact A1
 SPARE_NAME_g125 := g125
 SPARE_NAME_g125_eco1 := g125 ECO1
 SPARE_NAME_g125_a1 := g125 A1
+SPARE_NAME_lp := lp
+SPARE_NAME_lp_eco1 := lp ECO1
+SPARE_NAME_lp_a1 := lp A1
 SPARE_LOGS := $(COMPARE_DIR)/logs
 
 # Run the map script: $(1) DEF, $(2) revision name, $(3) document, $(4) table, $(5) picture, $(6) log

@@ -74,9 +74,9 @@ include tools/eco_equiv.mk
 
 # The ECO stages of a derivative with both equivalence proofs and the layer comparisons against
 # the derivative's own GDS
-compact-eco g125-eco: %-eco: prove-%_eco1 prove-%_a1 compare-%_eco1 compare-%_a1
+compact-eco g125-eco lp-eco: %-eco: prove-%_eco1 prove-%_a1 compare-%_eco1 compare-%_a1
 
-.PHONY: compact-eco g125-eco
+.PHONY: compact-eco g125-eco lp-eco
 
 # The grade's setup margin on new paths must stop a stage that misses it: the grade's A1 timed at
 # the slow corner with a margin of 1.0 ns, over its worst new path, must fail and name that path.

@@ -13,7 +13,7 @@
 # outline, and it and its revisions must keep A0's die, macros and pins.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-SIGNOFF_REVISIONS ?= $(CONFIGS)
+SIGNOFF_REVISIONS ?= $(filter-out $(UNSIGNED_CONFIGS),$(CONFIGS))
 released_layouts_a0 := runs/release-1.layouts
 released_layouts_eco1 := runs/release-1.layouts
 released_layouts_a1 := runs/release-1.layouts
@@ -82,7 +82,7 @@ pins-$(1): layout-$(1) layout-a0
 	  PINS_SELFTEST=build/pins_selftest/$(1)
 
 signoff-$(1): signoff-run-$(1) own-checks-$(1) $(if $(call config_stage,$(1)),prove-$(1) compare-$(1)) \
-  $(if $(filter g125,$(call config_grade,$(1))),pins-$(1)) $(if $(released_layouts_$(1)),held-$(1))
+  $(if $(filter g125 lp,$(call config_grade,$(1)) $(call config_power,$(1))),pins-$(1)) $(if $(released_layouts_$(1)),held-$(1))
 
 .PHONY: signoff-run-$(1) layout-$(1) own-checks-$(1) held-$(1) pins-$(1) signoff-$(1)
 endef
@@ -99,6 +99,9 @@ $(foreach config,$(ECO_CONFIGS),$(eval $(call prove_rules,$(config))))
 
 # The margin check of the grade's new paths, seen to fail on its A1
 signoff-g125_a1: eco-margin-selftest
+
+# The low-power layout's revisions are built, proved and compared, not signed off
+signoff-lp: lp-eco
 
 signoff: $(addprefix signoff-,$(SIGNOFF_REVISIONS))
 	@echo "SIGNED OFF: $(SIGNOFF_REVISIONS)"
