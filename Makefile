@@ -76,6 +76,7 @@ include make/signoff.mk
 include make/eco.mk
 include make/compare.mk
 include make/budget.mk
+include make/power.mk
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a stage is redone on new

@@ -48,7 +48,6 @@ proc tree_drivers {} {
         if {![regexp {_(\d+)$} [[$inst getMaster] getName] -> strength] || $strength < $::sram_tap_strength} continue
         if {[llength [$net getITerms]] - 1 >= $::tree_fanout} continue
         if {[clock_root $net] ne "clk_core" || [behind_gate $net]} continue
-        if {[llength $::sram_tap_levels] && [tree_level $net] > $::sram_tap_levels} continue
         lappend drivers $inst
     }
     return $drivers
@@ -91,6 +90,23 @@ proc add_buffer {master name input output x y} {
 # two buffers and the wire between them, comes nearest the aim.
 set report [open $flow_dir/reports/sram_clocks.txt w]
 set drivers [tree_drivers]
+
+# Give the SRAMs a branch of their own from the clock port, where the settings ask for it
+# The branch buffer stands beside the tree's root cell and feeds every bank's trunk, so that the
+# lead does not hang on the tree's shape.
+set branch_buffer {}
+if {$sram_clock_branch} {
+    set port_net [[$block findBTerm clk_core] getNet]
+    set root [lindex [lmap iterm [$port_net getITerms] { $iterm getInst }] 0]
+    lassign [centre [$root getBBox]] rx ry
+    set branch [odb::dbNet_create $block sram_clock_branch]
+    $branch setSigType CLOCK
+    set branch_buffer [add_buffer $sram_trunk_buffer sram_clock_branch_buffer $port_net $branch $rx [um [[$root getBBox] yMin]]]
+    estimate_parasitics -placement
+    set drivers [list $branch_buffer]
+    puts $report [format "SRAM branch from the clock port beside %s, at %.3f ns" [$root getName] \
+        [clock_arrival [get_pins sram_clock_branch_buffer/X] slow]]
+}
 foreach inst $srams {
     regexp {u_bank_(\d+)} [$inst getName] -> bank
     lassign [sram_buffer_site $inst] x y
@@ -109,7 +125,7 @@ foreach inst $srams {
         error "no tree net can feed [$inst getName]"
     }
     lassign $best miss driver distance estimate
-    if {[llength [[[$driver findITerm X] getNet] getITerms]] >= $tree_fanout} {
+    if {[llength [[[$driver findITerm X] getNet] getITerms]] >= $tree_fanout + ($driver eq $branch_buffer)} {
         set drivers [lsearch -all -inline -not -exact $drivers $driver]
     }
 

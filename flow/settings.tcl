@@ -95,8 +95,9 @@ set power [expr {[info exists ::env(POWER)] ? $::env(POWER) : "base"}]
 switch -- $power {
     base {
         set power_tree_options {}
-        set sram_tap_levels {}
+        set sram_clock_branch 0
         set sram_lead_floor {}
+        set hold_dont_use {}
         set tree_typical_slew_aim {}
     }
     lp {
@@ -104,17 +105,20 @@ switch -- $power {
             error "the low-power layout lies on A0's outline at the base grade, not on '$outline' at '$grade'"
         }
         set pins_from [file join [file dirname [info script]] pins_a0.csv]
-        # Clock tree: no wide rules on the trunks, whose extra width is load on every edge
-        set power_tree_options {-apply_ndr none}
+        # Clock tree of two- to eight-fold buffers and inverters: a sixteen-fold cell at a leaf
+        # takes 72 fJ an edge against 10 for a two-fold one, and one-fold cells string out levels
+        set power_tree_options {-buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}}
         # The leaves' slew aim at the slow corner, and the bar that the tree stage holds the clock
         # pins to at the typical corner, 20 ps inside sign-off's 150 ps for the routes to come
         set tree_slow_slew_aim 0.18
         set tree_typical_slew_aim 0.13
-        # The SRAM clock pins hang on nets of the tree's upper levels alone (counted from the
-        # root), so that a shallower tree keeps their lead; the stage fails below a mean lead of
-        # 0.5 ns (the specification's) or a pin lead under the least that A0 has (run clocks-1).
-        set sram_tap_levels 2
+        # The SRAM clock pins hang on a branch of their own from the clock port, so that a
+        # shallower tree keeps their lead; the stage fails below a mean lead of 0.5 ns (the
+        # specification's) or a pin lead under the least that A0 has (run clocks-1).
+        set sram_clock_branch 1
         set sram_lead_floor {mean 0.5 pin 0.42}
+        # Hold repair pads with delay cells alone, each standing for a string of buffers
+        set hold_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
     }
     default {
         error "power '$power' is neither base nor lp"

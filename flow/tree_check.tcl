@@ -74,7 +74,18 @@ foreach key [lsort -dictionary [dict keys $levels]] {
 puts $report [format "leaf buffers %d, %.2f sinks each" [llength $leaf_sinks] \
     [expr {double([tcl::mathop::+ {*}$leaf_sinks]) / [llength $leaf_sinks]}]]
 
-# Latency, skew and slew at the registers at each corner, and the SRAM lead and hold
+# Clock wire, as the tree builder estimated it
+set channel [open $flow_dir/logs/clock_tree.log]
+set clock ""
+foreach line [split [read $channel] "\n"] {
+    regexp {Clock net "(\S+)"$} $line -> clock
+    if {[regexp {Latency .* wire (\d+) um} $line -> wire]} {
+        puts $report "$clock tree wire by the tree builder's estimate: $wire um"
+    }
+}
+close $channel
+
+# Latency, skew and slew at the clock pins at each corner, and the SRAM lead and hold
 set worst_typical_slew 0
 foreach corner {slow typ fast} {
     set arrivals {}
@@ -86,7 +97,7 @@ foreach corner {slow typ fast} {
     }
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set slew_max [tcl::mathfunc::max {*}$slews]
-    puts $report [format "%-4s registers %d: latency %.3f to %.3f ns, mean %.3f, skew %.3f; slew at most %.1f ps, mean %.1f" \
+    puts $report [format "%-4s clock pins of registers and gates %d: latency %.3f to %.3f ns, mean %.3f, skew %.3f; slew at most %.1f ps, mean %.1f" \
         $corner [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean \
         [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] [expr {1000 * $slew_max}] \
         [expr {1000 * [tcl::mathop::+ {*}$slews] / [llength $slews]}]]

@@ -11,7 +11,13 @@ estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup {*}$setup_repair_options
 sram_hold_uncertainty
+if {[llength $hold_dont_use]} {
+    set_dont_use $hold_dont_use
+}
 repair_timing -hold -hold_margin $hold_margin
+if {[llength $hold_dont_use]} {
+    unset_dont_use $hold_dont_use
+}
 detailed_placement
 check_placement -verbose
 global_connect
