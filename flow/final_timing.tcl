@@ -17,14 +17,20 @@ if {$corner eq "slow"} {
     read_liberty $env(SRAM_LIB_FAST)
 }
 read_db $flow_dir/final.odb
-set ::clock_tree_built 1
-read_sdc $constraint_dir/$mode.sdc
 
 # Extract the routed wires and hand them to the timer
 # The timer sees an extraction only once it is read back from a SPEF, so without write_spef and
 # read_spef every net would be timed with no wire at all.
 extract_parasitics -ext_model_file $env(RCX_RULES)
 write_spef $flow_dir/final_$corner.spef
+read_spef $flow_dir/final_$corner.spef
+
+# Read the constraints on the wired clock arrivals, then the wires again
+# The sign-off helper picks the register nearest the mean clock arrival as reference of the port
+# budgets when the constraints are read, so they come after the wires. A load that the
+# constraints set is timed only once the SPEF is read again.
+set ::clock_tree_built 1
+read_sdc $constraint_dir/$mode.sdc
 read_spef $flow_dir/final_$corner.spef
 
 # Check that every net with a load has its wires

@@ -4,10 +4,13 @@
 # never lays out a revision. It takes the database as it finds it and redoes every view when the
 # database's content changes.
 HANDOFF_ROOT ?= build/handoff
-HANDOFF_REVISIONS := a0 eco1 a1
+HANDOFF_REVISIONS := a0 eco1 a1 lp
 HANDOFF_FLOW_a0 ?= build/flow
 HANDOFF_FLOW_eco1 ?= build/eco1/flow
 HANDOFF_FLOW_a1 ?= build/a1/flow
+# The low-power layout replaces A0 on a full-mask stepping, so it keeps A0's cell name and is
+# handed off into a folder of its own.
+HANDOFF_FLOW_lp ?= build/lp/flow
 # The compact derivative's views are made under the signed-off cell name in signed/, then
 # renamed to its own cell name for the chip.
 HANDOFF_FLOW_compact-signed ?= build/compact/flow
@@ -30,6 +33,7 @@ HANDOFF_MODES := func shift
 HANDOFF_TIMING_RUNS_a0 := func_slow func_fast shift_slow shift_fast
 HANDOFF_TIMING_RUNS_eco1 := $(foreach mode,$(HANDOFF_MODES),$(mode)_slow $(mode)_typ $(mode)_fast)
 HANDOFF_TIMING_RUNS_a1 := $(HANDOFF_TIMING_RUNS_eco1)
+HANDOFF_TIMING_RUNS_lp := $(HANDOFF_TIMING_RUNS_a0)
 HANDOFF_TIMING_RUNS_compact-signed := $(HANDOFF_TIMING_RUNS_a0)
 HANDOFF_TIMING_RUNS_g125-signed := $(HANDOFF_TIMING_RUNS_a0)
 $(foreach revision,$(COMPACT_REVISIONS) $(G125_REVISIONS), \
@@ -260,9 +264,11 @@ handoff-g125-selftest: $(G125_VIEWS) $(A0_HANDOFF_LEF) $(HANDOFF_ROOT)/a0/$(TOP)
 	done
 	@echo "selftest: 3 bad cases fail as they must"
 
-# Metal-only revisions against their base's pins
-# A metal-only revision must keep its base's macro size, pins and obstructions, so its hand-off LEF
-# is compared with the base's own, and the revision's hand-off waits for that LEF.
+# Metal-only revisions and the low-power layout against their base's pins
+# A metal-only revision must keep its base's macro size, pins and obstructions, and so must the
+# low-power layout keep A0's, so each hand-off LEF is compared with the base's own, and the
+# hand-off waits for that LEF.
+HANDOFF_BASE_lp := a0
 HANDOFF_BASE_eco1 := a0
 HANDOFF_BASE_a1 := a0
 HANDOFF_BASE_compact_eco1 := compact
@@ -287,7 +293,7 @@ $(HANDOFF_ROOT)/$(1)/reports/base_lef.txt: $(call handoff_lef,$(1),$(HANDOFF_BAS
 
 handoff-$(1): $(HANDOFF_ROOT)/$(1)/reports/base_lef.txt
 endef
-$(foreach revision,eco1 a1 $(COMPACT_REVISIONS) $(G125_REVISIONS),$(eval $(call base_lef_rules,$(revision))))
+$(foreach revision,eco1 a1 lp $(COMPACT_REVISIONS) $(G125_REVISIONS),$(eval $(call base_lef_rules,$(revision))))
 
 # The LEF comparison on bad copies
 # A0's hand-off LEF is edited three ways, and each copy must fail against the original with exactly
