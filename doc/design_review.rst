@@ -600,3 +600,99 @@ low where it costs margin only.
      - Each configuration's pin check writes its copies to a folder of its
        own.
      - run ``release-6``
+   * - L1
+     - A tree built for power that hangs more loads on each buffer would save
+       buffers but break sign-off's bars of eight loads a driver and 150 ps
+       of clock slew at the typical corner. A0's ungated leaves already drive
+       7.7 sinks each.
+     - low
+     - ``lp`` keeps clusters of eight. Its tree saves by the size of its cells
+       (two- to eight-fold buffers and inverters, leaves aimed at 180 ps at
+       the slow corner), and the tree stage fails above 130 ps of clock-pin
+       slew at the typical corner.
+     - ``flow/tree_check.tcl`` in the tree stage of ``lp`` (119.1 ps),
+       seen to fail at a leaf aim of 0.19 and 0.20 ns (156.0 and 137.6 ps)
+       and with the clock gates moved to their registers (223.0 ps), run
+       ``lp-levers``; sign-off ``clocks`` and ``electrical``, run
+       ``signoff-lp-1``
+   * - L2
+     - A saving read from a breakdown that leaves rows out, or that counts the
+       fixed floor, cannot be held against sign-off. An earlier breakdown of
+       A0 summed to 35.79 mW, put 2.88 mW on the repair buffers, which take
+       2.18 mW, and 4.25 mW on the logic, which takes 4.73 mW.
+     - low
+     - ``scripts/power_classes.py`` classes every row of sign-off's
+       per-instance table and fails unless the classes sum to the table's
+       total and to sign-off's ``power_mw`` within 0.005 mW. The
+       specification gives the fixed floor (23.10 mW) and each lever's
+       predicted saving beside the measured one.
+     - ``scripts/power_classes_cases.py`` on the cases of
+       ``tests/cases/power_classes_edits.txt`` (nine edited copies of A0's
+       table refused); runs ``lp-gate``, ``lp-tree``, ``lp-levers`` and
+       ``signoff-lp-1`` for the measured savings
+   * - L3
+     - A tree of other cells has another shape. Taps chosen as in A0, on any
+       strong ungated net with room, can land late or far from the far banks,
+       and the SRAM clock pins lose the lead that relieves their read access
+       and the hold on their inputs. Limited to the tree's two upper levels,
+       the taps found no net at all for bank 0 or bank 4 in two trials.
+     - medium
+     - In ``lp`` the SRAM clock pins hang on a branch of their own from the
+       clock port. The tree stage fails below a mean lead of 0.5 ns at the
+       slow corner or a pin lead under A0's least (0.42 ns), and records each
+       bank's lead and the hold into the SRAMs at both corners.
+     - the tree stage of ``lp`` (mean lead 0.926 ns, least 0.824 ns; hold
+       into the SRAMs +0.303 ns at slow, +0.078 ns at fast), runs ``lp-2``
+       and ``lp-3``
+   * - L4
+     - Synthesis takes no enable of a register whose clear lies behind a
+       path exception or is timed to two clocks. Every clear comes through
+       the reset bypass, from the reset ports under a max-delay exception and
+       from ``scan_mode``, which the constraints time to both clocks, so
+       clock gating placed 4 gates on the 29 bits without a reset.
+     - medium
+     - The synthesis of ``lp`` reads a copy of the flow constraints without
+       those three lines and logs them; layout and sign-off read the
+       constraints whole. It then places 27 gates on 198 bits.
+     - synthesis log of ``lp``, runs ``lp-1`` and ``signoff-lp-1``
+       (``equiv``, ``crossings`` and the gating check of ``slack`` pass)
+   * - L5
+     - The flow's final timing read the mode's constraints before the wires,
+       so the sign-off helper took as reference of the port budgets the
+       register nearest the mean of unwired clock arrivals. On ``lp`` that
+       register arrived 0.26 ns after the wired mean, and the stand-alone
+       SDC's hold at slow differed from the flow's by 0.109 ns (limit
+       0.094 ns).
+     - low
+     - The final timing reads the constraints after the extraction, and the
+       SPEF again for their loads. The differences fall to 0.031 ns on
+       ``lp`` and 0.044 ns or less on the three bases, whose layouts keep
+       their hashes.
+     - ``make handoff-lp``, ``make handoff-a0 handoff-compact
+       handoff-g125``, run ``lp-3``
+   * - L6
+     - Change 1 looked for ``first`` in the gates that feed only the fresh
+       register. On ``lp`` the register's enable went into a clock gate and
+       ``first`` reaches its D pin straight, so the ECO1 stage stopped.
+     - low
+     - The stage takes the register's own D pin where no gate of its cone
+       reads ``first``. A0's, the compact derivative's and the grade's
+       revisions keep their hashes.
+     - ``make lp-eco``, run ``lp-eco-1``
+   * - L7
+     - The A1 proof on ``lp``, with the added clock gates compared as cells,
+       ended INCONCLUSIVE (unmatched-registers) though every gate and
+       register pairs by name, and an INCONCLUSIVE proof does not pass.
+     - low
+     - The proofs of ``lp``'s revisions read the clock gates as the enables
+       they stand for; both end EQUIVALENT, with the register map held.
+     - ``make lp-eco``, run ``lp-eco-1``
+   * - L8
+     - The flow's power estimate gives the SRAMs' 512 read-data pins no
+       activity, since the SRAM's Liberty has only clocked arcs into them,
+       so the nets that they drive are priced idle. With a different run of
+       the workload this leaves the estimate 1.1 to 1.2% under sign-off.
+     - low
+     - Not changed: the gap is stated (0.445 mW on A0, 0.396 mW on ``lp``)
+       and every lever was confirmed by sign-off's ``power_mw``.
+     - runs ``power-estimate-1`` and ``lp-3``

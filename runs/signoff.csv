@@ -134,3 +134,18 @@ harq_combiner_g125_eco1,setup_slack_ns,0.614222
 harq_combiner_g125_eco1,synth_cells,24367
 harq_combiner_g125_eco1,timed_endpoints,29172
 harq_combiner_g125_eco1,wire_length_um,2.25244e+06
+harq_combiner_lp,bench_frame_msps,836.2
+harq_combiner_lp,bench_peak_msps,848.1
+harq_combiner_lp,cell_area_um2,557638
+harq_combiner_lp,core_area_um2,1.49272e+06
+harq_combiner_lp,die_area_um2,4.93306e+06
+harq_combiner_lp,excepted_endpoints,12264
+harq_combiner_lp,exceptions,13
+harq_combiner_lp,hold_slack_ns,0.100473
+harq_combiner_lp,max_delays_ns,9.433
+harq_combiner_lp,period_ns,9.433
+harq_combiner_lp,power_mw,33.6743
+harq_combiner_lp,setup_slack_ns,1.26754
+harq_combiner_lp,synth_cells,24505
+harq_combiner_lp,timed_endpoints,29220
+harq_combiner_lp,wire_length_um,2.18212e+06
