@@ -49,17 +49,18 @@ That mean arrival, from the block's clock pin, with the routed wires (clocks
 report, run ``clocks-1``; ns, midway between early and late, with the
 registers' skew):
 
-==============  ======  =======================  =======================  =======================
-clock           corner  A0, ECO1, A1             compact derivative       speed grade g125
-==============  ======  =======================  =======================  =======================
-``clk_core``    slow    1.679 (skew 0.231)       1.347 (skew 0.205)       1.551 (skew 0.830)
-``clk_core``    fast    0.776 (skew 0.119)       0.630 (skew 0.095)       0.728 (skew 0.345)
-``clk_ring``    slow    0.715 (skew 0.017)       0.583 (skew 0.010)       0.729 (skew 0.014)
-``clk_ring``    fast    0.317 (skew 0.011)       0.258 (skew 0.009)       0.323 (skew 0.009)
-==============  ======  =======================  =======================  =======================
+==============  ======  ===================  ===================  ===================  ===================
+clock           corner  A0, ECO1, A1         compact derivative   speed grade g125     low-power ``lp``
+==============  ======  ===================  ===================  ===================  ===================
+``clk_core``    slow    1.679 (skew 0.231)   1.347 (skew 0.205)   1.551 (skew 0.830)   1.730 (skew 0.195)
+``clk_core``    fast    0.776 (skew 0.119)   0.630 (skew 0.095)   0.728 (skew 0.345)   0.778 (skew 0.108)
+``clk_ring``    slow    0.715 (skew 0.017)   0.583 (skew 0.010)   0.729 (skew 0.014)   0.771 (skew 0.035)
+``clk_ring``    fast    0.317 (skew 0.011)   0.258 (skew 0.009)   0.323 (skew 0.009)   0.342 (skew 0.015)
+==============  ======  ===================  ===================  ===================  ===================
 
-The SRAM clock pins arrive 0.548 ns (A0), 0.592 ns (compact) and 0.794 ns
-(g125, run ``g125-2``) before that mean at the slow corner. The grade's
+The SRAM clock pins arrive 0.548 ns (A0), 0.592 ns (compact), 0.794 ns
+(g125, run ``g125-2``) and 1.053 ns (``lp``, run ``lp-3``) before that mean
+at the slow corner. The grade's
 ``clk_core`` skew is its clock schedule: the read and combine registers take
 their clock about 0.6 ns later than the rest on purpose (see the section on
 the grade below). The timer on the flow's routed netlist and SPEF
@@ -223,12 +224,78 @@ A1 draws 42.1 mW at 125 MHz with the workload at the typical corner,
 against 42.0 mW for the grade, and ECO1 42.0 mW. Use their own
 timing views at 125 MHz, as for the grade.
 
+Low-power layout lp
+-------------------
+
+``lp`` is the A0 design laid out again for power on A0's die, pins and
+macro places, for the chip's next full-mask stepping (specification, Power
+recovery). It draws 33.674 mW with the specification's workload at the
+typical corner, against A0's 35.840 mW (sign-off, runs ``signoff-lp-1`` and
+``release-6``), and it takes A0's place in the chip with nothing changed
+outside the block.
+
+What stays the same:
+
+- Cell name ``harq_combiner``, outline (3129.60 x 1576.26 um), every pin
+  on A0's layer and at A0's box, the eight SRAMs at A0's places, the
+  TopMetal1 supply stripes and the blocked TopMetal2.
+- Ports, port budgets, function, the register map and both metal-only
+  changes (ECO1 and A1 stages exist for ``lp`` too, below).
+- Scan: eight chains of the same ports and lengths (7 x 658 or 659 on
+  ``clk_core``, 142 on ``clk_ring``), shifted at 25 MHz.
+
+The pins were checked in two ways. The pin check holds the 334 signal pins
+of ``lp``'s routed DEF (each pin's layer and box) and the eight SRAM places
+to A0's routed DEF. The hand-off LEF comparison holds all 336 pins, the
+signal pins and the two supply pins ``VDD`` and ``VSS``, with their
+499 shapes and the six obstruction shapes, to A0's hand-off LEF.
+
+What differs:
+
+- Timing arcs. The clock tree is another, so the Liberty views of ``lp``
+  have their own clock-to-output and setup figures. Use ``lp``'s views for
+  ``lp``, never A0's. Worst setup is +1.268 ns and worst hold +0.100 ns at
+  sign-off (A0: +0.740 and +0.092 ns).
+- Clock insertion delay. ``clk_core`` reaches the registers' mean 0.05 ns
+  later at the slow corner than in A0 (table above), and the SRAM clock
+  pins hang on a branch of their own from the clock pin, 1.05 ns ahead of
+  that mean at slow. Nothing of this changes a port budget.
+- Clock gates. Synthesis added 27 clock gates on enable registers of the
+  register block, the input stage and the ring bridge and node, each with
+  ``scan_en`` as test enable. Scan mode and the register map are as in A0.
+- Power by class (sign-off, mW):
+
+  ====================  ======  ======
+  class                 A0      lp
+  ====================  ======  ======
+  functional flops      14.462  13.913
+  SRAMs                 7.623   7.619
+  clock tree            5.537   4.194
+  clock gates           0.280   0.327
+  logic                 4.727   4.725
+  repair and port       2.232   2.048
+  buffers
+  hold cells            0.245   0.127
+  spare flops           0.734   0.721
+  total                 35.840  33.674
+  ====================  ======  ======
+
+  The clock tree row holds the tree buffers and the SRAM clock buffers with
+  the nets that they drive.
+
+``lp`` has its own ECO1 and A1, made by the same two stages on its routed
+database (``make lp-eco``), each proved equal to its patched sources and
+differing from ``lp``'s GDS only on Metal1 to Metal5 and Via1 to Via4. ECO1
+takes 2 spares and reroutes 6 nets, A1 takes 51 spares more and reroutes
+121 nets, and the worst new path of A1 keeps +2.062 ns at the slow corner
+(run ``lp-eco-1``). They are not signed off, and have no views.
+
 Views
 -----
 
 Each configuration is handed off from its own routed database into a folder
 of its own. ``make handoff-CONFIG`` writes and checks one, and ``make
-handoff`` does all nine:
+handoff`` does all ten:
 
 ==============  ==============================  ===============================  ==========================
 configuration   routed database                 views                            cell name
@@ -236,6 +303,7 @@ configuration   routed database                 views                           
 A0              ``build/flow``                  ``build/handoff/a0``             ``harq_combiner``
 ECO1            ``build/eco1/flow``             ``build/handoff/eco1``           ``harq_combiner``
 A1              ``build/a1/flow``               ``build/handoff/a1``             ``harq_combiner``
+lp              ``build/lp/flow``               ``build/handoff/lp``             ``harq_combiner``
 compact         ``build/compact/flow``          ``build/handoff/compact``        ``harq_combiner_compact``
 compact ECO1    ``build/compact/eco1/flow``     ``build/handoff/compact_eco1``   ``harq_combiner_compact``
 compact A1      ``build/compact/a1/flow``       ``build/handoff/compact_a1``     ``harq_combiner_compact``
@@ -245,10 +313,10 @@ g125 A1         ``build/g125/a1/flow``          ``build/handoff/g125_a1``       
 ==============  ==============================  ===============================  ==========================
 
 A metal-only revision keeps its base's cell name, since it takes its base's
-place, so take a revision's views from its own folder and never mix them
-with its base's. Each revision's LEF is checked against its base's hand-off
-LEF: the macro size, every pin's shapes and layers, and every obstruction
-must be equal.
+place, and so does ``lp``, which takes A0's. Take their views from their own
+folders and never mix them with their base's. Each revision's LEF, and
+``lp``'s, is checked against its base's hand-off LEF: the macro size, every
+pin's shapes and layers, and every obstruction must be equal.
 
 The grade's views, and its revisions', also pass a check of their own: the
 LEF pins equal those of A0's LEF (name, layer and box, 336 pins), its functional SDC times
@@ -261,7 +329,8 @@ stops when a file of it is missing or older than the layout, and writes every vi
 database's content changes, so lay the revision out first (``make route`` for
 A0, ``make eco1`` and ``make a1`` for the others, ``make OUTLINE=compact
 route`` for the derivative, ``make GRADE=g125 route`` for the grade, ``make
-compact-eco`` and ``make g125-eco`` for their revisions).
+POWER=lp route`` for the low-power layout, ``make compact-eco`` and ``make
+g125-eco`` for their revisions).
 ``HANDOFF_ROOT`` moves the views, and ``HANDOFF_FLOW_a0``,
 ``HANDOFF_FLOW_eco1``, ``HANDOFF_FLOW_a1`` and ``HANDOFF_FLOW_NAME-signed``
 (``NAME`` a derivative or one of its revisions) name other databases.

@@ -942,3 +942,416 @@ The flow closes the other register paths at the new period at their cause:
 With the scaled estimates the repair reached the tag unit and the input
 steering where placement put them, and no placement constraint on either was
 needed.
+
+Power recovery
+--------------
+
+The low-power layout ``lp`` (cell ``harq_combiner``, signed off as
+``harq_combiner_lp``) is the frozen A0 design laid out again on A0's outline,
+pins and macros. It must draw at most 34.0 mW on the specification's
+workload at the typical corner, by sign-off's ``power_mw``. A0 draws
+35.84 mW (sign-off of run ``release-6``), so the layout must win back
+1.84 mW. The RTL does not change. The levers are those of synthesis and
+layout: clock gates on the enable registers, a clock tree built for power,
+fewer repeaters, hold repair with fewer cells, and smaller cells where setup
+slack allows.
+
+Every prediction below uses V = 1.2 V and f = 106.01 MHz (the ``clk_core``
+density of 212.02 M toggles/s in sign-off's activity, two toggles a cycle).
+A capacitance that is charged and discharged every cycle costs C V² f, which
+is 0.1527 mW per pF. Buffer energies are those of the kit's typical Liberty
+at a 100 ps input slew and a 36 fF load, per output edge:
+
+===================  ==============  ================
+cell                 energy an edge  input capacitance
+===================  ==============  ================
+``buf_2``            9.9 fJ          2.62 fF
+``buf_4``            18.2 fJ         3.70 fF
+``buf_8``            36.2 fJ         8.57 fF
+``buf_16``           71.6 fJ         17.05 fF
+===================  ==============  ================
+
+Wire capacitance is the kit's figure for clock wire, 0.1448 fF/um. On A0's
+ungated leaves it gives (5.73 pF of pins + 34.9 mm x 0.1448 fF/um) x
+0.1527 mW/pF = 1.647 mW against sign-off's 1.578 mW, so these estimates run
+about 4% high on the clock nets.
+
+Breakdown of A0
+~~~~~~~~~~~~~~~
+
+Sign-off writes a per-instance power table in the power folder of each
+configuration: for every placed instance its internal, switching and leakage
+power. The switching power of a net is charged to the cell that drives it, so
+a buffer's switching power is that of the net it drives. You read it by
+class with ``scripts/power_classes.py``::
+
+  python3 scripts/power_classes.py show build/signoff/harq_combiner/power/instances.tsv \
+      --report build/signoff/harq_combiner/report.json --netlist build/flow/final.v \
+      --activity build/signoff/harq_combiner/activity/activity.tcl
+
+The script classes every row by its instance name and cell, and never drops
+one (fill, antenna diodes, ties and spare gates have classes of their own).
+With the routed netlist it walks both clock trees from their ports, and with
+sign-off's activity it marks the enable registers that rarely load and the
+repair buffers on idle nets. It fails unless the classes sum to the table's
+total within 0.005 mW and, given ``report.json``, to sign-off's
+``power_mw``. It also fails on a row that it cannot read, a row whose total
+is not the sum of its parts, an instance listed twice, and a missing or empty
+table. ``compare A B`` sets two tables side by side, class by class, and
+``csv`` writes the classes for the README.
+
+A0 by class (sign-off of run ``release-6``, mW):
+
+===================================  ======  ========  =========  =======  ======
+class                                cells   internal  switching  leakage  total
+===================================  ======  ========  =========  =======  ======
+functional flops                     4,583   12.897    1.562      0.003    14.462
+SRAMs                                8       7.592     0.026      0.005    7.623
+clock tree buffers                   902     2.354     2.964      0.000    5.319
+SRAM clock buffers                   16      0.094     0.124      0.000    0.218
+clock gates                          97      0.255     0.026      0.000    0.280
+logic                                18,093  1.414     3.311      0.002    4.727
+repair buffers                       5,287   0.339     1.839      0.001    2.179
+port buffers                         107     0.029     0.024      0.000    0.053
+hold buffers                         966     0.177     0.067      0.000    0.245
+spare flops                          170     0.734     0.000      0.000    0.734
+spare gates, ties, scan port cells   3,077   0.000     0.000      0.000    0.000
+antenna diodes and fill              25,138  0.000     0.000      0.000    0.000
+total                                58,444  25.885    9.943      0.012    35.840
+===================================  ======  ========  =========  =======  ======
+
+The SRAM clock buffers (a trunk buffer beside a tree cell and a buffer beside
+the SRAM's clock pins, for each bank) are not part of the 902 tree buffers.
+The repair buffers split by kind as follows. Their own power is only their
+internal power. The rest is that of the nets that they drive, which remain
+when a repeater goes.
+
+=====================  ======  ========  ==============
+repair buffers         cells   internal  total
+=====================  ======  ========  ==============
+slew (``load_slew``)   2,538   0.109     0.673
+fanout                 1,009   0.115     0.636
+rebuffer               1,299   0.043     0.405
+output                 209     0.038     0.268
+max_cap                232     0.035     0.198
+=====================  ======  ========  ==============
+
+``clk_core`` has 4,607 register clock pins, 2,950 of them behind the 97
+clock gates, and 16 SRAM clock pins. The tree builder made 875 buffers for
+it, 715 of them leaves, and estimated 112.5 mm of wire. Routed, the tree's
+nets are 127.2 mm long, 6.0 mm of it on the SRAM clock nets.
+
+================================  =====  ========  =====================
+``clk_core`` tree buffers         cells  internal  total with their nets
+================================  =====  ========  =====================
+ungated leaves                    234    1.285     2.863
+leaves behind clock gates         481    0.503     1.076
+upper levels, ungated             78     0.315     0.788
+upper levels behind clock gates   82     0.205     0.513
+================================  =====  ========  =====================
+
+The 234 ungated leaves are 177 ``buf_4`` (0.692 mW internal), 38 ``buf_8``
+(0.298 mW) and 19 ``buf_16`` (0.295 mW). The 160 buffers above the leaves
+take 1.301 mW. ``clk_ring``'s 27 buffers take 0.078 mW.
+
+Enable registers
+~~~~~~~~~~~~~~~~
+
+Synthesis keeps a register with a load enable as a ``$_DFFE_`` cell, and the
+scan flop that replaces it takes the enable as a multiplexer of its own Q
+ahead of D. The script finds them by the ``$_DFFE_`` in the instance name,
+which the synthesis register record shows too, and confirms each by tracing
+D back through at most two gates (repeaters aside) to the flop's own Q. Of
+the 366 such registers, 298 are on ``clk_core`` (1.281 mW) and 68 on
+``clk_ring``. All 298 hang on ungated leaves, so they clock every cycle
+whether they load or not. One of them, ``u_regs.discard_heads_q[14]``,
+shows no Q loop within two gates, and one plain register,
+``u_regs.status_reserved_q``, does show one.
+
+The words fall in two groups by how often they change on the workload:
+
+============================================  =========  ===============  =====
+words                                         registers  busiest bit      total
+                                                         changes in       (mW)
+============================================  =========  ===============  =====
+``u_regs.drop_*``, ``u_regs.discard_*``       110        no cycle         0.506
+``u_regs.last_head_q``, ``last_head_high_q``  64         0.69% of cycles  0.244
+``u_input.context_*`` but the two below       72         2.54% of cycles  0.285
+``u_ring_bridge.answer_*``                    33         0.10% of cycles  0.148
+rarely loading words, all                     279        2.54% of cycles  1.183
+``context_position_q``, ``context_pass_q``    19         89% of cycles    0.098
+============================================  =========  ===============  =====
+
+The 279 registers of the rarely loading words are the ones that clock gating
+pays for. ``context_position_q`` and ``context_pass_q`` load on nearly every
+data beat, so a gate would save them little and cost its own clock.
+
+Fixed floor
+~~~~~~~~~~~
+
+What no layout lever can move without an RTL change:
+
+===================================================  ======
+part                                                 mW
+===================================================  ======
+SRAMs                                                7.623
+functional flops, less the 279 rarely loading ones   13.279
+spare flops                                          0.734
+clock gates                                          0.280
+SRAM clock buffers                                   0.218
+the flops' clock pins on the tree                    0.964
+floor                                                23.098
+===================================================  ======
+
+The flops' clock pins are 1,378 ungated pins (after clock gating of the
+rarely loading words) of 2.938 fF, 4.05 pF at 0.1527 mW/pF (0.618 mW), and
+the 2,950 gated pins' share of their leaves' switching, 0.573 mW x 8.67 pF
+of pins / 14.35 pF in all (0.346 mW). The other 12.74 mW is open to the
+levers below.
+
+Clock gating of the enable registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis of ``lp`` puts a clock gate (``sg13g2_slgcp_1``, with ``scan_en``
+as its test enable, as ``harq_clock_gate`` has it) ahead of each enable word
+of at least eight bits. Eight is the least group size because the rarely
+loading words above are 8 bits or wider but for six flags of 1 to 6 bits
+(11 registers, 0.05 mW), which a gate of their own would cost about as much
+as it saves. The prediction takes all 279 rarely loading registers as gated:
+
+===================================================  ===================================  =======
+item                                                 arithmetic                           mW
+===================================================  ===================================  =======
+the registers' own power                             1.183 x (1 - 0.026)                  +1.152
+their clock pins off the ungated leaves              279 x 2.938 fF = 0.820 pF x 0.1527   +0.125
+half their share of ungated leaf wire                279 x 19.4 um / 2 = 2.70 mm,         +0.060
+                                                     0.391 pF x 0.1527
+new gates, at most 14                                14 x (2.63 uW + 4.98 fF x 0.1527)    -0.047
+new gated leaves and their nets                      35 ``buf_2`` and 1.6 pF at 2.6%      -0.008
+lever (a)                                                                                 1.282
+===================================================  ===================================  =======
+
+A gate's own power (2.63 uW) is the mean internal power of A0's 97 gates,
+which clock every cycle. The leaf wire a sink (19.4 um) is A0's 34.9 mm of
+ungated leaf wire over its 1,806 sinks. Only half of it is counted, because
+the new gated leaves need wire of their own to the same registers.
+
+Synthesis gates an enable only where it is timed with room to reach the gate
+before the clock, and it placed 27 gates on 198 bits: ``last_head_q``, the
+input stage's ``context_*_q``, the ring bridge's request and answer words and
+the ring node's ``answer_addr_q``. The 110 registers of ``u_regs.drop_*`` and
+``u_regs.discard_*`` (0.506 mW) keep their multiplexers, since their enables
+come from ``head_dropped``, which the input stage decodes from the header in
+the cycle itself. So the lever's reach is about 1.282 - 0.49 = 0.79 mW. The
+registers that did get gates stay in the scan chains (the scan shift check
+passes every chain of ``lp``), the new gates' enables are timed by
+sign-off's gating check, and the placed netlist of ``lp`` is proved equal to
+the RTL with the gates in it.
+
+Synthesis takes no enable of a register whose clear lies behind a path
+exception or is timed to two clocks, and every clear in the design comes
+through the reset bypass, from the reset ports under a max-delay exception
+and from ``scan_mode``, which the constraints time to both clocks. So the
+synthesis of ``lp`` reads a copy of the flow constraints without the resets'
+max delay and without ``scan_mode``'s ``clk_ring`` budget. With the whole
+constraints it gated only the 29 bits of the ring bridge's request registers,
+which have no reset. Layout and sign-off read the constraints whole.
+
+Clock tree built for power
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree keeps sign-off's bars of eight loads a driver and 150 ps of clock
+slew at the typical corner. Its leaves already drive 7.7 sinks each, so it
+saves by the size of its buffers, the number of its levels and the length of
+its trunk wire, not by larger clusters. The leaves of ``lp`` aim at 180 ps at
+the slow corner, and the tree stage fails if any clock pin has more than
+130 ps at the typical corner (``flow/tree_check.tcl``, 20 ps inside
+sign-off's bar for the routes to come). On A0's leaf loads a ``buf_2`` meets
+130 ps at the typical corner on 200 of the 234 ungated leaves and 180 ps at
+the slow corner (with 12% more wire capacitance) on 188, so the prediction
+takes 80% of leaves as ``buf_2`` and the rest as ``buf_4``. After lever (a)
+the ungated leaves serve 1,806 - 279 + 14 = 1,541 sinks, 200 leaves at A0's
+7.7 sinks a leaf.
+
+===================================================  =========================================  =======
+item                                                 arithmetic                                 mW
+===================================================  =========================================  =======
+ungated leaves                                       1.285 - 200 x 2 x (0.8 x 9.9 + 0.2 x       +0.795
+                                                     18.2) fJ x 106.01 MHz = 1.285 - 0.490
+leaf inputs on the upper nets                        (1.305 pF - 200 x 2.836 fF) x 0.1527       +0.113
+gated leaves, 80% to ``buf_2``                       0.8 x (0.281 x 0.46 + 0.161 x 0.73 +       +0.208
+                                                     0.018 x 0.86)
+upper levels, one level and one size less            0.315 / 2                                  +0.158
+upper wire, 10% less                                 1.47 mm x 0.1448 fF/um x 0.1527            +0.033
+flops' clock pins at slower edges                    0.5% of the ungated flops' 7.1 mW          -0.036
+lever (b)                                                                                       1.271
+===================================================  =========================================  =======
+
+A flop's clock-pin energy is flat within 3% from 20 to 330 ps of slew in the
+typical Liberty (20.8 to 21.5 fJ a cycle), so slower leaf edges cost little.
+The tree of ``lp`` is built of two- to eight-fold buffers and inverters. A
+sixteen-fold cell at a leaf takes 72 fJ an edge against 10 for a two-fold
+one, and with the slew aim alone the tree builder still put 13 of them and
+16 eight-fold cells on ungated leaves (0.70 mW, run ``lp-1``). A0's
+wide-wire rule on the trunks keeps the default widths and doubles the
+spacing, so it removes no capacitance and stays as it is.
+
+The SRAM lead
+~~~~~~~~~~~~~
+
+A0's SRAM clock pins lead the registers' mean by 0.53 to 0.55 ns at the slow
+corner (run ``clocks-1``), from taps on level-1 and level-2 nets of the tree
+up to 1,626 um away. A tree of smaller cells has a different shape, and its
+upper nets need not be where the far banks are, nor early enough: with the
+tree of the last paragraph, taps limited to its two upper levels found no
+net at all for bank 0, and with a leaf aim of 0.20 ns none for bank 4 (run
+``lp-levers``). In ``lp`` the SRAM clock pins therefore hang on a branch of their
+own: a buffer beside the tree's root cell, on the clock port's net, feeds the
+eight banks' trunk buffers, and each trunk feeds the buffer beside its
+bank's clock pins. The clock-tree stage fails if the SRAM pins' mean lead at
+the slow corner falls below the 0.5 ns of this specification, or any pin's
+below 0.42 ns, the least that A0 has (registers' mean 1.679 ns, latest SRAM
+pin 1.257 ns, run ``clocks-1``). The stage records each bank's lead and the
+hold into the SRAMs at both corners (``reports/tree_record.txt``,
+``reports/sram_clocks.txt``). In ``lp`` the lead is 0.824 to 1.017 ns at the
+slow corner (mean 0.926) and the hold into the SRAMs +0.303 ns at slow and
++0.078 ns at fast, both at placement. The longer lead also helps the SRAM
+read paths: setup at the slow corner rises from +0.795 ns (A0) to +1.241 ns
+in the flow's final timing, the read of bank 3 being the worst path of both.
+
+Repeaters
+~~~~~~~~~
+
+Repair adds buffers where a net breaks the Liberty's limits less the flow's
+20% margin: 2.507 ns of slew at any input (2.0 ns with the margin) and
+0.3 pF on a one-fold output (0.24 pF, about 1.4 mm of signal wire). The
+margin covers sign-off's slow corner, which extracts 12% more wire
+capacitance. Of the 2,538 slew buffers, 571 are on ``scan_en`` and 698 on
+the core reset net behind the reset synchronizer. Both nets switch in under
+0.1% of cycles on the workload, so those buffers draw no dynamic power.
+169 carry scan links alone (0.063 mW). The other 1,100 are on functional
+nets (0.609 mW), mostly register outputs and one-fold logic that cross the
+channel. 221 of the 232 max_cap buffers are on functional nets too
+(0.152 mW).
+
+A repeater that goes leaves its output net to its driver, so it saves only
+its own internal power and its input pin. For every functional slew and
+max_cap buffer that is 0.091 + 0.022 + 0.032 + 0.007 = 0.152 mW. A margin
+of 12%, just what sign-off's extraction needs, would drop the buffers of the
+nets that lie between 80% and 88% of a limit. The prediction takes one third
+of them, 0.05 mW.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold repair placed 966 cells in 641 strings: 391 single cells and 250
+strings of two to five. 169 strings end at a scan input and 109 at a
+register's D. In the typical Liberty a ``buf_1`` costs about 0.050 fJ per ps
+of delay and a ``dlygate4sd3`` the same, so one delay cell in place of a
+string saves the nets between its cells, not the cells' own energy. Those
+are 325 of the 575 nets in strings, 325/575 of the strings' 0.035 mW of
+switching, 0.02 mW. Hold repair of ``lp`` pads with delay cells alone, with
+A0's margins (0.1 ns, 0.35 ns into the SRAMs).
+
+Downsizing
+~~~~~~~~~~
+
+Synthesis and repair left few cells above one-fold strength: 91 logic cells
+and 830 repair buffers. Taking all of them to one-fold would save
+0.029 mW of internal power and 0.012 mW in their input pins. A0 has
++0.740 ns of setup slack at the slow corner by sign-off, and downsizing
+would stop at 0.3 ns so that the metal-only changes keep room. The
+prediction takes 0.03 mW.
+
+Predicted and measured savings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's own power estimate (``make power-estimate``) runs the workload on
+a stage's netlist and prices it at the typical corner with the stage's
+wires. On A0's routed layout it reads 35.396 mW against sign-off's
+35.840 mW, 1.2% low, and its tree stage reads 35.180 mW (run
+``power-estimate-1``). So the levers must predict at least
+1.84 + 0.36 = 2.20 mW, and they predict 2.65 mW.
+
+Each lever was built alone on top of the ones before it and measured by
+sign-off's ``power_mw`` on the routed layout (``signoff run --only power``),
+and by the flow's estimate at the tree stage. Levers (c) and (e) were tried
+on the routed layout and cost power instead (the estimate rose by 0.03 and
+0.13 mW, within the noise of a new placement), so ``lp`` leaves them out.
+
+====================================  =========  ===============  ===============  ==============
+lever                                 predicted  saved, sign-off  saved, estimate  run
+                                                                  at the tree
+                                                                  stage
+====================================  =========  ===============  ===============  ==============
+clock gating of the enable words (a)  1.282 mW   0.739 mW         0.605 mW         ``lp-gate``
+clock tree built for power (b)        1.271 mW   1.399 mW         1.377 mW         ``lp-tree``
+fewer repeaters (c)                   0.05 mW    not kept         -0.03 mW, final  ``lp-levers``
+hold repair with delay cells (d)      0.02 mW    0.028 mW         -0.008 mW        ``lp-3``
+downsizing (e)                        0.03 mW    not kept         -0.13 mW, final  ``lp-levers``
+levers kept, (a), (b) and (d)         2.57 mW    2.166 mW         1.974 mW
+``lp`` by sign-off's ``power_mw``     33.19 mW   33.674 mW
+====================================  =========  ===============  ===============  ==============
+
+Lever (a) measured 0.55 mW below its prediction because synthesis left the
+drop and discard words ungated (0.49 mW of the prediction, above). The tree
+did better than predicted in its leaves: the ungated ones fell from 2.863 to
+2.065 mW and those behind clock gates from 1.076 to 0.642 mW (predicted
+0.21 mW). Its upper levels did not get fewer. Cells of at most eight-fold
+drive took up to nine levels (A0 eight) and 218 buffers above the leaves
+(A0 160), and these saved 0.14 mW (from 1.301 to 1.158 mW) where the
+prediction had 0.19 mW. ``lp`` draws 33.674 mW, 2.166 mW (6.0%) below A0 and
+0.326 mW inside the goal of 34.0 mW.
+
+By class, sign-off against sign-off (A0 of run ``release-6``, ``lp`` of run
+``signoff-lp-1``, mW):
+
+====================  ========  =========  ========  =========  =========
+class                 A0 cells  A0 mW      lp cells  lp mW      change mW
+====================  ========  =========  ========  =========  =========
+functional flops      4,583     14.462     4,583     13.913     -0.549
+SRAMs                 8         7.623      8         7.619      -0.004
+clock tree buffers    902       5.319      961       3.932      -1.387
+SRAM clock buffers    16        0.218      17        0.262      +0.043
+clock gates           97        0.280      124       0.327      +0.046
+logic                 18,093    4.727      18,241    4.725      -0.002
+repair buffers        5,287     2.179      5,237     1.993      -0.187
+port buffers          107       0.053      107       0.055      +0.002
+hold cells            966       0.245      462       0.127      -0.118
+spare flops           170       0.734      166       0.721      -0.013
+total                           35.840               33.674     -2.166
+====================  ========  =========  ========  =========  =========
+
+The repair buffers fell by 0.19 mW without a lever of their own, because the
+new placement needed fewer fanout and slew buffers, and the hold cells by
+0.12 mW, of which 0.03 mW is lever (d) and the rest the longer SRAM lead,
+which leaves the SRAM inputs less to pad. ``lp`` has 166 spare clusters
+against A0's 170, four fewer on ``clk_ring`` in the ring node's rows, and the
+same spare kinds and share (3.06%).
+
+Savings that need an RTL change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These are out of reach of ``lp`` and are listed for a later revision of the
+RTL, each estimated from the same table:
+
+- The drop and discard words of the register block. Their enables come
+  from ``head_dropped`` late in the cycle, so synthesis leaves them ungated.
+  Registering the drop decision one cycle (the register block reads it only
+  for its own records) would let all 110 registers take a gate, 0.49 mW.
+- SRAM reads of words that an overwrite covers whole. Each bank reads on
+  28% to 30% of cycles, and sign-off charges 48.27 pJ a read at the
+  probability of the memory enable times that of the read enable, 0.39 to
+  0.45 mW a bank and 3.43 mW for the eight. The overwrite flag is set for
+  30% of cycles, so dropping those reads would save about 1.0 mW. Note that
+  sign-off takes the two enables, which are one signal, as independent, so a
+  read costs about 3.5 times what the table charges, and the real saving is
+  larger.
+- Pipeline registers that clock in idle cycles. 1,212 plain registers hang on
+  ungated ``clk_core`` leaves, 6.29 mW of internal power. ``llr_valid`` is
+  low in 9.7% of cycles, so a gate that stops them in idle cycles would save
+  up to 0.61 mW, less its own power.
+- The spare flops' clock. The 170 spares take 0.734 mW, and the 147 on
+  ``clk_core`` load its ungated leaves with 0.43 pF (0.066 mW). Spares must
+  hang on ungated leaves to serve a later revision, so only a change of that
+  plan could stop their clock, 0.80 mW.

@@ -547,3 +547,93 @@ Runs
      - 0
      - 55.5%, 83.6%, 55.7%
      - ``release-6.rst``
+   * - power-estimate-1
+     - 10be458 working tree, A0's layouts
+     - the flow's power estimate against sign-off on A0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``power-estimate-1.rst``
+   * - lp-1
+     - a578137
+     - lp to GDS; sign-off power only
+     - +0.957 (flow)
+     - 0
+     - +0.092 (fast)
+     - - (not read)
+     - 0 (router)
+     - 55%
+     - ``lp-1.rst``
+   * - lp-2
+     - a578137 with the SRAM branch of 58b2403
+     - lp to GDS; sign-off power only
+     - +1.211 (flow)
+     - 0
+     - +0.097 (fast)
+     - - (not read)
+     - 0 (router)
+     - 55%
+     - ``lp-1.rst``
+   * - lp-gate
+     - 58b2403, hooks of the record
+     - clock gates alone; sign-off power only
+     - +1.037 (flow)
+     - 0
+     - +0.086 (fast)
+     - 2
+     - 0 (router)
+     - 55%
+     - ``lp-levers.rst``
+   * - lp-tree
+     - working tree of 58b2403, hooks of the record
+     - gates and tree; sign-off power only
+     - +1.135 (flow)
+     - 0
+     - +0.095 (fast)
+     - 1
+     - 0 (router)
+     - 55%
+     - ``lp-levers.rst``
+   * - lp-levers
+     - working trees of a578137 to 58b2403, hooks of the record
+     - trials e1 to e8 to GDS or to the tree check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 55%
+     - ``lp-levers.rst``
+   * - lp-3
+     - 58b2403 (final timing e4a7854)
+     - lp to GDS, power estimate at tree stage and routed
+     - +1.241 (flow)
+     - 0
+     - +0.105 (fast)
+     - 0
+     - 0 (router)
+     - 55%
+     - ``lp-3.rst``
+   * - lp-eco-1
+     - e4a7854 on lp-3
+     - ECO1 and A1 on lp, proofs, layer comparisons
+     - +1.237 (A1, flow); new paths +2.062 and more
+     - 0
+     - +0.101 (fast)
+     - -
+     - 0 (router)
+     - 55%
+     - ``lp-eco-1.rst``
+   * - signoff-lp-1
+     - 58b2403 on lp-3
+     - whole sign-off of lp with --record, PASS; own checks
+     - +1.268
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 55%
+     - ``signoff-lp-1.rst``
