@@ -643,7 +643,8 @@ low where it costs margin only.
        bank's lead and the hold into the SRAMs at both corners.
      - the tree stage of ``lp`` (mean lead 0.926 ns, least 0.824 ns; hold
        into the SRAMs +0.303 ns at slow, +0.078 ns at fast), runs ``lp-2``
-       and ``lp-3``
+       and ``lp-3``; seen to fail with the pin floor at 0.85 ns, run
+       ``lp-levers``
    * - L4
      - Synthesis takes no enable of a register whose clear lies behind a
        path exception or is timed to two clocks. Every clear comes through

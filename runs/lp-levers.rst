@@ -52,6 +52,13 @@ Two more trials from ``lp-1``'s placement took the aim alone to 0.20 ns
 (1,086 leaves, typical slew 187.1 ps); with taps limited to the two upper
 levels both found no net for bank 4, and e1 none for bank 0.
 
+The SRAM lead's floors were seen to fail once: a trial of ``lp-3`` with the
+pin floor raised to 0.85 ns (hook line ``set ::sram_lead_floor {mean 0.5 pin
+0.85}``) stopped the clock-tree stage and left no database::
+
+  SRAM lead at the slow corner: mean 0.933 ns (floor 0.50), least 0.831 ns (floor 0.85)
+  Error: clock_tree.tcl, 244 the SRAM clock pins lead the registers by too little
+
 What each trial decided
 -----------------------
 
