@@ -316,7 +316,11 @@ A metal-only revision keeps its base's cell name, since it takes its base's
 place, and so does ``lp``, which takes A0's. Take their views from their own
 folders and never mix them with their base's. Each revision's LEF, and
 ``lp``'s, is checked against its base's hand-off LEF: the macro size, every
-pin's shapes and layers, and every obstruction must be equal.
+pin's shapes and layers, and every obstruction must be equal. ``lp``'s
+folder also holds its power on the workload at the typical corner
+(``reports/power_summary.tsv``, by instance in ``power.tsv`` and by class in
+``power_classes.txt``), by the flow's estimate of the routed layout
+(33.278 mW), which reads 0.40 mW under sign-off's 33.674 mW.
 
 The grade's views, and its revisions', also pass a check of their own: the
 LEF pins equal those of A0's LEF (name, layer and box, 336 pins), its functional SDC times

@@ -336,6 +336,21 @@ handoff-lef-selftest: $(A0_HANDOFF_LEF) scripts/compare_lef.py
 	done
 	@echo "selftest: 5 bad cases fail as they must"
 
+# The low-power layout's power
+# Power is the goal of lp, so its hand-off adds the workload's power at the typical corner by the
+# flow's estimate of the routed layout, with the table by instance and by class. The estimate
+# reads about 0.4 mW under sign-off's figure (run lp-3), which the integration notes give.
+LP_POWER_REPORTS := $(addprefix $(HANDOFF_ROOT)/lp/reports/,power.tsv power_summary.tsv power_classes.txt)
+$(LP_POWER_REPORTS) &: $(HANDOFF_ROOT)/lp/work/database.stamp
+	@echo "== lp: power of the workload"
+	$(MAKE) --no-print-directory POWER=lp FLOW_DIR=$(HANDOFF_FLOW_lp) power-estimate POWER_STAGE=final
+	@mkdir -p $(HANDOFF_ROOT)/lp/reports
+	cp $(HANDOFF_FLOW_lp)/reports/power_final.tsv $(HANDOFF_ROOT)/lp/reports/power.tsv
+	cp $(HANDOFF_FLOW_lp)/reports/power_final_summary.tsv $(HANDOFF_ROOT)/lp/reports/power_summary.tsv
+	cp $(HANDOFF_FLOW_lp)/reports/power_final_classes.txt $(HANDOFF_ROOT)/lp/reports/power_classes.txt
+
+handoff-lp: $(LP_POWER_REPORTS)
+
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS) compact $(COMPACT_REVISIONS) g125 $(G125_REVISIONS))
 
 .PHONY: handoff handoff-g125-selftest handoff-lef-selftest \
