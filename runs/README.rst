@@ -18,18 +18,20 @@ release     release commit              laid out and signed off from        run
 1.1         312fb34                     57ec1dd                             ``release-3``
 1.2         2a8618f                     8ca36c1                             ``release-5``
 1.3         1ab0cc4                     ae14a6c                             ``release-6``
+1.4         tag ``v1.4``                5aa7a6b                             ``release-7``
 ==========  ==========================  ==================================  ==================
 
 Each release commit carries the README and the records of its run, and is
-tagged ``v1.0`` to ``v1.3`` where tags are kept. ``release-1.layouts`` holds
+tagged ``v1.0`` to ``v1.4`` where tags are kept. ``release-1.layouts`` holds
 the content hashes of the A0, ECO1 and A1 layouts of release 1.0 (generated
 by ``scripts/layout_hash.py`` from the layouts of run ``release-1``), and
 ``release-1.1.layouts`` those of the compact derivative of release 1.1
 (from run ``compact-hash-1``, a clean checkout of 312fb34), and
 ``release-1.2.layouts`` those of the speed grade of release 1.2 (from run
 ``release-5``), and ``release-1.3.layouts`` those of the four revisions of
-the derivatives of release 1.3 (from run ``release-6``), which ``make
-signoff`` requires of every rebuild.
+the derivatives of release 1.3 (from run ``release-6``), and
+``release-1.4.layouts`` that of the low-power layout of release 1.4 (from
+run ``release-7``), which ``make signoff`` requires of every rebuild.
 
 Runs
 ----
@@ -637,3 +639,13 @@ Runs
      - 0
      - 55%
      - ``signoff-lp-1.rst``
+   * - release-7
+     - 5aa7a6b, clean checkout
+     - make signoff of all ten with --record, PASS, nine layouts held; make handoff
+     - +0.740 (compact and revisions +0.906, g125 and revisions +0.614, lp +1.268)
+     - 0
+     - +0.092 (compact +0.082, g125 +0.063, lp +0.100)
+     - 0
+     - 0
+     - 55.5%, 83.6%, 55.7%, 55%
+     - ``release-7.rst``
