@@ -7,10 +7,12 @@
 # hashes that run release-1 left in runs/release-1.layouts, the compact derivative that of release
 # 1.1 (runs/release-1.1.layouts) and the speed grade g125 that of release 1.2
 # (runs/release-1.2.layouts), and the revisions of the compact derivative and of the grade those
-# of release 1.3 (runs/release-1.3.layouts). An ECO stage starts only after its base, and an A1
-# stage only after its ECO1, has held its hashes in the same run. Only a verdict of SIGNOFF PASS passes. The compact derivative is A0's netlist on its own
+# of release 1.3 (runs/release-1.3.layouts), and the low-power layout lp that of release 1.4
+# (runs/release-1.4.layouts). An ECO stage starts only after its base, and an A1 stage only after
+# its ECO1, has held its hashes in the same run. Only a verdict of SIGNOFF PASS passes. The compact derivative is A0's netlist on its own
 # outline (OUTLINE=compact); the speed grade g125 (GRADE=g125) is A0's netlist at 125 MHz on A0's
-# outline, and it and its revisions must keep A0's die, macros and pins.
+# outline, and it and its revisions must keep A0's die, macros and pins, as must lp (POWER=lp), A0's
+# netlist laid out again for power.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_REVISIONS ?= $(filter-out $(UNSIGNED_CONFIGS),$(CONFIGS))
@@ -23,6 +25,7 @@ released_layouts_compact_eco1 := runs/release-1.3.layouts
 released_layouts_compact_a1 := runs/release-1.3.layouts
 released_layouts_g125_eco1 := runs/release-1.3.layouts
 released_layouts_g125_a1 := runs/release-1.3.layouts
+released_layouts_lp := runs/release-1.4.layouts
 
 # check_layers walks every wire in the database and needs over 20 GB on the routed block, so the
 # routed layers are read from the DEF instead.

@@ -18,7 +18,7 @@ release     release commit              laid out and signed off from        run
 1.1         312fb34                     57ec1dd                             ``release-3``
 1.2         2a8618f                     8ca36c1                             ``release-5``
 1.3         1ab0cc4                     ae14a6c                             ``release-6``
-1.4         tag ``v1.4``                5aa7a6b                             ``release-7``
+1.4         176ed25                     5aa7a6b                             ``release-7``
 ==========  ==========================  ==================================  ==================
 
 Each release commit carries the README and the records of its run, and is
