@@ -20,25 +20,42 @@ grade_root_g125 := $(if $(filter a0,$(OUTLINE)),build/g125)
 POWER ?= base
 power_root_base := $(grade_root_$(GRADE))
 power_root_lp := $(if $(filter a0,$(OUTLINE)),$(if $(filter base,$(GRADE)),build/lp))
-BUILD_ROOT := $(power_root_$(POWER))
+# Memory: A0's eight 1024-word SRAMs (the default) or m512, A0's design with each bank built from
+# two 512-word SRAMs (rtl/m512/harq_sram_bank.sv), on an outline of its own with lp's power
+# settings. The one variable selects the derivative's design file, macro, settings and folder.
+MEMORY ?= base
+ifeq ($(MEMORY),m512)
+override POWER := lp
+endif
+memory_root_base := $(power_root_$(POWER))
+memory_root_m512 := $(if $(filter a0,$(OUTLINE)),$(if $(filter base,$(GRADE)),build/m512))
+BUILD_ROOT := $(memory_root_$(MEMORY))
 ifeq ($(BUILD_ROOT),)
-$(error OUTLINE is a0 or compact, GRADE base or g125 and POWER base or lp (g125 and lp on outline a0 only, not together), not '$(OUTLINE)', '$(GRADE)' and '$(POWER)')
+$(error OUTLINE is a0 or compact, GRADE base or g125, POWER base or lp and MEMORY base or m512 (g125, lp and m512 on outline a0 only, g125 with no other), not '$(OUTLINE)', '$(GRADE)', '$(POWER)' and '$(MEMORY)')
 endif
 FLOW_DIR ?= $(BUILD_ROOT)/flow
-ifneq ($(patsubst $(BUILD_ROOT)/%,,$(FLOW_DIR))$(if $(filter build,$(BUILD_ROOT)),$(filter build/compact/% build/g125/% build/lp/%,$(FLOW_DIR))),)
-$(error FLOW_DIR $(FLOW_DIR) lies outside the folder of outline $(OUTLINE), grade $(GRADE) and power $(POWER))
+ifneq ($(patsubst $(BUILD_ROOT)/%,,$(FLOW_DIR))$(if $(filter build,$(BUILD_ROOT)),$(filter build/compact/% build/g125/% build/lp/% build/m512/%,$(FLOW_DIR))),)
+$(error FLOW_DIR $(FLOW_DIR) lies outside the folder of outline $(OUTLINE), grade $(GRADE), power $(POWER) and memory $(MEMORY))
 endif
-export THREADS FLOW_DIR TOP OUTLINE GRADE POWER
+export THREADS FLOW_DIR TOP OUTLINE GRADE POWER MEMORY
 
 # Design sources as the RTL lists them
-DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || sed 's/\#.*//' rtl/files.f)
+design_file_base := design.json
+design_file_m512 := design_m512.json
+DESIGN_FILE := $(design_file_$(MEMORY))
+DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))' 2>/dev/null || sed 's/\#.*//' rtl/files.f)
 
 # Kit views
 # Cells and technology come from the flow platform's copy of the kit, which the sign-off reads
 # too (its generated via rules differ from the kit's own LEF); the SRAM comes from the kit.
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-SRAM := RM_IHPSG13_2P_1024x32_c2_bm_bist
+sram_base := RM_IHPSG13_2P_1024x32_c2_bm_bist
+sram_m512 := RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM := $(sram_$(MEMORY))
+sram_model_base := tb/sram_model.sv
+sram_model_m512 := tb/m512/sram_model.sv
+SRAM_MODEL := $(sram_model_$(MEMORY))
 export TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
 export STD_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
 export SRAM_LEF := $(SRAM_KIT)/lef/$(SRAM).lef
@@ -70,6 +87,7 @@ all: place
 include tools/flow.mk
 include tools/xcheck.mk
 include tools/scan_sim.mk
+include tools/bank_tb.mk
 include make/configs.mk
 include make/revisions.mk
 include make/signoff.mk
@@ -89,14 +107,14 @@ endef
 
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl
 # A0's pins, which a grade and the low-power layout take over
-PIN_TABLE := $(if $(filter-out base,$(GRADE) $(POWER)),flow/pins_a0.csv)
+PIN_TABLE := $(if $(filter-out base,$(GRADE) $(POWER) $(MEMORY)),flow/pins_a0.csv)
 
 $(FLOW_DIR)/synth.stamp: FORCE
-	$(call stamp,$(DESIGN_FILES) tools/synth.tcl $(SDC_FILES) $(KIT_VIEWS),$(TOOL_VERSIONS) $(THREADS)$(if $(filter-out base,$(POWER)), $(POWER)))
+	$(call stamp,$(DESIGN_FILES) tools/synth.tcl $(SDC_FILES) $(KIT_VIEWS),$(TOOL_VERSIONS) $(THREADS)$(if $(filter-out base,$(POWER)), $(POWER))$(if $(filter-out base,$(MEMORY)), $(MEMORY)))
 
 # Layout stages, each from the database of the one before
 $(FLOW_DIR)/2_floorplan.stamp: $(FLOW_DIR)/synth.stamp FORCE
-	$(call stamp,$< flow/floorplan.tcl $(wildcard tools/hooks/floorplan.tcl) $(FLOW_COMMON) $(SDC_FILES) $(PIN_TABLE),$(OUTLINE)$(if $(filter-out base,$(GRADE)), $(GRADE))$(if $(filter-out base,$(POWER)), $(POWER)))
+	$(call stamp,$< flow/floorplan.tcl $(wildcard tools/hooks/floorplan.tcl) $(FLOW_COMMON) $(SDC_FILES) $(PIN_TABLE),$(OUTLINE)$(if $(filter-out base,$(GRADE)), $(GRADE))$(if $(filter-out base,$(POWER)), $(POWER))$(if $(filter-out base,$(MEMORY)), $(MEMORY)))
 $(FLOW_DIR)/3_scan_swap.stamp: $(FLOW_DIR)/2_floorplan.stamp FORCE
 	$(call stamp,$< flow/scan_swap.tcl $(wildcard tools/hooks/scan_swap.tcl) $(FLOW_COMMON))
 $(FLOW_DIR)/4_power_grid.stamp: $(FLOW_DIR)/3_scan_swap.stamp FORCE

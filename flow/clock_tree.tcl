@@ -107,9 +107,26 @@ if {$sram_clock_branch} {
     puts $report [format "SRAM branch from the clock port beside %s, at %.3f ns" [$root getName] \
         [clock_arrival [get_pins sram_clock_branch_buffer/X] slow]]
 }
+# A bank of two halves takes one buffer in the channel between their pin edges, amid its four
+# clock pins.
+set bank_srams [dict create]
 foreach inst $srams {
     regexp {u_bank_(\d+)} [$inst getName] -> bank
-    lassign [sram_buffer_site $inst] x y
+    dict lappend bank_srams $bank $inst
+}
+dict for {bank insts} $bank_srams {
+    if {[llength $insts] == 1} {
+        lassign [sram_buffer_site [lindex $insts 0]] x y
+    } else {
+        set points {}
+        foreach inst $insts {
+            foreach pin $sram_clock_pins {
+                lappend points [centre [[$inst findITerm $pin] getBBox]]
+            }
+        }
+        set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+    }
     set best {}
     foreach driver $drivers {
         lassign [centre [$driver getBBox]] dx dy
@@ -122,7 +139,7 @@ foreach inst $srams {
         }
     }
     if {![llength $best]} {
-        error "no tree net can feed [$inst getName]"
+        error "no tree net can feed bank $bank"
     }
     lassign $best miss driver distance estimate
     if {[llength [[[$driver findITerm X] getNet] getITerms]] >= $tree_fanout + ($driver eq $branch_buffer)} {
@@ -137,8 +154,10 @@ foreach inst $srams {
     set tap_y [um [[$driver getBBox] yMin]]
     add_buffer $sram_trunk_buffer sram_clock_trunk_buffer_$bank [[$driver findITerm X] getNet] $trunk $dx $tap_y
     add_buffer $sram_clock_buffer sram_clock_buffer_$bank $trunk $leaf $x $y
-    foreach pin $sram_clock_pins {
-        [$inst findITerm $pin] connect $leaf
+    foreach inst $insts {
+        foreach pin $sram_clock_pins {
+            [$inst findITerm $pin] connect $leaf
+        }
     }
     puts $report [format "bank %d: from %s, %.0f um away, estimated at %.3f ns" $bank [$driver getName] $distance $estimate]
 }

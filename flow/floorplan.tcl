@@ -22,8 +22,8 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-if {[llength $macros] != 8} {
-    error "expected eight SRAM macros, found [llength $macros]"
+if {[llength $macros] != $macro_count} {
+    error "expected $macro_count SRAM macros, found [llength $macros]"
 }
 set macro_master [[lindex $macros 0] getMaster]
 set macro_width [um [$macro_master getWidth]]
@@ -61,7 +61,11 @@ for {set round 0} {$round < 4} {incr round} {
     # Macro rows face each other across the channel, with their ends in line.
     set row_span [expr {4 * $macro_width + 3 * $macro_gap}]
     set end_width [snap_down [expr {($core_width - $row_span) / 2}] $site_width]
-    set block_height [expr {2 * $macro_height + $channel_height}]
+    if {$macro_rows == 2} {
+        set block_height [expr {2 * $macro_height + $channel_height}]
+    } else {
+        set block_height [expr {4 * $macro_height + 2 * [snap $channel_height $row_height] + $macro_back_gap}]
+    }
     set band_height [snap_down [expr {($core_height - $block_height) / 2}] $row_height]
     if {$end_width < 40 || $band_height < 0} {
         error "macros do not fit a core of $core_width by $core_height um"
@@ -86,10 +90,35 @@ for {set round 0} {$round < 4} {incr round} {
     set row_rects [list [list $x0 $channel_y0 $x1 $channel_y1]]
     foreach {side low high} [list west $x0 $west_x1 east $east_x0 $x1] {
         set reach [snap [dict get $end_rows_reach $side] $row_height]
-        if {$reach <= 0} continue
+        if {$reach <= 0 || $macro_rows != 2} continue
         set block_y0 [expr {max($south_y, $channel_y0 - $reach)}]
         set block_y1 [expr {min($top_y, $channel_y1 + $reach)}]
         lappend row_rects [list $low $block_y0 $high $channel_y0] [list $low $channel_y1 $high $block_y1]
+    }
+
+    # Four macro rows: two channels, and end columns between them
+    # N2 and S1 stand back to back between the channels. The end columns join the channels' ends,
+    # so that the input stage at the west end and the output stage at the east end reach both.
+    if {$macro_rows == 4} {
+        set channel [snap $channel_height $row_height]
+        set row_y [dict create S2 $south_y]
+        dict set row_y S1 [expr {$south_y + $macro_height + $channel}]
+        dict set row_y N2 [expr {[dict get $row_y S1] + $macro_height + $macro_back_gap}]
+        dict set row_y N1 [expr {[dict get $row_y N2] + $macro_height + $channel}]
+        set north_y [dict get $row_y N1]
+        set channels {}
+        foreach {lower upper} {S2 S1 N2 N1} {
+            set low_y [expr {$y0 + [snap_up [expr {[dict get $row_y $lower] + $macro_height + $macro_halo - $y0}] $row_height]}]
+            set high_y [expr {$y0 + [snap_down [expr {[dict get $row_y $upper] - $macro_halo - $y0}] $row_height]}]
+            lappend channels [list $low_y $high_y]
+        }
+        lassign $channels south_channel north_channel
+        set channel_y0 [lindex $south_channel 0]
+        set channel_y1 [lindex $north_channel 1]
+        set row_rects [list [list $x0 [lindex $south_channel 0] $x1 [lindex $south_channel 1]] \
+            [list $x0 [lindex $north_channel 0] $x1 [lindex $north_channel 1]] \
+            [list [expr {max($x0, $west_x1 - [snap $end_rows_width $site_width])}] [lindex $south_channel 1] $west_x1 [lindex $north_channel 0]] \
+            [list $east_x0 [lindex $south_channel 1] [expr {min($x1, $east_x0 + [snap $end_rows_width $site_width])}] [lindex $north_channel 0]]]
     }
     set spare_sites [llength [lattice_sites $row_rects $spare_gate_rows]]
     set spare_area [expr {$spare_sites * $spare_cluster_area}]
@@ -139,14 +168,23 @@ foreach rect $row_rects {
 
 # Place the banks
 # Banks 0 to 3 stand in the north row and 4 to 7 in the south row, west to east. The north row
-# keeps R0 and the south row is mirrored, so that both turn their pins to the channel.
+# keeps R0 and the south row is mirrored, so that both turn their pins to the channel. With four
+# macro rows, each bank's low half stands in the upper and its high half in the lower row of its
+# channel's column: the north channel between N1 and N2, the south channel between S1 and S2.
 foreach inst $macros {
     if {![regexp {u_bank_(\d+)} [$inst getName] -> bank]} {
         error "macro [$inst getName] belongs to no bank"
     }
     set column [expr {$bank % 4}]
     set x [expr {$west_x + $column * ($macro_width + $macro_gap)}]
-    if {$bank < 4} {
+    if {$macro_rows == 4} {
+        if {![regexp {\.u_sram_(lo|hi)$} [$inst getName] -> half]} {
+            error "macro [$inst getName] is neither half of its bank"
+        }
+        set row [lindex {N1 N2 S1 S2} [expr {2 * ($bank >= 4) + ($half eq "hi")}]]
+        set orient [expr {$row in {N1 S1} ? "R0" : "MX"}]
+        set y [dict get $row_y $row]
+    } elseif {$bank < 4} {
         set orient R0
         set y $north_y
     } else {
@@ -185,7 +223,80 @@ for {set chain 0} {$chain < 7} {incr chain} {
     set corridor [lindex $corridors [expr {int(($chain + 0.5) * 5 / 7)}]]
     pin_region bottom $corridor [get_ports [list scan_in\[$chain\] scan_out\[$chain\]]]
 }
-if {![llength $pins_from]} {
+if {$pins_shifted} {
+    # A0's pins moved as a group on each edge: north and south with the macro columns, west and
+    # east to the middle between the channels
+    set table [open $pins_reference]
+    set reference {}
+    foreach line [split [read $table] "\n"] {
+        if {$line eq "" || [string match "#*" $line] || [string match "pin,*" $line]} continue
+        lappend reference [split $line ,]
+    }
+    close $table
+    set reference_east [tcl::mathfunc::max {*}[lmap pin $reference { lindex $pin 4 }]]
+    set reference_north [tcl::mathfunc::max {*}[lmap pin $reference { lindex $pin 5 }]]
+    set die_x1 [expr {$x1 + $core_margin_x}]
+    set die_y1 [expr {$y1 + $core_margin_y}]
+    # Each south or north pin moves with its corridor: an end, or the gap between two columns
+    proc corridor_shift {x} {
+        set width $::macro_width
+        set old_west $::pins_reference_west_x
+        set old_gap $::pins_reference_gap
+        if {$x < $old_west} {
+            set shift [expr {$::west_x - $old_west}]
+        } elseif {$x > $old_west + 4 * $width + 3 * $old_gap} {
+            set shift [expr {$::east_x - ($old_west + 4 * $width + 3 * $old_gap)}]
+        } else {
+            set best {}
+            for {set gap 1} {$gap <= 3} {incr gap} {
+                set old_centre [expr {$old_west + $gap * $width + ($gap - 1) * $old_gap + $old_gap / 2}]
+                set new_centre [expr {$::west_x + $gap * $width + ($gap - 1) * $::macro_gap + $::macro_gap / 2}]
+                if {![llength $best] || abs($x - $old_centre) < [lindex $best 0]} {
+                    set best [list [expr {abs($x - $old_centre)}] [expr {$new_centre - $old_centre}]]
+                }
+            }
+            set shift [lindex $best 1]
+        }
+        expr {round($shift / $::site_width) * $::site_width}
+    }
+    set middle_y [expr {([lindex $south_channel 1] + [lindex $north_channel 0]) / 2}]
+    set shift_y [expr {round(($middle_y - $pins_reference_middle_y) / 0.42) * 0.42}]
+    set derived [open $flow_dir/reports/pins.csv w]
+    puts $derived "# Signal pins of the derivative, from A0's table shifted by edge: west and east by [format %.2f $shift_y] um, south and north with their corridors"
+    puts $derived "pin,layer,x0_um,y0_um,x1_um,y1_um"
+    foreach pin $reference {
+        lassign $pin name layer px0 py0 px1 py1
+        if {$px0 == 0} {
+            set py0 [expr {$py0 + $shift_y}]
+            set py1 [expr {$py1 + $shift_y}]
+        } elseif {abs($px1 - $reference_east) < 1e-3} {
+            set px0 [expr {$die_x1 - ($px1 - $px0)}]
+            set px1 $die_x1
+            set py0 [expr {$py0 + $shift_y}]
+            set py1 [expr {$py1 + $shift_y}]
+        } elseif {$py0 == 0} {
+            set shift_x [corridor_shift $px0]
+            set px0 [expr {$px0 + $shift_x}]
+            set px1 [expr {$px1 + $shift_x}]
+        } elseif {abs($py1 - $reference_north) < 1e-3} {
+            set shift_x [corridor_shift $px0]
+            set py0 [expr {$die_y1 - ($py1 - $py0)}]
+            set py1 $die_y1
+            set px0 [expr {$px0 + $shift_x}]
+            set px1 [expr {$px1 + $shift_x}]
+        } else {
+            error "pin $name of $pins_reference lies on no edge"
+        }
+        if {[$block findBTerm $name] eq "NULL"} {
+            error "pin $name of $pins_reference is not a port of the netlist"
+        }
+        place_pin -pin_name $name -layer $layer -location [list [expr {($px0 + $px1) / 2}] [expr {($py0 + $py1) / 2}]] \
+            -pin_size [list [expr {$px1 - $px0}] [expr {$py1 - $py0}]] -placed_status
+        puts $derived [format "%s,%s,%.3f,%.3f,%.3f,%.3f" $name $layer $px0 $py0 $px1 $py1]
+    }
+    close $derived
+    puts "placed [llength $reference] pins shifted from $pins_reference"
+} elseif {![llength $pins_from]} {
     place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
         -min_distance 1 -min_distance_in_tracks -corner_avoidance 20
 } else {
@@ -221,7 +332,14 @@ puts $report [format "die_um %.2f x %.2f" [um [$die_box dx]] [um [$die_box dy]]]
 puts $report [format "die_um2 %.0f" [expr {[um [$die_box dx]] * [um [$die_box dy]]}]]
 puts $report [format "core_um %.2f x %.2f" $core_width $core_height]
 puts $report [format "core_um2 %.0f" [expr {$core_width * $core_height}]]
-puts $report [format "channel_um %.2f" [expr {$channel_y1 - $channel_y0}]]
+if {$macro_rows == 4} {
+    foreach name {south north} rows [list $south_channel $north_channel] {
+        puts $report [format "channel_%s_um %.2f" $name [expr {[lindex $rows 1] - [lindex $rows 0]}]]
+    }
+    puts $report [format "end_rows_um %.2f" [expr {[lindex $north_channel 0] - [lindex $south_channel 1]}]]
+} else {
+    puts $report [format "channel_um %.2f" [expr {$channel_y1 - $channel_y0}]]
+}
 puts $report [format "end_width_um %.2f" $end_width]
 puts $report [format "band_um %.2f" $band_height]
 puts $report [format "row_area_um2 %.0f" $row_area]

@@ -125,14 +125,68 @@ switch -- $power {
     }
 }
 
+# Memory
+# One design, two memories, chosen by MEMORY in the environment (make's variable of that name): A0's
+# eight 1024-word SRAMs, one a bank in two rows facing one channel, and m512, whose banks each hold
+# two 512-word SRAMs in four rows facing two channels (see the specification's section on the
+# derivative). m512 takes lp's power settings and derives an outline of its own.
+set memory [expr {[info exists ::env(MEMORY)] ? $::env(MEMORY) : "base"}]
+switch -- $memory {
+    base {
+        set macro_count 8
+        set macro_rows 2
+        set pins_shifted 0
+    }
+    m512 {
+        if {$outline ne "a0" || $grade ne "base" || $power ne "lp"} {
+            error "m512 takes lp's settings at the base grade, not outline '$outline', grade '$grade' and power '$power'"
+        }
+        set outline m512
+        set frozen_core_um {}
+        set outline_bars {aspect {1.8 2.2} utilization {0.525 0.65}}
+        set macro_count 16
+        # Rows north to south N1, N2, S1, S2: N1 and N2 face each other across the north channel,
+        # S1 and S2 across the south channel, and N2 and S1 stand back to back this far apart.
+        set macro_rows 4
+        set macro_back_gap 20.0
+        # Rows of the end columns between the channels reach this far from the macros, A0's end
+        # width; the rest of each end, along the die's edge, is white space.
+        set end_rows_width 123.36
+        # Clusters of tree sinks no wider than a channel's column piece, and a buffer at least every
+        # 500 um, since the tree builder otherwise joined the clock gates of banks in both channels
+        # under one leaf, up to 600 um away, with 190 to 250 ps of slew at the typical corner
+        lappend power_tree_options -sink_clustering_max_diameter 150 -distance_between_buffers 500
+        # A0's pins, in A0's order and spacing: north and south pins move with the macro columns,
+        # west and east pins to the middle of the outline, between the channels
+        set pins_from {}
+        set pins_shifted 1
+        set pins_reference [file join [file dirname [info script]] pins_a0.csv]
+        set pins_reference_west_x 133.44
+        set pins_reference_gap 40.0
+        set pins_reference_middle_y 787.94
+    }
+    default {
+        error "memory '$memory' is neither base nor m512"
+    }
+}
+
 set core_margin_x 10.08
 set core_margin_y 11.34
 set channel_height 260.0
 set macro_gap 40.0
+if {$memory eq "m512"} {
+    # The gaps between the macro columns carry the nets between the two channels on Metal2 and
+    # Metal4; at 40 um they missed about 30 vertical tracks a gap between N2 and S1.
+    set macro_gap 80.0
+}
 set macro_halo 10.0
 # Rows above and below the channel at each end, for the channel table and ring node at the west
 # end; the output stage at the east end fits the channel's own end.
 set end_rows_reach {west 120.0 east 0.0}
+if {$memory eq "m512"} {
+    # Each channel holds one bank a column and four banks' buses, about half of A0's height
+    set channel_height 122.0
+}
 set site CoreSite
 set row_height 3.78
 set site_width 0.48

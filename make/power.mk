@@ -24,7 +24,7 @@ POWER_LAYOUT := $(POWER_DIR)/stage.def
 endif
 
 # Workload of the design file, at its first clock's period
-POWER_DESIGN ?= $(if $(filter g125,$(GRADE)),design_g125.json,design.json)
+POWER_DESIGN ?= $(if $(filter g125,$(GRADE)),design_g125.json,$(DESIGN_FILE))
 POWER_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(POWER_DESIGN)"))["clocks"][0]["period_ns"])' 2>/dev/null)
 POWER_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(POWER_DESIGN)"))["bench"]["files"]))' 2>/dev/null)
 

@@ -27,6 +27,11 @@ released_layouts_g125_eco1 := runs/release-1.3.layouts
 released_layouts_g125_a1 := runs/release-1.3.layouts
 released_layouts_lp := runs/release-1.4.layouts
 
+# Pins that the clocks cross-check shows one by one on the derivative m512, whose banks hold two
+# macros each
+CLOCK_NAMED_PINS_m512 := 'u_bank_0.u_sram_bank.u_sram_lo/B_CLK' 'u_bank_7.u_sram_bank.u_sram_hi/B_CLK' \
+  'u_bank_0.write_row_q[3]*' 'u_steer_out.out_chan_q[1]*' 'spare_0_sdfrbpq_1/CLK' 'u_ring_node.*'
+
 # check_layers walks every wire in the database and needs over 20 GB on the routed block, so the
 # routed layers are read from the DEF instead.
 LAYOUT_CHECKS := floorplan spares scan
@@ -57,7 +62,7 @@ own-checks-$(1): layout-$(1)
 	@flow=$(call config_flow,$(1)); status=0; mkdir -p $$$$flow/logs $$$$flow/reports; \
 	for check in $(LAYOUT_CHECKS); do \
 	  echo "== check_$$$$check on $$$$flow/final.def"; \
-	  OUTLINE=$(call config_outline,$(1)) CHECK_DEF=$$$$flow/final.def openroad -no_splash -exit scripts/check_$$$$check.tcl > $$$$flow/logs/signoff_check_$$$$check.log 2>&1 || status=1; \
+	  OUTLINE=$(call config_outline,$(1)) $(call config_views,$(1)) CHECK_DEF=$$$$flow/final.def openroad -no_splash -exit scripts/check_$$$$check.tcl > $$$$flow/logs/signoff_check_$$$$check.log 2>&1 || status=1; \
 	  grep -v "^\[INFO\|^$$$$" $$$$flow/logs/signoff_check_$$$$check.log | tail -12; \
 	done; \
 	echo "== route layers of $$$$flow/final.def"; \
@@ -71,7 +76,8 @@ own-checks-$(1): layout-$(1)
 	$(MAKE) --no-print-directory scan-sim $(call config_make,$(1)) FLOW_DIR=$(call config_flow,$(1))
 	$(MAKE) --no-print-directory xcheck $(call config_make,$(1)) FLOW_DIR=$(call config_flow,$(1)) XCHECK_NETLIST=$(call config_flow,$(1))/final.v \
 	  DESIGN_FILES="$$$$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(call config_design,$(1)))"
-	$(MAKE) --no-print-directory clocks-crosscheck $(call config_make,$(1)) FLOW_DIR=$(call config_flow,$(1)) CLOCK_DEF=$(call config_flow,$(1))/final.def
+	$(MAKE) --no-print-directory clocks-crosscheck $(call config_make,$(1)) FLOW_DIR=$(call config_flow,$(1)) CLOCK_DEF=$(call config_flow,$(1))/final.def \
+	  $(if $(filter m512,$(call config_memory,$(1))),CLOCK_NAMED_PINS="$(CLOCK_NAMED_PINS_m512)")
 
 # The configuration's layout against the one released
 held-$(1): layout-$(1)

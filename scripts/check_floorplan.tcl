@@ -44,10 +44,14 @@ if {$utilization < $utilization_min || $utilization > $utilization_max} {
         [expr {100 * $utilization_min}] [expr {100 * $utilization_max}] $outline]
 }
 
-# Macros: eight, fixed, inside the core, on the manufacturing grid, apart, facing the channel
-set middle [expr {([$core yMin] + [$core yMax]) / 2}]
-if {[llength $macros] != 8} {
-    fail "[llength $macros] macros, not 8"
+# Macros: the memory's count, fixed, inside the core, on the manufacturing grid, apart, each row
+# facing its channel: rows counted from the north alternate R0 and MX
+if {[llength $macros] != $macro_count} {
+    fail "[llength $macros] macros, not $macro_count"
+}
+set row_tops [lsort -integer -decreasing -unique [lmap inst $macros { [$inst getBBox] yMin }]]
+if {[llength $row_tops] != $macro_rows} {
+    fail "macros stand in [llength $row_tops] rows, not $macro_rows"
 }
 set keepouts {}
 foreach inst $macros {
@@ -62,10 +66,10 @@ foreach inst $macros {
     if {[$box xMin] % 5 || [$box yMin] % 5} {
         fail "$name is off the 5 nm grid"
     }
-    set north [expr {[$box yMin] > $middle}]
-    set want [expr {$north ? "R0" : "MX"}]
+    set row [lsearch -exact $row_tops [$box yMin]]
+    set want [expr {$row % 2 ? "MX" : "R0"}]
     if {[$inst getOrient] ne $want} {
-        fail "$name in the [expr {$north ? "north" : "south"}] row is [$inst getOrient], not $want"
+        fail "$name in row [expr {$row + 1}] from the north is [$inst getOrient], not $want"
     }
     set halo [$inst getHalo]
     if {$halo eq "NULL"} {

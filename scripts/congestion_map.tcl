@@ -63,9 +63,19 @@ foreach macro $macros {
 }
 set channel_y0 0
 set channel_y1 0
+# Rows north to south N1, N2, S1 and S2 where four rows face two channels
+set row_names [dict create]
+if {[dict size $rows] == 4} {
+    foreach y [lsort -real [dict keys $rows]] name {S2 S1 N2 N1} {
+        dict set row_names $y $name
+    }
+}
 dict for {y row} $rows {
     set row [lsort -real -index 1 $row]
     set name [expr {$y > [um [$core yMin]] + [um [$core dy]] / 2 ? "north" : "south"}]
+    if {[dict exists $row_names $y]} {
+        set name [dict get $row_names $y]
+    }
     for {set i 0} {$i < [llength $row] - 1} {incr i} {
         lassign [lindex $row $i] - - ry0 gx0 ry1
         lassign [lindex $row [expr {$i + 1}]] - gx1
@@ -77,12 +87,36 @@ dict for {y row} $rows {
         set channel_y1 [expr {[lindex $row 0 2] - $macro_halo}]
     }
 }
-lappend regions [list "channel west end" [um [$core xMin]] $channel_y0 [expr {[um [$core xMin]] + 150}] $channel_y1]
-lappend regions [list "channel east end" [expr {[um [$core xMax]] - 150}] $channel_y0 [um [$core xMax]] $channel_y1]
-lappend regions [list "channel" [um [$core xMin]] $channel_y0 [um [$core xMax]] $channel_y1]
+if {[dict size $row_names]} {
+    # Each channel between the pin edges of its two rows, and the end columns between the channels
+    set edges [dict create]
+    foreach macro $macros {
+        lassign $macro inst x0 y0 x1 y1
+        dict set edges [dict get $row_names [format %.2f $y0]] [list $y0 $y1]
+    }
+    set south [list [expr {[lindex [dict get $edges S2] 1] + $macro_halo}] [expr {[lindex [dict get $edges S1] 0] - $macro_halo}]]
+    set north [list [expr {[lindex [dict get $edges N2] 1] + $macro_halo}] [expr {[lindex [dict get $edges N1] 0] - $macro_halo}]]
+    foreach {name span} [list "south channel" $south "north channel" $north] {
+        lassign $span cy0 cy1
+        lappend regions [list "$name west end" [um [$core xMin]] $cy0 [expr {[um [$core xMin]] + 150}] $cy1]
+        lappend regions [list "$name east end" [expr {[um [$core xMax]] - 150}] $cy0 [um [$core xMax]] $cy1]
+        lappend regions [list $name [um [$core xMin]] $cy0 [um [$core xMax]] $cy1]
+    }
+    set x_gaps [lsort -real -unique [lmap macro $macros { lindex $macro 1 }]]
+    set west_x [lindex $x_gaps 0]
+    set east_x [tcl::mathfunc::max {*}[lmap macro $macros { lindex $macro 3 }]]
+    foreach {name x0 x1} [list "west end column" [um [$core xMin]] [expr {$west_x - $macro_halo}] \
+            "east end column" [expr {$east_x + $macro_halo}] [um [$core xMax]]] {
+        lappend regions [list $name $x0 [lindex $south 1] $x1 [lindex $north 0]]
+    }
+} else {
+    lappend regions [list "channel west end" [um [$core xMin]] $channel_y0 [expr {[um [$core xMin]] + 150}] $channel_y1]
+    lappend regions [list "channel east end" [expr {[um [$core xMax]] - 150}] $channel_y0 [um [$core xMax]] $channel_y1]
+    lappend regions [list "channel" [um [$core xMin]] $channel_y0 [um [$core xMax]] $channel_y1]
+}
 
 set report [open $env(MAP_REPORT) w]
-puts $report [format "%-18s %-30s %8s %8s %6s" region "box (um)" "max %" "mean %" cells]
+puts $report [format "%-24s %-30s %8s %8s %6s" region "box (um)" "max %" "mean %" cells]
 foreach region $regions {
     lassign $region name rx0 ry0 rx1 ry1
     set values {}
@@ -99,7 +133,7 @@ foreach region $regions {
         exit 1
     }
     set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-    puts $report [format "%-18s %-30s %8.1f %8.1f %6d" $name [format "(%.0f,%.0f)-(%.0f,%.0f)" $rx0 $ry0 $rx1 $ry1] \
+    puts $report [format "%-24s %-30s %8.1f %8.1f %6d" $name [format "(%.0f,%.0f)-(%.0f,%.0f)" $rx0 $ry0 $rx1 $ry1] \
         [tcl::mathfunc::max {*}$values] $mean [llength $values]]
 }
 puts $report "fullest map cells:"

@@ -80,7 +80,7 @@ if {$bare_nets} {
 }
 
 # Collect the cells and pins of each class
-set sram_cells [get_cells u_bank_*.u_sram_bank.u_sram]
+set sram_cells [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
 set read_cells [get_cells -quiet u_bank_*.read_data_q*]
 set write_cells [get_cells -quiet u_bank_*.write_data_q*]
 set sram_inputs [get_pins -of_objects $sram_cells -filter "direction == input"]
@@ -258,6 +258,10 @@ set register_mean [mean $register_times]
 set bank_lines {}
 foreach sram $sram_cells {
     set bank [lindex [split [get_full_name $sram] .] 0]
+    set label $bank
+    if {[regexp {_(lo|hi)$} [get_full_name $sram] -> half]} {
+        append label " $half"
+    }
     lassign [arrival [get_pins [get_full_name $sram]/B_CLK]] clock early late sram_time
     set read_times {}
     foreach cell [get_cells $bank.read_data_q*] {
@@ -271,7 +275,7 @@ foreach sram $sram_cells {
         fail "$bank has no read_data_q clock pins"
     }
     set read_mean [mean $read_times]
-    lappend bank_lines [format "%-9s %8.3f %8.3f %8.3f %10.3f %8.3f" $bank $early $late $sram_time $read_mean \
+    lappend bank_lines [format "%-9s %8.3f %8.3f %8.3f %10.3f %8.3f" $label $early $late $sram_time $read_mean \
         [expr {$read_mean - $sram_time}]]
 }
 
