@@ -95,6 +95,7 @@ include make/eco.mk
 include make/compare.mk
 include make/budget.mk
 include make/power.mk
+include make/sram_power.mk
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a stage is redone on new

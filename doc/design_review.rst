@@ -697,3 +697,20 @@ low where it costs margin only.
      - Not changed: the gap is stated (0.445 mW on A0, 0.396 mW on ``lp``)
        and every lever was confirmed by sign-off's ``power_mw``.
      - runs ``power-estimate-1`` and ``lp-3``
+   * - L9
+     - Sign-off prices an SRAM port's clock arc by the state of its three
+       enables, each state weighed by the product of the enables' duties.
+       The bank wrapper drives both enables of a port from one signal, so a
+       read on 28.4% of the cycles is weighed at 0.081: the eight SRAMs of A0
+       read 7.62 mW where the workload's accesses give 25.77 mW, and A0
+       53.99 mW in place of 35.84 mW.
+     - medium
+     - Not a fault of the design: the limits keep sign-off's ``power_mw``.
+       An own check counts each macro's clock edges by state on sign-off's
+       workload, prices them with the typical Liberty and gives every
+       configuration's power with the counted SRAMs; the item stands in the
+       pending list as a fault of the command. The hand-off's IR drop is run
+       again at the counted power.
+     - ``make sram-power`` and its 18 edited cases, run ``sram-power-1``
+       (all ten configurations, and the IR drop of A0, ``lp``, the compact
+       derivative and the grade at the counted power)

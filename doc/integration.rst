@@ -37,6 +37,30 @@ and signals stay on Metal1 to Metal5. Static drop inside the block is 0.17%
 on VDD and 0.14% on VSS when every stripe is fed (run ``signoff-5``), so
 almost all of the 3% budget is left to the chip's grid.
 
+For the chip's supply and thermal budget, take the SRAMs' power from the
+count of the workload's accesses, not from sign-off's ``power_mw``, which
+prices each SRAM access at about a third of its energy (specification, SRAM
+power by access count). With the counted SRAMs, at the typical corner and
+the specification's workload (sign-off of run ``release-7``, counts of run
+``sram-power-1``):
+
+==============================  ==========  ==========  ==========  ===========
+layout                          SRAMs       the rest    one copy    six copies
+==============================  ==========  ==========  ==========  ===========
+A0, ECO1, A1                    25.77 mW    28.22 mW    53.99 mW    323.9 mW
+                                            to 28.26    to 54.03    to 324.2
+compact derivative and its      25.78 mW    28.70 mW    54.48 mW    326.9 mW
+revisions                                   to 28.74    to 54.52    to 327.1
+``lp``                          25.77 mW    26.06 mW    51.83 mW    311.0 mW
+g125 at 125 MHz, and its        30.14 mW    33.18 mW    63.32 mW    379.9 mW
+revisions                                   to 33.23    to 63.37    to 380.2
+==============================  ==========  ==========  ==========  ===========
+
+At that power, with sign-off's activity on every other pin, the hand-off's
+own IR check reads 0.17% on VDD and 0.14% on VSS for A0, 0.14% and 0.16%
+for ``lp``, 0.15% and 0.14% for the compact derivative and 0.19% and 0.19%
+for the grade, each against 3%.
+
 Clocks, resets and timing
 -------------------------
 
@@ -397,7 +421,9 @@ the SPEF with ``harq_combiner_shift.sdc``. Paths between ``clk_core`` and
 The IR-drop report is the project's own check with every TopMetal1 stripe fed.
 It takes the timer's default switching activity, so it reads higher than the
 sign-off figure in Power, which comes from the workload (0.32% against 0.20%
-on the A0 that was signed off).
+on the A0 that was signed off). ``make ir-drop-counted CONFIG=...`` runs the
+same check with sign-off's activity and each SRAM at its counted power
+(Power above) and writes ``reports/ir_drop_counted.txt`` in the flow folder.
 
 Stand-alone constraints
 -----------------------

@@ -1355,3 +1355,44 @@ RTL, each estimated from the same table:
   ``clk_core`` load its ungated leaves with 0.43 pF (0.066 mW). Spares must
   hang on ungated leaves to serve a later revision, so only a change of that
   plan could stop their clock, 0.80 mW.
+
+SRAM power by access count
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``power_mw`` weighs each state of an SRAM port's enables by the
+product of the enables' duties. The bank wrapper drives both enables of a
+port from one signal, so a read on p of the cycles is priced at about p², and
+the SRAM rows above read about a third of the workload's SRAM power. The
+goals stay on sign-off's ``power_mw``, and the item is open as a fault of the
+command. The SRAMs' own power comes from a count instead: ``make sram-power``
+runs the workload on the routed netlist as sign-off's activity run does, with
+its end time and output beats required to equal sign-off's, counts every
+macro's rising and falling clock edges in each state of ``{MEN, WEN, REN}``,
+and prices each state with the energy of the macro's typical Liberty
+(48.27 pJ a read edge, 58.92 pJ a write edge, no falling-edge energy). Each
+macro's counted power is that, plus the Liberty's leakage (0.638 uW), plus
+the rest of its sign-off row (the other pins and the read-data wires,
+0.04 mW a macro), which keeps sign-off's pricing. The check fails on a
+missing or empty count, an uncounted macro, a state that the Liberty prices
+and the count lacks or the reverse, an energy it cannot read, a workload time
+of zero and a workload other than sign-off's.
+
+A0's banks write on 26.0% to 28.3% of the cycles and read on 27.8% to 29.9%,
+each rate within 0.0001 of sign-off's duty of the port's memory enable, so
+the activity is the same and only the pricing differs. A0 and ``lp`` with
+the counted SRAMs (``power_mw`` of runs ``release-6`` and ``signoff-lp-1``,
+counts of run ``sram-power-1``, mW):
+
+==============================  ========  ========  ==========  ==========
+class                           A0        lp        A0 counted  lp counted
+==============================  ========  ========  ==========  ==========
+SRAMs                           7.623     7.619     25.774      25.770
+every other class               28.217    26.055    28.217      26.055
+total                           35.840    33.674    53.991      51.825
+==============================  ========  ========  ==========  ==========
+
+The other classes are those of the tables above. ``lp`` has A0's SRAM
+accesses, so its saving of 2.166 mW is the same on both totals: 6.0% of
+sign-off's figure and 4.0% of the counted one. The drop on each rail at the
+counted power, with sign-off's activity on every other pin, stays below 0.2%
+(integration notes, power and supply).

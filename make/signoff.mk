@@ -90,7 +90,7 @@ pins-$(1): layout-$(1) layout-a0
 	$(MAKE) --no-print-directory check-pins PINS_DEF=$(call config_flow,$(1))/final.def PINS_REFERENCE=$(call config_flow,a0)/final.def \
 	  PINS_SELFTEST=build/pins_selftest/$(1)
 
-signoff-$(1): signoff-run-$(1) own-checks-$(1) $(if $(call config_stage,$(1)),prove-$(1) compare-$(1)) \
+signoff-$(1): signoff-run-$(1) own-checks-$(1) sram-power-$(1) $(if $(call config_stage,$(1)),prove-$(1) compare-$(1)) \
   $(if $(filter g125 lp,$(call config_grade,$(1)) $(call config_power,$(1))),pins-$(1)) $(if $(released_layouts_$(1)),held-$(1))
 
 .PHONY: signoff-run-$(1) layout-$(1) own-checks-$(1) held-$(1) pins-$(1) signoff-$(1)
@@ -108,6 +108,10 @@ $(foreach config,$(ECO_CONFIGS),$(eval $(call prove_rules,$(config))))
 
 # The margin check of the grade's new paths, seen to fail on its A1
 signoff-g125_a1: eco-margin-selftest
+
+# The SRAM power check on edited copies of A0's inputs, after A0's count
+signoff-a0: sram-power-selftest
+sram-power-selftest: sram-power-a0
 
 # The low-power layout's revisions are built, proved and compared, not signed off
 signoff-lp: lp-eco

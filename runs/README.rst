@@ -649,3 +649,13 @@ Runs
      - 0
      - 55.5%, 83.6%, 55.7%, 55%
      - ``release-7.rst``
+   * - sram-power-1
+     - 08572b0 working tree, release-7's layouts and sign-off runs
+     - SRAM power counted from the workload on all ten; IR drop at that power on A0, lp, compact and g125
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``sram-power-1.rst``
