@@ -5,9 +5,9 @@
 # contents, so that rows read before their first write give values and not X, as in the
 # sign-off's two-state simulation. In four states those X ran through the combine logic and
 # hid 0.12 mW of the routed layout's power (run power-estimate-1).
-$(POWER_DIR)/workload.saif: $(POWER_DIR)/netlist.v $(SCAN_DIR)/cells.v tests/scan/clock_gate_cells.v tb/sram_model.sv $(POWER_BENCH)
+$(POWER_DIR)/workload.saif: $(POWER_DIR)/netlist.v $(SCAN_DIR)/cells.v tests/scan/clock_gate_cells.v $(SRAM_MODEL) $(POWER_BENCH)
 	@echo "== workload on the netlist of $(POWER_STAGE), clk_core $(POWER_PERIOD_NS) ns"
-	poppy sim $(SCAN_DIR)/cells.v tests/scan/clock_gate_cells.v tb/sram_model.sv $(POWER_DIR)/netlist.v $(POWER_BENCH) \
+	poppy sim $(SCAN_DIR)/cells.v tests/scan/clock_gate_cells.v $(SRAM_MODEL) $(POWER_DIR)/netlist.v $(POWER_BENCH) \
 	  --top harq_tb --seed 1 --threads $(THREADS) --two-state=random:1 --two-state-module $(SRAM) \
 	  +test=workload +period_ns=$(POWER_PERIOD_NS) --activity $@.part --activity-scope harq_tb.dut \
 	  > $(POWER_DIR)/workload.log 2>&1; \

@@ -19,7 +19,7 @@ scan-sim: $(SCAN_DIR)/cells.v
 	  > $(SCAN_DIR)/chains.log 2>&1 || { grep -v "^\[" $(SCAN_DIR)/chains.log; exit 1; }
 	@grep "^chain" $(SCAN_DIR)/chains.log
 	@echo "== scan shift of $(SCAN_NETLIST)"
-	poppy sim $(SCAN_DIR)/cells.v tests/scan/clock_gate_cells.v tb/sram_model.sv $(SCAN_NETLIST) tests/scan/harq_scan_tb.sv \
+	poppy sim $(SCAN_DIR)/cells.v tests/scan/clock_gate_cells.v $(SRAM_MODEL) $(SCAN_NETLIST) tests/scan/harq_scan_tb.sv \
 	  --top harq_scan_tb --seed 1 $$(cat $(SCAN_DIR)/chains.args) > $(SCAN_DIR)/sim.log 2>&1; \
 	  status=$$?; grep "FAIL\|passed\|SCAN" $(SCAN_DIR)/sim.log | tail -12; \
 	  test $$status -eq 0 && grep -q "SCAN PASS" $(SCAN_DIR)/sim.log

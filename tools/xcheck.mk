@@ -2,7 +2,7 @@
 
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 XCHECK_NETLIST ?= $(FLOW_DIR)/8_place.v
-XCHECK_SOURCES := tb/sram_model.sv tests/xcheck/harq_xcheck_tb.sv
+XCHECK_SOURCES := $(SRAM_MODEL) tests/xcheck/harq_xcheck_tb.sv
 
 # Run the check on the RTL and on the latest netlist; poppy exits 1 on $$error
 xcheck:
