@@ -10,8 +10,9 @@ combine pipeline added its own findings (M rows), the closure of revision A0
 found more (P rows), and so did the verification of revision A1 (E rows),
 the compact derivative (D rows), a reading of release 1.1 and the plan of
 the 125 MHz speed grade (G rows), and the second stepping of both derivatives
-(S rows). This table keeps the result, with the test or
-run that covers each row.
+(S rows), the low-power layout (L rows) and the derivative with 512-word SRAMs
+(B rows). This table keeps the result, with the test or run that covers each
+row.
 
 Severity is high where the decoder would get wrong values with no error, medium
 where the fault needs an unusual sequence or only weakens a later revision, and
@@ -714,3 +715,77 @@ low where it costs margin only.
      - ``make sram-power`` and its 18 edited cases, run ``sram-power-1``
        (all ten configurations, and the IR drop of A0, ``lp``, the compact
        derivative and the grade at the counted power)
+   * - B1
+     - A goal on sign-off's ``power_mw`` of the derivative with 512-word
+       SRAMs would mostly measure the pricing of each half's enables, which
+       sign-off weighs by the product of their duties (L9): each half's
+       enables run at about half of A0's probability.
+     - medium
+     - The SRAMs are judged by the count of the workload's accesses (at most
+       19.5 mW) and the rest by ``power_mw - macro_power_mw`` (at most
+       28.0 mW); ``power_mw`` is recorded without a goal.
+     - ``make sram-power CONFIG=m512``, sign-off's goal
+       ``power_without_macros_mw``, run ``signoff-m512-1``
+   * - B2
+     - A second channel as tall as A0's would double the channel rows and
+       with them the spare clusters and their power.
+     - low
+     - Each channel is only as high as one bank a column needs: 26 rows
+       (98.28 um) at 74.2% of the rows after placement. The spare count,
+       share and power are derived (specification, Derivative m512).
+     - runs ``m512-1`` (31 rows tried: 204 sites, 0.18 mW more)
+   * - B3
+     - A0's floorplan and SRAM branch assume eight macros named by bank: a
+       second macro of a bank would be placed on the first and its clock
+       pins left off the branch.
+     - medium
+     - The floorplan places sixteen macros by a query on bank and half, the
+       branch gives each bank one trunk and one buffer between its halves
+       for four clock pins, and the floorplan check, path classes and
+       congestion map take the memory's macro and row counts.
+     - floorplan check of ``m512`` (16 macros, four rows alternating R0 and
+       MX), tree stage (32 SRAM pins on 8 trunks), run ``m512-1``
+   * - B4
+     - A metal-only revision of the derivative written from A0's design file
+       would name A0's wrapper and prove the revision against the wrong RTL.
+     - medium
+     - The revisions' patched design files are to be written from
+       ``design_m512.json`` and checked to name its wrapper (not yet built:
+       they follow the derivative's release).
+     - open
+   * - B5
+     - The far half's read data crosses the channel: with the multiplexer at
+       one half, the other half's output or the multiplexer's output runs
+       about 120 um of wire to the read register.
+     - low
+     - Budgeted on the read path: access 6.85 ns, the multiplexer into 97 fF
+       of wire 1.37 ns, +1.88 ns of slack at the slow corner on the worst
+       bank.
+     - path classes of run ``m512-1``
+   * - B6
+     - With A0's 40 um gaps between the macro columns, the nets between the
+       two channels' banks (395 of them between N2 and S1) missed about
+       6,000 tracks of vertical capacity in global routing, since the SRAMs
+       block Metal1 to Metal4.
+     - medium
+     - The derivative's gaps are 80 um; global routing then ends with 3
+       tracks over.
+     - run ``m512-1``
+   * - B7
+     - The tree builder put clock gates of banks in both channels under one
+       leaf, up to 600 um away, and their clock pins reached 140 to 250 ps
+       at the typical corner, over the tree stage's 130 ps.
+     - low
+     - The derivative's tree bounds a sink cluster to 150 um and puts a
+       buffer at least every 500 um (114.5 ps at most at the typical corner,
+       at the cost of a deeper tree).
+     - tree stage of ``m512``, run ``m512-1``
+   * - B8
+     - A make of the derivative with another thread count rewrote the stage
+       stamps and began a new layout in the folder that a sign-off run was
+       reading, since the stamps hold the thread count.
+     - low
+     - Not changed in the flow: the netlist and stages came out equal at
+       three and eight threads, and the runs of the derivative pin eight
+       threads. Start no make of a configuration while its sign-off runs.
+     - run ``m512-1``

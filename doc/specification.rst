@@ -1396,3 +1396,210 @@ accesses, so its saving of 2.166 mW is the same on both totals: 6.0% of
 sign-off's figure and 4.0% of the counted one. The drop on each rail at the
 counted power, with sign-off's activity on every other pin, stays below 0.2%
 (integration notes, power and supply).
+
+Derivative m512
+---------------
+
+The derivative ``harq_combiner_m512`` is the frozen A0 design with the bank
+wrapper replaced: each bank is built from two ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+macros (685.49 x 219.77 um), and only the half that holds the row is
+enabled. The function, register map, ports, port budgets and the latency of
+eight cycles do not change, and every target of A0 holds but the outline and
+the macros. It is laid out with ``lp``'s power settings (``MEMORY=m512``,
+built in ``build/m512``). At the typical corner a 512-word macro takes
+36.01 pJ a read and 42.32 pJ a write against 48.27 and 58.92 pJ, and at the
+slow corner it reads in 6.58 ns against 7.41 ns.
+
+Bank wrapper
+~~~~~~~~~~~~
+
+``rtl/m512/harq_sram_bank.sv`` keeps A0's module name, ports and behaviour.
+``u_sram_lo`` holds rows 0 to 511 and ``u_sram_hi`` rows 512 to 1023, each at
+``row[8:0]``. Each half's enables are the wrapper's enable and the half's
+value of row bit 9, driven as A0's wrapper drives its macro: memory enable
+and write enable from one signal on port A, memory enable and read enable
+from one signal on port B, whole-word writes, BIST inputs held off and
+``A_DLY`` and ``B_DLY`` tied to 1. The read data comes from the half that was
+read, through a two-way multiplexer whose select is row bit 9 registered at
+the read edge. The select register loads only on a read, because each macro
+holds its output until its next read and the bank may use the word after
+idle cycles. It has no reset (the wrapper has none) and stands in a scan
+chain like every other flop, one per bank. The derivative's design file
+``design_m512.json`` is A0's with this wrapper and macro, and
+``tb/m512/sram_model.sv`` models the 512-word macro from its datasheet and
+stops a run on a read and a write of one address at one edge, as A0's
+model does.
+
+The locked testbench runs unchanged on the derivative. Its directed
+forwarding cases use low rows only, so the wrapper has a testbench of its own
+(``tb/m512/harq_sram_bank_tb.sv``, ``make test-m512-bank``, in CI) with a
+1,024-word reference: rows 511 and 512, 0 and 1023, a read of one half while
+the other is written at the same row offset, 1, 2 and 5 idle cycles between a
+read and the use of its data, alternating halves, and the conflict stop in
+each half. It fails on a wrapper whose select takes the unregistered row bit,
+one whose select loads on every edge, one with the halves' write enables
+swapped and one that reads both halves (``make m512-bank-selftest``).
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+Synthesis of the derivative gives 25,124 cells (``lp``: 24,513), 4,591 of
+them registers: the wrapper adds eight select registers and 256 multiplexer
+bits. Sign-off's size check counts 23,625 cells against the plan of about
+24,800. The outline follows from 53% starting utilization, as A0's did:
+
+==============================  =================================================
+item                            derivation
+==============================  =================================================
+SRAMs                           16 x 685.49 x 219.77 um = 2.410 mm²
+core area                       (0.420 mm² cells + 0.020 mm² spares + 2.410 mm²
+                                SRAMs) / 0.53 = 5.38 mm²
+core                            3279.36 x 1640.52 um at 2:1, on the row and
+                                site grid
+die                             core + 10.08 um west and east + 11.34 um south
+                                and north = 3299.52 x 1663.20 um,
+                                5,487,762 um² (at most 5,600,000)
+macro rows                      4 x 685.49 + 3 gaps of 80 um = 2,982 um wide
+end columns                     (3279.36 - 2982) / 2 = 148.3 um at each end, of
+                                which 123.4 um beside the macros hold rows
+macro block height              4 x 219.77 + 2 channels of 120.96 um + 20 um
+                                between N2 and S1 = 1,141 um
+bands without rows              (1640.52 - 1141) / 2 = 249.5 um, north and south
+rows                            98.28 um in each channel across the core, and
+                                483.84 um between the channels in each end
+                                column: 0.644 + 0.119 = 0.764 mm²
+==============================  =================================================
+
+Floorplan
+~~~~~~~~~
+
+The sixteen macros stand in four rows of four, north to south N1 (R0, pins
+facing south), N2 (MX, pins facing north), S1 (R0) and S2 (MX). N1 and N2 face
+each other across the north channel, S1 and S2 across the south channel, and
+N2 and S1 stand back to back. Bank b holds its halves in column b mod 4 of one
+channel, banks 0 to 3 in the north channel and 4 to 7 in the south, its low
+half in the upper row and its high half in the lower one, and its logic lies
+in the channel between the two pin edges. The floorplan places each macro by
+a query on its bank and half. The input stage, channel table and ring node
+lie in the west end column between the channels and feed both, and the output
+stage gathers from both in the east end column.
+
+Each channel holds one bank a column where A0's holds two, and carries four
+banks' buses, so it is half as high as A0's: 26 rows of 98.28 um, 120.96 um
+between the pin edges. At placement its cells fill 74.2% of the rows (A0
+69.7%). A channel of 31 rows (117.18 um) was tried and kept the timing but
+took 204 spare sites and 0.18 mW more (run ``m512-1``).
+
+Between the channels the only vertical routes are the gaps between the macro
+columns and the end columns, since the SRAMs block Metal1 to Metal4. With
+A0's 40 um gaps, global routing missed about 6,000 tracks in the three gaps
+between N2 and S1, where 395 nets of the steering, position, tag and output
+units pass between the two channels' banks; with 80 um gaps it ends with 3
+tracks over (run ``m512-1``). The congestion map of the global routes gives
+each region's demand (``make MEMORY=m512 congestion-map``).
+
+Pins
+~~~~
+
+The pins keep A0's edges, order and spacing: the derivative's pin table
+(``reports/pins.csv`` of its floorplan) is A0's, with the LLR pins on the
+west edge and the output pins on the east edge moved to the middle between
+the channels, where the input and output stages lie, the ring pins on the
+north edge above the west end column, and the clocks, resets and scan pins on
+the south edge moved with their corridor (an end column or the gap between
+two columns).
+
+Spare cells
+~~~~~~~~~~~
+
+The spares are A0's kinds, each within 60 um of every row point. The lattice
+takes two staggered lines along each channel's 98.28 um strip (76 sites a
+channel) and one column down each end column's 483.84 um strip (16 sites
+each), 184 sites with two more to fill gaps: 186 gate clusters, and 31 flops
+on ``clk_ring`` in the ring node's rows, 217 spare flops in all. They take
+3.76% of the routed cell area against the goal of about 2% (A0 3.06%; 4.44%
+of the cells at the spare stage), since two channels of half the height need
+as many lines as one of full height, and the end columns add their own. The spare flops draw
+0.915 mW on their ungated leaves (``lp`` 0.721 mW for 166).
+
+Clocking
+~~~~~~~~
+
+The 32 SRAM clock pins hang on a branch of their own from the clock port, as
+in ``lp``: a buffer beside the tree's root cell drives eight trunk buffers,
+one a bank, and each trunk drives one buffer in the channel between the
+bank's halves, amid its four clock pins. The lead floors are ``lp``'s: a mean
+of 0.5 ns and 0.42 ns at each pin at the slow corner. The 512-word macro needs
+up to 0.95 ns of hold on its inputs at the slow corner and reads in 6.58 ns,
+so the lead relieves hold and costs the address paths, which have over 2 ns
+to spare. Before the tree was built the branch was expected at 0.3 ns, each
+trunk 0.2 ns and each leaf 0.35 ns, so the SRAM pins at about 0.85 ns against
+the registers' 1.7 to 2.3 ns: a lead of 0.9 to 1.4 ns. The tree stage
+measured 1.24 to 1.57 ns at the slow corner (mean 1.41 ns) and the hold into
+the SRAMs +0.608 ns at slow and +0.188 ns at fast (run ``m512-1``). On the
+routed layout the clocks report gives a mean lead of 1.511 ns at slow and
+0.650 ns at fast (SRAM pins at 0.647 to 0.856 ns and 0.284 to 0.422 ns), and
+the timer agrees within 0.03 ns.
+
+The tree builder groups the clock gates of banks in both channels under one
+leaf, up to 600 um away, and these gates' clock pins reached 140 to 250 ps at
+the typical corner, over the tree stage's 130 ps. The derivative's tree
+therefore bounds a sink cluster to 150 um and puts a buffer at least every
+500 um, which keeps every clock pin within 114.5 ps at the typical corner
+and costs depth: 20 levels and a mean latency of 2.27 ns at the slow corner.
+
+The read path
+~~~~~~~~~~~~~
+
+The multiplexer stands at the read half's pins, and its output crosses the
+channel to the bank's read register. At the slow corner, on the worst bank
+(3, high half) with sign-off's extraction: the SRAM pin at 0.867 ns, access
+6.85 ns with 21 fF on the read-data pin (the macro's limit is 64 fF), the
+multiplexer 1.37 ns into 97 fF of wire across the channel, arriving at
+9.09 ns against a read register clocked at 11.63 ns, +1.88 ns of slack
+(path classes of run ``m512-1``).
+
+Power
+~~~~~
+
+The derivative must draw at most 28.0 mW without its SRAMs by sign-off
+(``power_mw - macro_power_mw``), 1.94 mW above ``lp``'s 26.06 mW, and at most
+19.5 mW for its SRAMs counted from the workload's accesses. Sign-off's
+``power_mw`` itself is recorded without a goal, because each half's enables
+run at about half of A0's probability, so that more than half of its drop in
+the SRAM rows is pricing, not power (SRAM power by access count).
+
+No class was predicted in writing before the first layout. The spare flops
+were estimated from its floorplan (217 flops at ``lp``'s 4.34 uW each), and
+the other classes are measured against ``lp`` by sign-off (run ``m512-1``,
+mW):
+
+===========================  ==============================================  =========  =========
+class                        reason                                          estimated  measured
+===========================  ==============================================  =========  =========
+spare flops                  217 against 166                                 +0.221     +0.194
+SRAM clock buffers           32 clock pins on 8 trunks and 8 leaf buffers    -          +0.078
+clock tree                   the same sinks over two channels and a larger   -          +0.735
+                             die
+repair buffers               the steering buses reach banks in both          -          +1.212
+                             channels
+logic and registers          the wrapper's multiplexers and selects          -          +0.403
+other classes                                                                -          -0.016
+without the SRAMs                                                            -          +2.606
+===========================  ==============================================  =========  =========
+
+The derivative draws 28.661 mW without its SRAMs, 0.661 mW over the goal,
+which stays open. The tree and the repair buffers, which carry the long
+buses between the west end and the banks of both channels and across the
+gaps between them, take 1.95 mW above ``lp`` of the 2.61. Four
+further layouts were measured, each from a cause read in the one before, and
+none came closer (run ``m512-power``): a tree without the 500 um buffer
+spacing, with each far clock gate on a buffer of its own (29.200 mW: the
+gate buffers and the hold cells that the new skew needed cost more than the
+0.15 mW that the tree saved); the output stage's registers held to the east
+end column beside their pins (29.382 mW: the output buffers saved 0.11 mW and
+the rebuffering of the longer bank paths cost 0.34 mW); channels of 31 rows
+(28.842 mW); and the buffer spacing without the cluster bound (29.466 mW). A
+placement density of 0.8, a leaf slew aim of 220 ps and a spacing of 650 um
+left clock-gate pins at 144, 155 and 169 ps at the typical corner, over the
+tree stage's bar, and were not routed.

@@ -173,20 +173,29 @@ dict for {clock kinds} $means {
 }
 
 # Each bank's SRAM clock against its read-data registers
+# A bank holds one SRAM, or two halves (u_sram_lo and u_sram_hi), each reported on its own.
 for {set bank 0} {$bank < 8} {incr bank} {
-    set sram_pin u_bank_$bank.u_sram_bank.u_sram/B_CLK
+    set sram_pins [lsort [lmap name [dict keys $pin_times] {
+        expr {[regexp "^u_bank_$bank\\.u_sram_bank\\.u_sram(_lo|_hi)?/B_CLK\$" $name] ? $name : [continue]}
+    }]]
     set reads {}
     dict for {name time} $pin_times {
         if {[string match "u_bank_$bank.read_data_q\\\[*/CLK" $name]} {
             lappend reads $time
         }
     }
-    if {![dict exists $pin_times $sram_pin] || [llength $reads] != 32} {
-        puts "FAIL: bank $bank has no clocked $sram_pin or not 32 clocked read-data registers ([llength $reads])"
+    if {![llength $sram_pins] || [llength $reads] != 32} {
+        puts "FAIL: bank $bank has no clocked SRAM clock pin u_bank_$bank.u_sram_bank.u_sram*/B_CLK or not 32 clocked read-data registers ([llength $reads])"
         exit 1
     }
-    set sram_time [dict get $pin_times $sram_pin]
     set read_mean [expr {[tcl::mathop::+ {*}$reads] / 32.0}]
-    puts [format "bank %d at %s: SRAM clock %.3f ns, read-data registers %.3f to %.3f ns, %.3f ns after the SRAM" \
-        $bank $corner $sram_time [tcl::mathfunc::min {*}$reads] [tcl::mathfunc::max {*}$reads] [expr {$read_mean - $sram_time}]]
+    foreach sram_pin $sram_pins {
+        set sram_time [dict get $pin_times $sram_pin]
+        set label $bank
+        if {[regexp {_(lo|hi)/B_CLK$} $sram_pin -> half]} {
+            append label " $half"
+        }
+        puts [format "bank %s at %s: SRAM clock %.3f ns, read-data registers %.3f to %.3f ns, %.3f ns after the SRAM" \
+            $label $corner $sram_time [tcl::mathfunc::min {*}$reads] [tcl::mathfunc::max {*}$reads] [expr {$read_mean - $sram_time}]]
+    }
 }
