@@ -749,10 +749,12 @@ low where it costs margin only.
      - A metal-only revision of the derivative written from A0's design file
        would name A0's wrapper and prove the revision against the wrong RTL.
      - medium
-     - The revisions' patched design files are to be written from
-       ``design_m512.json`` and checked to name its wrapper (not yet built:
-       they follow the derivative's release).
-     - open
+     - The revisions' patched design files are written from
+       ``design_m512.json``, and every revision's sources stage fails unless
+       its design file names its base's wrapper and macro alone
+       (``scripts/check_revision_design.py``).
+     - ``make m512-eco`` and its self-test on seven edited design files, run
+       ``m512-eco-1``
    * - B5
      - The far half's read data crosses the channel: with the multiplexer at
        one half, the other half's output or the multiplexer's output runs

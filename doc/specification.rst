@@ -1602,4 +1602,5 @@ the rebuffering of the longer bank paths cost 0.34 mW); channels of 31 rows
 (28.842 mW); and the buffer spacing without the cluster bound (29.466 mW). A
 placement density of 0.8, a leaf slew aim of 220 ps and a spacing of 650 um
 left clock-gate pins at 144, 155 and 169 ps at the typical corner, over the
-tree stage's bar, and were not routed.
+tree stage's bar, and were not routed; nor was a tree without the spacing
+held to sign-off's own 150 ps, which left 246.5 ps.

@@ -1,9 +1,9 @@
 # Layer comparison of the revisions' GDS, and the spare-cell maps
 
 # A metal-only revision may change Metal1 to Metal5 and Via1 to Via4 and nothing else. Each
-# comparison holds a revision's GDS against its own base's (A0's, the compact derivative's or the
-# speed grade's) and leaves its report in the base's compare folder, as layers_STAGE.txt. It waits
-# for the revision's layout and reads no other base's files.
+# comparison holds a revision's GDS against its own base's (A0's or a derivative's) and leaves its
+# report in the base's compare folder, as layers_STAGE.txt. It waits for the revision's layout and
+# reads no other base's files.
 COMPARE_DIR ?= $(BUILD_ROOT)/compare
 COMPARE_GDS_a0 ?= $(FLOW_DIR)/final.gds
 LAYER_PROPS := $(PLATFORM)/sg13g2.lyp
@@ -64,6 +64,9 @@ SPARE_NAME_g125_a1 := g125 A1
 SPARE_NAME_lp := lp
 SPARE_NAME_lp_eco1 := lp ECO1
 SPARE_NAME_lp_a1 := lp A1
+SPARE_NAME_m512 := m512
+SPARE_NAME_m512_eco1 := m512 ECO1
+SPARE_NAME_m512_a1 := m512 A1
 SPARE_LOGS := $(COMPARE_DIR)/logs
 
 # Run the map script: $(1) DEF, $(2) revision name, $(3) document, $(4) table, $(5) picture, $(6) log

@@ -2,12 +2,12 @@
 
 # Five bases, four of them with their metal-only revisions ECO1 (change 1) and A1 (changes 1
 # and 2): A0 itself, the compact derivative (OUTLINE=compact), the speed grade g125 (GRADE=g125),
-# the low-power layout lp (POWER=lp) and the derivative m512 (MEMORY=m512), whose revisions follow
-# its release. A revision builds under its base's folder, and its patched sources lie there too.
-# The low-power layout's revisions are built and proved, not signed off.
+# the low-power layout lp (POWER=lp) and the derivative m512 (MEMORY=m512). A revision builds under
+# its base's folder, and its patched sources lie there too. The revisions of lp and m512 are built,
+# proved and compared, not signed off.
 CONFIG_BASES := a0 compact g125 lp m512
-CONFIGS := a0 eco1 a1 compact compact_eco1 compact_a1 g125 g125_eco1 g125_a1 lp lp_eco1 lp_a1 m512
-UNSIGNED_CONFIGS := lp_eco1 lp_a1
+CONFIGS := a0 eco1 a1 compact compact_eco1 compact_a1 g125 g125_eco1 g125_a1 lp lp_eco1 lp_a1 m512 m512_eco1 m512_a1
+UNSIGNED_CONFIGS := lp_eco1 lp_a1 m512_eco1 m512_a1
 ECO_CONFIGS := $(filter-out $(CONFIG_BASES),$(CONFIGS))
 
 config_root_a0 := build

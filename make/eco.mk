@@ -1,11 +1,11 @@
 # Metal-only revisions ECO1 and A1
 
 # ECO1 is change 1 on the routed database of its base, and A1 is change 2 on the ECO1 database.
-# Both build under the folder of the base that OUTLINE and GRADE select: build/eco1 and build/a1
-# for A0's, build/compact/eco1 and build/compact/a1 for the compact derivative's, build/g125/eco1
-# and build/g125/a1 for the speed grade's. Each revision is synthesized from its own patched
-# sources with the A0 synthesis script and its base's constraints, which gives the reference of its
-# equivalence check. The base database is taken as it stands and never rebuilt from here.
+# Both build under the folder of the base that OUTLINE, GRADE, POWER and MEMORY select: build/eco1
+# and build/a1 for A0's, build/compact/eco1 and build/compact/a1 for the compact derivative's,
+# build/m512/eco1 and build/m512/a1 for the derivative m512's, and so on. Each revision is
+# synthesized from its own patched sources with the A0 synthesis script and its base's
+# constraints, which gives the reference of its equivalence check. The base database is taken as it stands and never rebuilt from here.
 A0_DIR ?= $(BUILD_ROOT)/flow
 ECO_REVISIONS := eco1 a1
 eco_flow = $(BUILD_ROOT)/$(1)/flow
@@ -74,9 +74,12 @@ include tools/eco_equiv.mk
 
 # The ECO stages of a derivative with both equivalence proofs and the layer comparisons against
 # the derivative's own GDS
-compact-eco g125-eco lp-eco: %-eco: prove-%_eco1 prove-%_a1 compare-%_eco1 compare-%_a1
+compact-eco g125-eco lp-eco m512-eco: %-eco: prove-%_eco1 prove-%_a1 compare-%_eco1 compare-%_a1
 
-.PHONY: compact-eco g125-eco lp-eco
+# The m512 revisions' design files name the derivative's wrapper
+m512-eco: revision-design-selftest
+
+.PHONY: compact-eco g125-eco lp-eco m512-eco
 
 # The grade's setup margin on new paths must stop a stage that misses it: the grade's A1 timed at
 # the slow corner with a margin of 1.0 ns, over its worst new path, must fail and name that path.

@@ -36,7 +36,9 @@ CLOCK_NAMED_PINS_m512 := 'u_bank_0.u_sram_bank.u_sram_lo/B_CLK' 'u_bank_7.u_sram
 # routed layers are read from the DEF instead.
 LAYOUT_CHECKS := floorplan spares scan
 
-# A revision's layout starts from the configuration before it, once that has held its hashes
+# A revision's layout starts from the configuration before it, once that has held its hashes.
+# m512 has no released layout yet, so its ECO1 starts from layout-m512 until released_layouts_m512
+# names one.
 layout_start = $(if $(released_layouts_$(1)),held-$(1),layout-$(1))
 
 define signoff_rules
@@ -113,8 +115,9 @@ signoff-g125_a1: eco-margin-selftest
 signoff-a0: sram-power-selftest
 sram-power-selftest: sram-power-a0
 
-# The low-power layout's revisions are built, proved and compared, not signed off
+# The revisions of lp and m512 are built, proved and compared, not signed off
 signoff-lp: lp-eco
+signoff-m512: m512-eco
 
 signoff: $(addprefix signoff-,$(SIGNOFF_REVISIONS))
 	@echo "SIGNED OFF: $(SIGNOFF_REVISIONS)"

@@ -659,3 +659,43 @@ Runs
      - -
      - -
      - ``sram-power-1.rst``
+   * - m512-1
+     - f1c0bb0
+     - m512 floorplan trials to the kept layout (80 um gaps, a bounded tree), routed
+     - +0.784 (flow); +0.79 at GR
+     - 0
+     - +0.084 (fast)
+     - 3
+     - 0 (router)
+     - 55.3%
+     - ``m512-1.rst``
+   * - m512-power
+     - f1c0bb0 working tree, a settings file a run
+     - eight layouts against the power goal without the SRAMs; none below 28.661 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``m512-power.rst``
+   * - signoff-m512-1
+     - f1c0bb0
+     - whole sign-off of m512: every check but the power goal (28.661 mW against 28.0); SRAMs counted 19.204 mW
+     - +0.156
+     - 0
+     - +0.076
+     - -
+     - 0
+     - 55.3%
+     - ``signoff-m512-1.rst``
+   * - m512-eco-1
+     - 1d91465 working tree on m512-1
+     - ECO1 and A1 on m512, proofs, layer comparisons; the design file check refused 7 edited files
+     - +0.243 (A1, stage's timing); new paths +1.73 and more
+     - 0
+     - +0.065 (fast)
+     - -
+     - 0 (router)
+     - 55%
+     - ``m512-eco-1.rst``

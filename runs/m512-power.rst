@@ -53,11 +53,13 @@ e2          placement density 0.8                                -              
                                                                                    144.0 ps
 e4          spacing 650 um                                       -                 tree stage:
                                                                                    168.9 ps
+e6          no spacing, the 150 um cluster bound, and the tree   -                 tree stage:
+            stage held to sign-off's 150 ps in place of 130                        246.5 ps
 ==========  ===================================================  ================  ==============
 
 (p2 and p3 were laid out in ``build/m512/flow`` before the kept layout was laid out again there;
 the others in their own folders. The tree stage fails above 130 ps of clock-pin slew at the
-typical corner, except e1's own 140 ps.)
+typical corner, except e1's own 140 ps and e6's 150 ps.)
 
 None comes closer than the kept layout. What limits it: the long buses between the west end and
 the banks of both channels (slew and output buffers, 1.10 mW over ``lp``) and the tree that
