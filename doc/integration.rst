@@ -54,12 +54,17 @@ revisions                                   to 28.74    to 54.52    to 327.1
 ``lp``                          25.77 mW    26.06 mW    51.83 mW    311.0 mW
 g125 at 125 MHz, and its        30.14 mW    33.18 mW    63.32 mW    379.9 mW
 revisions                                   to 33.23    to 63.37    to 380.2
+derivative m512                 19.20 mW    28.66 mW    47.87 mW    287.2 mW
 ==============================  ==========  ==========  ==========  ===========
+
+The row of the derivative m512 comes from its own sign-off (run
+``signoff-m512-1``) and count of the layout of run ``m512-1`` (see its
+section below).
 
 At that power, with sign-off's activity on every other pin, the hand-off's
 own IR check reads 0.17% on VDD and 0.14% on VSS for A0, 0.14% and 0.16%
-for ``lp``, 0.15% and 0.14% for the compact derivative and 0.19% and 0.19%
-for the grade, each against 3%.
+for ``lp``, 0.15% and 0.14% for the compact derivative, 0.19% and 0.19%
+for the grade and 0.18% and 0.17% for the derivative m512, each against 3%.
 
 Clocks, resets and timing
 -------------------------
@@ -314,12 +319,113 @@ takes 2 spares and reroutes 6 nets, A1 takes 51 spares more and reroutes
 121 nets, and the worst new path of A1 keeps +2.062 ns at the slow corner
 (run ``lp-eco-1``). They are not signed off, and have no views.
 
+Derivative m512
+---------------
+
+``harq_combiner_m512`` is the A0 design with each bank built from two
+``RM_IHPSG13_2P_512x32_c2_bm_bist`` SRAMs in place of one 1024x32, of which
+only the half that holds the row is enabled (specification, Derivative
+m512). It is laid out with ``lp``'s power settings on an outline of its own,
+for the chip's next full-mask stepping. Counted from the workload's accesses,
+its SRAMs draw 19.20 mW in place of A0's 25.77 mW.
+
+The derivative is not signed off yet. Its sign-off passes every check but
+the goal on the power without the SRAMs, 28.661 mW against at most
+28.0 mW, which stays open. Its views are complete and checked, so you can
+floorplan and time the chip with them, but the layout may still change.
+
+What stays the same:
+
+- Function, the register map, the port names and directions, the port
+  budgets and the constant latency of eight cycles.
+- Reset and scan rules: eight chains of the same ports, seven of 664 to 666
+  flops on ``clk_core`` and one of 154 on ``clk_ring``, shifted at 25 MHz.
+- Pin edges, layers, order and spacing (A0's pin table): ``llr_*`` on the
+  west edge, ``out_*`` on the east edge, the ring pins on the north edge
+  above the west end and the clocks, resets and scan pins on the south edge.
+- The TopMetal1 supply stripes ``VDD`` and ``VSS`` running north to south,
+  nothing on TopMetal2, every layer up to TopMetal1 blocked over the die.
+
+What differs:
+
+==================  =================================  =================================
+item                A0                                 derivative m512
+==================  =================================  =================================
+outline             3129.60 x 1576.26 um               3299.52 x 1663.20 um
+                    (4.93 mm²)                         (5.49 mm²)
+SRAMs               eight 1024x32 in two rows          sixteen 512x32 in four rows
+``llr_*`` pins      west edge, y 701.8 to 839.2 um     west edge, y 745.5 to 882.8 um
+``out_*`` pins      east edge, y 680.0 to 882.0 um     east edge, y 723.7 to 925.7 um
+``ring_*`` pins     north edge, x 28.3 to 123.4 um     north edge, x 53.3 to 148.3 um
+south pins          x 20.6 to 3052.8 um                x 45.6 to 3197.8 um, same order
+TopMetal1 stripes   83, 1554.0 um long                 88, 1641.0 um long
+cell name           ``harq_combiner``                  ``harq_combiner_m512``
+==================  =================================  =================================
+
+The ring pins and the south pins of the west end move 25 um east with the
+wider end column. The west and east pins lie 43.7 um higher than A0's,
+level with the middle of the outline between the two channels, where the
+input and output stages are. The other south pins move with the columns of
+macros, whose gaps are 80 um wide. Take every pin from the derivative's LEF,
+never from A0's.
+
+Clock insertion delay is longer, because one tree reaches the banks of both
+channels on the larger die. From the block's clock pins to the registers'
+mean (clocks report of the hand-off, ns, with the registers' skew):
+
+==============  ======  ===================  ===================
+clock           corner  ``lp``               derivative m512
+==============  ======  ===================  ===================
+``clk_core``    slow    1.730 (skew 0.195)   2.263 (skew 0.317)
+``clk_core``    fast    0.778 (skew 0.108)   1.002 (skew 0.155)
+``clk_ring``    slow    0.771 (skew 0.035)   0.755 (skew 0.160)
+``clk_ring``    fast    0.342 (skew 0.015)   0.337 (skew 0.076)
+==============  ======  ===================  ===================
+
+The 32 SRAM clock pins hang on a branch of their own from the clock pin, one
+trunk a bank, 1.511 ns ahead of the registers' mean at the slow corner and
+0.650 ns at the fast one. Port budgets still count from the registers' mean,
+so plan the chip's clock delivery to this block with the insertion delay of
+this table, not ``lp``'s. Use the derivative's own Liberty views: worst setup is +0.156 ns
+and worst hold +0.076 ns at sign-off (``lp``: +1.268 and +0.100 ns).
+
+Power by class at the typical corner with the specification's workload
+(sign-off run ``signoff-m512-1`` of the layout of run ``m512-1``, SRAMs
+counted from the workload's accesses, mW):
+
+==========================  ======  ======
+class                       lp      m512
+==========================  ======  ======
+functional flops            13.913  13.996
+clock tree                  4.194   5.006
+clock gates                 0.327   0.322
+logic                       4.725   5.045
+repair and port buffers     2.048   3.260
+hold cells                  0.127   0.116
+spare flops                 0.721   0.915
+without the SRAMs           26.055  28.661
+SRAMs, counted              25.77   19.20
+total                       51.83   47.87
+==========================  ======  ======
+
+Sign-off's own SRAM rows read 7.619 mW for ``lp`` and 3.407 mW for m512.
+Sign-off prices an access by the product of the enables' duties, about the
+square of the access rate, so a half that is enabled about half as often
+reads about a quarter (specification, SRAM power by access count). Budget
+the chip's supply with the counted figure. The clock tree grows by 0.81 mW and the repair buffers by 1.21 mW,
+since the steering and output buses reach banks in both channels, and the
+spare flops by 0.19 mW, since two channels and the end columns carry 217 of
+them against 166.
+
+The derivative's ECO1 and A1 are built from spares and proved (run
+``m512-eco-1``), and have no views yet.
+
 Views
 -----
 
 Each configuration is handed off from its own routed database into a folder
 of its own. ``make handoff-CONFIG`` writes and checks one, and ``make
-handoff`` does all ten:
+handoff`` does all eleven:
 
 ==============  ==============================  ===============================  ==========================
 configuration   routed database                 views                            cell name
@@ -334,6 +440,7 @@ compact A1      ``build/compact/a1/flow``       ``build/handoff/compact_a1``    
 g125            ``build/g125/flow``             ``build/handoff/g125``           ``harq_combiner_g125``
 g125 ECO1       ``build/g125/eco1/flow``        ``build/handoff/g125_eco1``      ``harq_combiner_g125``
 g125 A1         ``build/g125/a1/flow``          ``build/handoff/g125_a1``        ``harq_combiner_g125``
+m512            ``build/m512/flow``             ``build/handoff/m512``           ``harq_combiner_m512``
 ==============  ==============================  ===============================  ==========================
 
 A metal-only revision keeps its base's cell name, since it takes its base's
@@ -357,21 +464,26 @@ stops when a file of it is missing or older than the layout, and writes every vi
 database's content changes, so lay the revision out first (``make route`` for
 A0, ``make eco1`` and ``make a1`` for the others, ``make OUTLINE=compact
 route`` for the derivative, ``make GRADE=g125 route`` for the grade, ``make
-POWER=lp route`` for the low-power layout, ``make compact-eco`` and ``make
-g125-eco`` for their revisions).
+POWER=lp route`` for the low-power layout, ``make MEMORY=m512 route`` for
+the derivative m512, ``make compact-eco`` and ``make g125-eco`` for their
+revisions).
 ``HANDOFF_ROOT`` moves the views, and ``HANDOFF_FLOW_a0``,
 ``HANDOFF_FLOW_eco1``, ``HANDOFF_FLOW_a1`` and ``HANDOFF_FLOW_NAME-signed``
 (``NAME`` a derivative or one of its revisions) name other databases.
+``HANDOFF_SIGNOFF_m512`` names the sign-off run whose power the derivative
+m512's hand-off reports (``build/signoff/harq_combiner_m512`` by default).
 
 Revision folders
 ----------------
 
-Every revision folder holds the same files; in the derivative's and the
-grade's folders each file name begins with ``harq_combiner_compact`` or
-``harq_combiner_g125`` instead, the views under the signed-off name stay in
-the ``signed/`` folder, and ``reports/gds_layers.txt`` holds the comparison
-of the renamed GDS with the signed-off one (the grade's folder also has
-``reports/grade_views.txt``, its check against A0's pins and its period):
+Every revision folder holds the same files. In the folders of the
+derivatives and the grade each file name begins with the cell name
+(``harq_combiner_compact``, ``harq_combiner_g125`` or ``harq_combiner_m512``)
+instead, the views under the signed-off name stay in the ``signed/`` folder,
+and ``reports/gds_layers.txt`` holds the comparison of the renamed GDS with
+the signed-off one. The grade's folder also has ``reports/grade_views.txt``,
+its check against A0's pins and its period, and the derivative m512's folder
+has the reports of the table after this one:
 
 ==============================  ===============================================
 file                            contents
@@ -394,6 +506,23 @@ file                            contents
 ``reports/ir_drop.txt``         static drop of each rail at the typical corner
 ``logs/``                       one log for each step
 ==============================  ===============================================
+
+==================================  ===========================================
+file in ``build/handoff/m512``      contents
+==================================  ===========================================
+``reports/gds_macros.txt``          the GDS places the kit's 512x32 SRAM 16
+                                    times, each with all of the kit's shapes
+``reports/power_signoff.txt``       sign-off's power figures, from the run that
+                                    read this layout's DEF
+``reports/power_classes.txt``       sign-off's power by class of cell
+``reports/sram_power.txt``          each SRAM's power counted from the
+                                    workload's accesses, and the total with
+                                    it (as a table in ``sram_power.tsv``)
+``reports/ir_drop_counted.txt``     static drop of each rail with sign-off's
+                                    activity and each SRAM at its counted power
+``reports/clocks_CORNER.txt``       clock insertion delay and skew at the slow
+                                    and fast corners, registers and SRAMs apart
+==================================  ===========================================
 
 The corners are these:
 
@@ -460,3 +589,11 @@ the abstract's size differs from the DEF's die or its pins from the ports,
 when a supply pin is off TopMetal1 or a shape is on TopMetal2, or when the
 clock-to-output delay does not fall from the slow view to the typical and the
 fast one.
+
+Every tool of the derivative m512's hand-off reads the 512-word SRAM's LEF
+and Liberty, whatever ``MEMORY`` the make was given. Run it without
+``MEMORY=m512``: the count of the SRAM accesses refuses to start then,
+because in that make the layout stages stand behind the routed netlist. Its
+hand-off also fails when the GDS places another SRAM, or the 512-word one
+other than 16 times or without all of the kit's shapes, and when the sign-off
+run read another DEF than the one handed off.

@@ -18,6 +18,9 @@ COMPACT_CELL := harq_combiner_compact
 # Speed grade g125 is A0's design laid out again at its own period, handed off the same way.
 HANDOFF_FLOW_g125-signed ?= build/g125/flow
 G125_CELL := harq_combiner_g125
+# The derivative m512 too. Its routed database names the block harq_combiner, as sign-off read it.
+HANDOFF_FLOW_m512-signed ?= build/m512/flow
+M512_CELL := $(call config_name,m512)
 # The metal-only revisions of both derivatives keep their base's cell name, so each is handed off
 # into a folder of its own, signed off and renamed as its base is.
 COMPACT_REVISIONS := compact_eco1 compact_a1
@@ -36,6 +39,7 @@ HANDOFF_TIMING_RUNS_a1 := $(HANDOFF_TIMING_RUNS_eco1)
 HANDOFF_TIMING_RUNS_lp := $(HANDOFF_TIMING_RUNS_a0)
 HANDOFF_TIMING_RUNS_compact-signed := $(HANDOFF_TIMING_RUNS_a0)
 HANDOFF_TIMING_RUNS_g125-signed := $(HANDOFF_TIMING_RUNS_a0)
+HANDOFF_TIMING_RUNS_m512-signed := $(HANDOFF_TIMING_RUNS_a0)
 $(foreach revision,$(COMPACT_REVISIONS) $(G125_REVISIONS), \
   $(eval HANDOFF_TIMING_RUNS_$(revision)-signed := $(HANDOFF_TIMING_RUNS_eco1)))
 handoff_database = final.odb final.def final.v final.gds $(sort $(foreach run,$(1),final_$(lastword $(subst _, ,$(run))).spef)) \
@@ -47,6 +51,11 @@ HANDOFF_GRADE_g125_eco1-signed := g125
 HANDOFF_GRADE_g125_a1-signed := g125
 handoff_grade = $(or $(HANDOFF_GRADE_$(1)),base)
 handoff_constraints = $(constraints_$(call handoff_grade,$(1)))
+
+# SRAM views of each revision
+# The make's own views follow MEMORY, so the derivative m512 names its 512-word views in every
+# tool call, and its hand-off needs no MEMORY=m512.
+HANDOFF_KIT_m512-signed = $(call config_views,m512)
 
 # Worst slack of the stand-alone SDC may differ from the flow's final timing by 1% of the grade's
 # core period, to the picosecond (0.094 ns at 9.433 ns, 0.080 ns at 8.0 ns). The period is read
@@ -77,13 +86,13 @@ $(3)/$(TOP).gds: $(3)/work/database.stamp
 
 $(3)/$(TOP).lef $(3)/$(TOP).v $(3)/$(TOP)_power.v &: $(3)/work/database.stamp flow/handoff_abstract.tcl
 	@echo "== $(1): abstract and netlists"
-	FLOW_DIR=$(2) HANDOFF_DIR=$(3) GRADE=$(call handoff_grade,$(1)) CONSTRAINT_DIR=$(call handoff_constraints,$(1)) \
+	$(HANDOFF_KIT_$(1)) FLOW_DIR=$(2) HANDOFF_DIR=$(3) GRADE=$(call handoff_grade,$(1)) CONSTRAINT_DIR=$(call handoff_constraints,$(1)) \
 	  $$(RUN_LAYOUT) flow/handoff_abstract.tcl > $(3)/logs/abstract.log 2>&1 \
 	  || { tail -20 $(3)/logs/abstract.log; rm -f $(3)/$(TOP).lef $(3)/$(TOP).v $(3)/$(TOP)_power.v; exit 1; }
 
 $(HANDOFF_CORNERS:%=$(3)/$(TOP)_%.spef) &: $(3)/work/database.stamp flow/handoff_parasitics.tcl
 	@echo "== $(1): parasitics"
-	FLOW_DIR=$(2) HANDOFF_DIR=$(3) GRADE=$(call handoff_grade,$(1)) CONSTRAINT_DIR=$(call handoff_constraints,$(1)) \
+	$(HANDOFF_KIT_$(1)) FLOW_DIR=$(2) HANDOFF_DIR=$(3) GRADE=$(call handoff_grade,$(1)) CONSTRAINT_DIR=$(call handoff_constraints,$(1)) \
 	  $$(RUN_LAYOUT) flow/handoff_parasitics.tcl > $(3)/logs/parasitics.log 2>&1 \
 	  || { tail -20 $(3)/logs/parasitics.log; rm -f $(HANDOFF_CORNERS:%=$(3)/$(TOP)_%.spef); exit 1; }
 
@@ -91,7 +100,7 @@ $(HANDOFF_CORNERS:%=$(3)/$(TOP)_%.spef) &: $(3)/work/database.stamp flow/handoff
 $(3)/$(TOP)_%.sdc: $(call handoff_constraints,$(1))/%.sdc $(call handoff_constraints,$(1))/common.sdc \
   $(HANDOFF_CORNERS:%=$(3)/$(TOP)_%.spef) flow/handoff_constraints.tcl
 	@echo "== $(1): $$* constraints from $(call handoff_constraints,$(1))"
-	FLOW_DIR=$(2) HANDOFF_DIR=$(3) HANDOFF_MODE=$$* GRADE=$(call handoff_grade,$(1)) CONSTRAINT_DIR=$(call handoff_constraints,$(1)) \
+	$(HANDOFF_KIT_$(1)) FLOW_DIR=$(2) HANDOFF_DIR=$(3) HANDOFF_MODE=$$* GRADE=$(call handoff_grade,$(1)) CONSTRAINT_DIR=$(call handoff_constraints,$(1)) \
 	  $$(RUN_LAYOUT) flow/handoff_constraints.tcl > $(3)/logs/constraints_$$*.log 2>&1 \
 	  || { tail -20 $(3)/logs/constraints_$$*.log; rm -f $$@; exit 1; }
 	@grep " reference " $(3)/logs/constraints_$$*.log
@@ -105,7 +114,7 @@ $(3)/work/func_model.sdc: $(3)/$(TOP)_func.sdc
 # One session a corner, with only that corner's Liberty loaded
 $(3)/$(TOP)_%.lib: $(3)/$(TOP)_%.spef $(3)/work/func_model.sdc flow/handoff_timing.tcl
 	@echo "== $(1): timing view, $$* corner"
-	FLOW_DIR=$(2) HANDOFF_DIR=$(3) HANDOFF_CORNER=$$* HANDOFF_SDC=$(3)/work/func_model.sdc \
+	$(HANDOFF_KIT_$(1)) FLOW_DIR=$(2) HANDOFF_DIR=$(3) HANDOFF_CORNER=$$* HANDOFF_SDC=$(3)/work/func_model.sdc \
 	  GRADE=$(call handoff_grade,$(1)) CONSTRAINT_DIR=$(call handoff_constraints,$(1)) $$(RUN_LAYOUT) flow/handoff_timing.tcl > $(3)/logs/timing_$$*.log 2>&1 \
 	  || { tail -20 $(3)/logs/timing_$$*.log; rm -f $$@; exit 1; }
 	@grep "WNS" $(3)/logs/timing_$$*.log
@@ -113,7 +122,7 @@ $(3)/$(TOP)_%.lib: $(3)/$(TOP)_%.spef $(3)/work/func_model.sdc flow/handoff_timi
 # Static IR drop of each rail at the typical corner
 $(3)/reports/ir_drop.txt: $(3)/work/database.stamp $(3)/$(TOP)_func.sdc scripts/check_ir_drop.tcl
 	@echo "== $(1): IR drop"
-	CHECK_DEF=$(2)/final.def IR_SDC=$(3)/$(TOP)_func.sdc IR_REPORT=$$@ \
+	$(HANDOFF_KIT_$(1)) CHECK_DEF=$(2)/final.def IR_SDC=$(3)/$(TOP)_func.sdc IR_REPORT=$$@ \
 	  openroad -no_splash -threads $(THREADS) -exit scripts/check_ir_drop.tcl > $(3)/logs/ir_drop.log 2>&1 \
 	  || { tail -20 $(3)/logs/ir_drop.log; rm -f $$@; exit 1; }
 	@cat $$@
@@ -124,7 +133,7 @@ $(3)/reports/sdc_check.txt: $(3)/work/database.stamp $(HANDOFF_MODES:%=$(3)/$(TO
 	@echo "== $(1): stand-alone SDC against the final timing"
 	@rm -f $$@ $$@.part; for run in $(HANDOFF_TIMING_RUNS_$(1)); do \
 	  mode=$$$${run%_*}; corner=$$$${run#*_}; log=$(3)/logs/sdc_check_$$$$run.log; \
-	  CHECK_TOP=$(TOP) CHECK_MODE=$$$$mode CHECK_CORNER=$$$$corner CHECK_SDC=$(3)/$(TOP)_$$$$mode.sdc \
+	  $(HANDOFF_KIT_$(1)) CHECK_TOP=$(TOP) CHECK_MODE=$$$$mode CHECK_CORNER=$$$$corner CHECK_SDC=$(3)/$(TOP)_$$$$mode.sdc \
 	  CHECK_NETLIST=$(2)/final.v CHECK_SPEF=$(2)/final_$$$$corner.spef CHECK_FLOW_LOG=$(2)/logs/final_timing_$$$$run.log \
 	  CHECK_TOLERANCE=$$(call handoff_tolerance,$(call handoff_grade,$(1))) CHECK_REPORT=$(3)/reports/timing_$$$$run.txt \
 	    sta -no_splash -threads $(THREADS) -exit scripts/check_handoff_sdc.tcl > $$$$log 2>&1; status=$$$$?; \
@@ -137,14 +146,14 @@ handoff-$(1): $(call handoff_views,$(3)) $(3)/reports/ir_drop.txt $(3)/reports/s
 endef
 $(foreach revision,$(HANDOFF_REVISIONS), \
   $(eval $(call handoff_rules,$(revision),$(HANDOFF_FLOW_$(revision)),$(HANDOFF_ROOT)/$(revision))))
-$(foreach revision,compact g125 $(COMPACT_REVISIONS) $(G125_REVISIONS), \
+$(foreach revision,compact g125 m512 $(COMPACT_REVISIONS) $(G125_REVISIONS), \
   $(eval $(call handoff_rules,$(revision)-signed,$(HANDOFF_FLOW_$(revision)-signed),$(HANDOFF_ROOT)/$(revision)/signed)))
 
 # Views under a cell name of their own
-# The compact derivative, speed grade g125 and their metal-only revisions are signed off as
-# harq_combiner. Each view of their signed/ folder is renamed to the chip's cell name: the GDS top
-# cell by the layout viewer, the LEF macro, Liberty cell and library, netlist module, SPEF design
-# and SDC design by name. The renamed GDS must equal the signed-off one on every layer, and the
+# The compact derivative, speed grade g125, the derivative m512 and the metal-only revisions are
+# signed off as harq_combiner. Each view of their signed/ folder is renamed to the chip's cell
+# name: the GDS top cell by the layout viewer, the LEF macro, Liberty cell and library, netlist
+# module, SPEF design and SDC design by name. The renamed GDS must equal the signed-off one on every layer, and the
 # view check then reads every name.
 renamed_views = $(patsubst $(1)/signed/$(TOP)%,$(1)/$(2)%,$(call handoff_views,$(1)/signed))
 
@@ -179,7 +188,7 @@ $(3)/reports/sdc_check.txt: $(call renamed_views,$(3),$(2)) scripts/check_handof
 	@echo "== $(1): renamed stand-alone SDC against the final timing"
 	@mkdir -p $$(@D) $(3)/logs && rm -f $$@ $$@.part; for run in $(HANDOFF_TIMING_RUNS_$(1)-signed); do \
 	  mode=$$$${run%_*}; corner=$$$${run#*_}; log=$(3)/logs/sdc_check_$$$$run.log; \
-	  CHECK_TOP=$(2) CHECK_MODE=$$$$mode CHECK_CORNER=$$$$corner CHECK_SDC=$(3)/$(2)_$$$$mode.sdc \
+	  $(HANDOFF_KIT_$(1)-signed) CHECK_TOP=$(2) CHECK_MODE=$$$$mode CHECK_CORNER=$$$$corner CHECK_SDC=$(3)/$(2)_$$$$mode.sdc \
 	  CHECK_NETLIST=$(3)/$(2).v CHECK_SPEF=$(3)/work/final_$$$$corner.spef \
 	  CHECK_FLOW_LOG=$(HANDOFF_FLOW_$(1)-signed)/logs/final_timing_$$$$run.log \
 	  CHECK_TOLERANCE=$$(call handoff_tolerance,$(call handoff_grade,$(1)-signed)) CHECK_REPORT=$(3)/reports/timing_$$$$run.txt \
@@ -202,6 +211,7 @@ $(call renamed_views,$(3),$(2)): | $(3)/logs
 endef
 $(foreach revision,compact $(COMPACT_REVISIONS), \
   $(eval $(call renamed_rules,$(revision),$(COMPACT_CELL),$(HANDOFF_ROOT)/$(revision))))
+$(eval $(call renamed_rules,m512,$(M512_CELL),$(HANDOFF_ROOT)/m512))
 
 # Speed grade g125 against A0's pins and its own period
 # The grade and its revisions keep A0's outline and pins, so each LEF must match A0's hand-off LEF
@@ -351,7 +361,73 @@ $(LP_POWER_REPORTS) &: $(HANDOFF_ROOT)/lp/work/database.stamp
 
 handoff-lp: $(LP_POWER_REPORTS)
 
-handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS) compact $(COMPACT_REVISIONS) g125 $(G125_REVISIONS))
+# Derivative m512: its SRAMs and power
+# The renamed GDS must place the kit's 512-word macro sixteen times with every shape of its own.
+# Sign-off's power figures and classes must come from the layout handed off. The SRAMs are
+# counted from the workload's accesses as well, since sign-off prices each half's enables by the
+# product of their duties, and the IR drop is taken again at the counted power.
+M512_HANDOFF := $(HANDOFF_ROOT)/m512
+M512_MACROS := 16
+HANDOFF_SIGNOFF_m512 ?= build/signoff/$(M512_CELL)
+M512_FLOW_REPORTS = $(HANDOFF_FLOW_m512-signed)/reports
+M512_POWER_REPORTS := $(addprefix $(M512_HANDOFF)/reports/,power_signoff.txt power_classes.txt \
+  sram_power.txt sram_power.tsv ir_drop_counted.txt)
+m512_sub_make = $(MAKE) --no-print-directory CONFIG=m512 SRAM_FLOW_DIR=$(HANDOFF_FLOW_m512-signed) SIGNOFF_RUN_DIR=$(HANDOFF_SIGNOFF_m512)
+
+$(M512_HANDOFF)/reports/gds_macros.txt: $(M512_HANDOFF)/$(M512_CELL).gds scripts/check_gds_macros.py
+	@echo "== m512: SRAM layouts in the GDS"
+	@mkdir -p $(@D)
+	klayout -zz -r scripts/check_gds_macros.py -rd gds=$< -rd top=$(M512_CELL) -rd macro=$(call config_sram,m512) \
+	  -rd macro_gds=$(SRAM_KIT)/gds/$(call config_sram,m512).gds -rd count=$(M512_MACROS) > $@.part 2>&1; \
+	  status=$$?; cat $@.part; test $$status -eq 0 && grep -q "^check_gds_macros: PASS" $@.part || { rm -f $@.part; exit 1; }
+	mv $@.part $@
+
+$(M512_HANDOFF)/reports/power_signoff.txt: $(M512_HANDOFF)/signed/work/database.stamp $(HANDOFF_SIGNOFF_m512)/report.json \
+  scripts/signoff_power.py
+	@echo "== m512: sign-off's power"
+	@mkdir -p $(@D)
+	python3 scripts/signoff_power.py $(HANDOFF_SIGNOFF_m512)/report.json $(HANDOFF_FLOW_m512-signed)/final.def $@
+
+$(M512_HANDOFF)/reports/power_classes.txt: $(M512_HANDOFF)/reports/power_signoff.txt scripts/power_classes.py
+	@echo "== m512: sign-off's power by class"
+	python3 scripts/power_classes.py show $(HANDOFF_SIGNOFF_m512)/power/instances.tsv --report $(HANDOFF_SIGNOFF_m512)/report.json \
+	  --netlist $(HANDOFF_FLOW_m512-signed)/final.v --activity $(HANDOFF_SIGNOFF_m512)/activity/activity.tcl > $@.part 2>&1; \
+	  status=$$?; grep -v "^clk_[a-z]*: enable register without" $@.part | tail -22; \
+	  test $$status -eq 0 && grep -q "^power_classes: PASS" $@.part || { rm -f $@.part; exit 1; }
+	mv $@.part $@
+
+# Count the SRAM accesses only from a make whose FLOW_DIR is not the derivative's. In that make
+# the layout stages stand behind the count's netlist, and their stamps, written at another
+# THREADS, would start the layout again.
+$(M512_HANDOFF)/reports/sram_power.txt $(M512_HANDOFF)/reports/sram_power.tsv &: $(M512_HANDOFF)/reports/power_signoff.txt
+	@test "$(abspath $(FLOW_DIR))" != "$(abspath $(HANDOFF_FLOW_m512-signed))" \
+	  || { echo "FAIL: run the hand-off of m512 without MEMORY=m512 or FLOW_DIR=$(HANDOFF_FLOW_m512-signed)"; exit 1; }
+	@echo "== m512: SRAM power by counted accesses"
+	$(m512_sub_make) sram-power
+	cp $(M512_FLOW_REPORTS)/sram_power.txt $(M512_FLOW_REPORTS)/sram_power.tsv $(M512_HANDOFF)/reports/
+
+$(M512_HANDOFF)/reports/ir_drop_counted.txt: $(M512_HANDOFF)/reports/sram_power.tsv $(M512_HANDOFF)/signed/$(TOP)_func.sdc \
+  scripts/check_ir_drop.tcl
+	$(m512_sub_make) IR_HANDOFF_DIR=$(M512_HANDOFF)/signed ir-drop-counted
+	cp $(M512_FLOW_REPORTS)/ir_drop_counted.txt $@
+
+# Clock insertion delay at the slow and fast corners, for the integration notes
+m512_sram_lib = $(SRAM_KIT)/lib/$(call config_sram,m512)_$(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m55C).lib
+M512_CLOCK_REPORTS := $(M512_HANDOFF)/reports/clocks_slow.txt $(M512_HANDOFF)/reports/clocks_fast.txt
+$(M512_CLOCK_REPORTS): $(M512_HANDOFF)/reports/clocks_%.txt: $(M512_HANDOFF)/signed/work/database.stamp scripts/report_clocks.tcl
+	@echo "== m512: clocks report, $* corner"
+	@mkdir -p $(@D) $(M512_HANDOFF)/work $(M512_HANDOFF)/logs
+	$(call config_views,m512) CHECK_DEF=$(HANDOFF_FLOW_m512-signed)/final.def CLOCK_CORNER=$* CLOCK_SDC=$(constraints_base)/func.sdc \
+	  STD_LIB=$(if $(filter slow,$*),$(STD_LIB_SLOW),$(STD_LIB_FAST)) SRAM_LIB=$(call m512_sram_lib,$*) \
+	  CLOCK_SPEF=$(M512_HANDOFF)/work/clocks_$*.spef CLOCK_ARRIVALS=$(M512_HANDOFF)/work/clock_arrivals_$*.txt \
+	  openroad -no_splash -threads $(THREADS) -exit scripts/report_clocks.tcl > $(M512_HANDOFF)/logs/clocks_$*.log 2>&1 \
+	  || { tail -20 $(M512_HANDOFF)/logs/clocks_$*.log; rm -f $(M512_HANDOFF)/work/clocks_$*.spef; exit 1; }
+	rm -f $(M512_HANDOFF)/work/clocks_$*.spef
+	grep -v "^\[\|^$$" $(M512_HANDOFF)/logs/clocks_$*.log | tee $@
+
+handoff-m512: $(M512_HANDOFF)/reports/gds_macros.txt $(M512_POWER_REPORTS) $(M512_CLOCK_REPORTS)
+
+handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS) compact $(COMPACT_REVISIONS) g125 $(G125_REVISIONS) m512)
 
 .PHONY: handoff handoff-g125-selftest handoff-lef-selftest \
-  $(addprefix handoff-,$(HANDOFF_REVISIONS) $(foreach revision,compact g125 $(COMPACT_REVISIONS) $(G125_REVISIONS),$(revision) $(revision)-signed))
+  $(addprefix handoff-,$(HANDOFF_REVISIONS) $(foreach revision,compact g125 m512 $(COMPACT_REVISIONS) $(G125_REVISIONS),$(revision) $(revision)-signed))
