@@ -689,6 +689,16 @@ Runs
      - 0
      - 55.3%
      - ``signoff-m512-1.rst``
+   * - signoff-m512-2
+     - f1c0bb0 layout, 2f4f9e8 pending list
+     - m512 sign-off recorded: SIGNOFF OPEN, the power goal alone open; figures written to signoff.csv
+     - +0.156
+     - 0
+     - +0.076
+     - -
+     - 0
+     - 55.3%
+     - ``signoff-m512-2.rst``
    * - m512-eco-1
      - 1d91465 working tree on m512-1
      - ECO1 and A1 on m512, proofs, layer comparisons; the design file check refused 7 edited files

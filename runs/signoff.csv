@@ -149,3 +149,19 @@ harq_combiner_lp,setup_slack_ns,1.26754
 harq_combiner_lp,synth_cells,24505
 harq_combiner_lp,timed_endpoints,29220
 harq_combiner_lp,wire_length_um,2.18212e+06
+harq_combiner_m512,bench_frame_msps,836.2
+harq_combiner_m512,bench_peak_msps,848.1
+harq_combiner_m512,cell_area_um2,588140
+harq_combiner_m512,core_area_um2,2.23128e+06
+harq_combiner_m512,die_area_um2,5.48776e+06
+harq_combiner_m512,excepted_endpoints,12264
+harq_combiner_m512,exceptions,13
+harq_combiner_m512,hold_slack_ns,0.07554
+harq_combiner_m512,max_delays_ns,9.433
+harq_combiner_m512,period_ns,9.433
+harq_combiner_m512,power_mw,32.0683
+harq_combiner_m512,power_without_macros_mw,28.661
+harq_combiner_m512,setup_slack_ns,0.155755
+harq_combiner_m512,synth_cells,25108
+harq_combiner_m512,timed_endpoints,30186
+harq_combiner_m512,wire_length_um,2.85405e+06
