@@ -1603,4 +1603,7 @@ the rebuffering of the longer bank paths cost 0.34 mW); channels of 31 rows
 placement density of 0.8, a leaf slew aim of 220 ps and a spacing of 650 um
 left clock-gate pins at 144, 155 and 169 ps at the typical corner, over the
 tree stage's bar, and were not routed; nor was a tree without the spacing
-held to sign-off's own 150 ps, which left 246.5 ps.
+held to sign-off's own 150 ps, which left 246.5 ps. The placer's routability
+target, from 0.7 to 2.0, moved the figure between 28.272 and 28.972 mW with
+no trend: that spread of 0.7 mW is the noise of a new placement, and no
+placement reached 28.0 mW.

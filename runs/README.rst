@@ -671,7 +671,7 @@ Runs
      - ``m512-1.rst``
    * - m512-power
      - f1c0bb0 working tree, a settings file a run
-     - eight layouts against the power goal without the SRAMs; none below 28.661 mW
+     - fourteen layouts against the power goal without the SRAMs; the best placement draw 28.272 mW, none at 28.0
      - -
      - -
      - -

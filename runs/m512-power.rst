@@ -57,11 +57,31 @@ e6          no spacing, the 150 um cluster bound, and the tree   -              
             stage held to sign-off's 150 ps in place of 130                        246.5 ps
 ==========  ===================================================  ================  ==============
 
+The placer's routability target (0.7 in the flow), which sets how far it swells cells where the
+routes would crowd, was then set to 0.8, 0.9, 1.0, 1.2 and 2.0, since the classes above show the
+wires, not the cells, over ``lp``:
+
+==========  ============  ================  ===============
+run         target        without SRAMs     setup, flow
+==========  ============  ================  ===============
+m512-1      0.7           28.661 mW         +0.784 ns
+e11         0.8           28.972 mW         +1.473 ns
+e7          0.9           28.272 mW         +0.947 ns
+e12         1.0           28.507 mW         +0.653 ns
+e9, e10     1.2, 2.0      28.885 mW         +1.129 ns
+==========  ============  ================  ===============
+
+The figure moves by up to 0.7 mW with no trend in the target (1.2 and 2.0 give the same
+placement, the swelling having stopped), so this spread is the noise of a new placement, not a
+lever, and the kept layout stays as it is. Placement density 0.75 (e8) gave the kept layout's
+placement again.
+
 (p2 and p3 were laid out in ``build/m512/flow`` before the kept layout was laid out again there;
 the others in their own folders. The tree stage fails above 130 ps of clock-pin slew at the
 typical corner, except e1's own 140 ps and e6's 150 ps.)
 
-None comes closer than the kept layout. What limits it: the long buses between the west end and
+Apart from the placement noise of the routability target, none comes closer than the kept
+layout. What limits it: the long buses between the west end and
 the banks of both channels (slew and output buffers, 1.10 mW over ``lp``) and the tree that
 reaches both channels with its clock gates apart (0.74 mW), against a goal that leaves 1.94 mW
 over ``lp`` for these and for the spares (0.19 mW) and the wrapper's logic (0.32 mW). The goal
