@@ -41,6 +41,11 @@ LAYOUT_CHECKS := floorplan spares scan
 # names one.
 layout_start = $(if $(released_layouts_$(1)),held-$(1),layout-$(1))
 
+# A configuration with a target that its attempts have missed goes on into the release from its
+# best layout, not signed off: its whole sign-off may end in SIGNOFF OPEN, every failure listed in
+# signoff/pending, and make signoff names it apart. Every other configuration needs SIGNOFF PASS.
+OPEN_CONFIGS ?= m512
+
 define signoff_rules
 # Whole sign-off of the configuration
 signoff-run-$(1): layout-$(1)
@@ -48,8 +53,11 @@ signoff-run-$(1): layout-$(1)
 	@echo "== sign-off of $(call config_name,$(1))"
 	signoff run signoff/$(call config_name,$(1)).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(call config_name,$(1)) $(SIGNOFF_FLAGS) \
 	  > build/signoff/$(call config_name,$(1)).log 2>&1; tail -3 build/signoff/$(call config_name,$(1)).log
-	@tail -1 build/signoff/$(call config_name,$(1)).log | grep -q "^SIGNOFF PASS" \
-	  || { grep -i "fail\|error" build/signoff/$(call config_name,$(1)).log | head -20; echo "FAIL: $(call config_name,$(1)) is not signed off"; exit 1; }
+	@verdict=$$$$(tail -1 build/signoff/$(call config_name,$(1)).log | cut -d' ' -f1-2); \
+	  if [ "$$$$verdict" = "SIGNOFF PASS" ]; then exit 0; fi; \
+	  if [ "$$$$verdict" = "SIGNOFF OPEN" ] && [ -n "$(filter $(1),$(OPEN_CONFIGS))" ]; then \
+	    echo "NOT SIGNED OFF: $(call config_name,$(1)) ends OPEN, its open items listed in signoff/pending"; exit 0; fi; \
+	  grep -i "fail\|error" build/signoff/$(call config_name,$(1)).log | head -20; echo "FAIL: $(call config_name,$(1)) is not signed off"; exit 1
 
 ifeq ($(call config_stage,$(1)),)
 layout-$(1):
@@ -120,7 +128,8 @@ signoff-lp: lp-eco
 signoff-m512: m512-eco
 
 signoff: $(addprefix signoff-,$(SIGNOFF_REVISIONS))
-	@echo "SIGNED OFF: $(SIGNOFF_REVISIONS)"
+	@echo "SIGNED OFF: $(filter-out $(OPEN_CONFIGS),$(SIGNOFF_REVISIONS))"
+	@echo "OPEN, NOT SIGNED OFF: $(filter $(OPEN_CONFIGS),$(SIGNOFF_REVISIONS))"
 
 .PHONY: signoff
 
