@@ -101,7 +101,7 @@ pins-$(1): layout-$(1) layout-a0
 	  PINS_SELFTEST=build/pins_selftest/$(1)
 
 signoff-$(1): signoff-run-$(1) own-checks-$(1) sram-power-$(1) $(if $(call config_stage,$(1)),prove-$(1) compare-$(1)) \
-  $(if $(filter g125 lp,$(call config_grade,$(1)) $(call config_power,$(1))),pins-$(1)) $(if $(released_layouts_$(1)),held-$(1))
+  $(if $(and $(filter g125 lp,$(call config_grade,$(1)) $(call config_power,$(1))),$(filter base,$(call config_memory,$(1)))),pins-$(1)) $(if $(released_layouts_$(1)),held-$(1))
 
 .PHONY: signoff-run-$(1) layout-$(1) own-checks-$(1) held-$(1) pins-$(1) signoff-$(1)
 endef
