@@ -699,6 +699,16 @@ Runs
      - 0
      - 55.3%
      - ``signoff-m512-2.rst``
+   * - release-8
+     - 0ca4d7a, clean checkout
+     - make -j3 signoff of eleven: the five bases held and signed off (m512 OPEN), stopped at pins-m512, fixed in fc14afa
+     - as before
+     - 0
+     - as before
+     - -
+     - 0
+     - -
+     - ``release-8.rst``
    * - m512-eco-1
      - 1d91465 working tree on m512-1
      - ECO1 and A1 on m512, proofs, layer comparisons; the design file check refused 7 edited files
