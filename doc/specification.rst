@@ -1606,4 +1606,14 @@ tree stage's bar, and were not routed; nor was a tree without the spacing
 held to sign-off's own 150 ps, which left 246.5 ps. The placer's routability
 target, from 0.7 to 2.0, moved the figure between 28.272 and 28.972 mW with
 no trend: that spread of 0.7 mW is the noise of a new placement, and no
-placement reached 28.0 mW.
+placement reached 28.0 mW. The levers on the placed cells and on the pricing
+of power came no closer either (run ``m512-power-2``): power recovery by
+sizing on the global routes, with the margin that sign-off's extraction
+needs, took 0.056 mW (28.605 mW), the logic being nearly all of the smallest
+sizes; slack spent for area and power (28.800 mW) and power priced in
+placement and repair on random inputs (29.059 mW, and 29.032 mW with the
+registers lined up for their clock) moved power into slew and fanout buffers
+and the tree; and sink clusters of 250 um in place of 150 lengthened the
+leaves (29.232 mW). The workload itself can't price the placement, since
+the power test plays at most 2,048 cycles from the start of a trace and the
+workload's ring configuration takes its first 2,270.

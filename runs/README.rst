@@ -679,6 +679,16 @@ Runs
      - -
      - -
      - ``m512-power.rst``
+   * - m512-power-2
+     - 9d7d9dc, a checkout of its own with one change a run
+     - five layouts with levers on the placed cells and on power pricing (sizing recovery, slack spending, power test, area per power, wider tree clusters); best 28.605 mW, none at 28.0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``m512-power-2.rst``
    * - signoff-m512-1
      - f1c0bb0
      - whole sign-off of m512: every check but the power goal (28.661 mW against 28.0); SRAMs counted 19.204 mW
