@@ -114,6 +114,9 @@ $(FLOW_DIR)/synth.stamp: FORCE
 	$(call stamp,$(DESIGN_FILES) tools/synth.tcl $(SDC_FILES) $(KIT_VIEWS),$(TOOL_VERSIONS) $(THREADS)$(if $(filter-out base,$(POWER)), $(POWER))$(if $(filter-out base,$(MEMORY)), $(MEMORY)))
 
 # Layout stages, each from the database of the one before
+# A stage is redone when its stamp changes, and each stamp holds the one before it, so the database
+# before it is an order-only prerequisite: a database written again with the same content by a
+# make beside this one (make signoff runs several on one folder) does not redo the stages after it.
 $(FLOW_DIR)/2_floorplan.stamp: $(FLOW_DIR)/synth.stamp FORCE
 	$(call stamp,$< flow/floorplan.tcl $(wildcard tools/hooks/floorplan.tcl) $(FLOW_COMMON) $(SDC_FILES) $(PIN_TABLE),$(OUTLINE)$(if $(filter-out base,$(GRADE)), $(GRADE))$(if $(filter-out base,$(POWER)), $(POWER))$(if $(filter-out base,$(MEMORY)), $(MEMORY)))
 $(FLOW_DIR)/3_scan_swap.stamp: $(FLOW_DIR)/2_floorplan.stamp FORCE
@@ -129,19 +132,19 @@ $(FLOW_DIR)/7_scan_stitch.stamp: $(FLOW_DIR)/6_spares.stamp FORCE
 $(FLOW_DIR)/8_place.stamp: $(FLOW_DIR)/7_scan_stitch.stamp FORCE
 	$(call stamp,$< flow/place_detail.tcl $(wildcard tools/hooks/place_detail.tcl) $(FLOW_COMMON) $(SDC_FILES))
 
-$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.stamp $(FLOW_DIR)/1_synth.v
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.stamp | $(FLOW_DIR)/1_synth.v
 	$(call layout,floorplan)
-$(FLOW_DIR)/3_scan_swap.odb: $(FLOW_DIR)/3_scan_swap.stamp $(FLOW_DIR)/2_floorplan.odb
+$(FLOW_DIR)/3_scan_swap.odb: $(FLOW_DIR)/3_scan_swap.stamp | $(FLOW_DIR)/2_floorplan.odb
 	$(call layout,scan_swap)
-$(FLOW_DIR)/4_power_grid.odb: $(FLOW_DIR)/4_power_grid.stamp $(FLOW_DIR)/3_scan_swap.odb
+$(FLOW_DIR)/4_power_grid.odb: $(FLOW_DIR)/4_power_grid.stamp | $(FLOW_DIR)/3_scan_swap.odb
 	$(call layout,power_grid)
-$(FLOW_DIR)/5_place_global.odb: $(FLOW_DIR)/5_place_global.stamp $(FLOW_DIR)/4_power_grid.odb
+$(FLOW_DIR)/5_place_global.odb: $(FLOW_DIR)/5_place_global.stamp | $(FLOW_DIR)/4_power_grid.odb
 	$(call layout,place_global)
-$(FLOW_DIR)/6_spares.odb: $(FLOW_DIR)/6_spares.stamp $(FLOW_DIR)/5_place_global.odb
+$(FLOW_DIR)/6_spares.odb: $(FLOW_DIR)/6_spares.stamp | $(FLOW_DIR)/5_place_global.odb
 	$(call layout,spares)
-$(FLOW_DIR)/7_scan_stitch.odb: $(FLOW_DIR)/7_scan_stitch.stamp $(FLOW_DIR)/6_spares.odb
+$(FLOW_DIR)/7_scan_stitch.odb: $(FLOW_DIR)/7_scan_stitch.stamp | $(FLOW_DIR)/6_spares.odb
 	$(call layout,scan_stitch)
-$(FLOW_DIR)/8_place.odb: $(FLOW_DIR)/8_place.stamp $(FLOW_DIR)/7_scan_stitch.odb
+$(FLOW_DIR)/8_place.odb: $(FLOW_DIR)/8_place.stamp | $(FLOW_DIR)/7_scan_stitch.odb
 	$(call layout,place_detail)
 $(FLOW_DIR)/8_place.def $(FLOW_DIR)/8_place.v: $(FLOW_DIR)/8_place.odb
 
@@ -160,7 +163,7 @@ $(FLOW_DIR)/13_antennas.stamp: $(FLOW_DIR)/12_route_detail.stamp FORCE
 $(FLOW_DIR)/14_fill.stamp: $(FLOW_DIR)/13_antennas.stamp FORCE
 	$(call stamp,$< flow/fill.tcl $(wildcard tools/hooks/fill.tcl) $(LATE_COMMON))
 
-$(FLOW_DIR)/9_clock_tree.odb: $(FLOW_DIR)/9_clock_tree.stamp $(FLOW_DIR)/8_place.odb
+$(FLOW_DIR)/9_clock_tree.odb: $(FLOW_DIR)/9_clock_tree.stamp | $(FLOW_DIR)/8_place.odb
 	$(call layout,clock_tree)
 	$(if $(filter lp,$(POWER)),$(call tree_check))
 
@@ -170,15 +173,15 @@ define tree_check
 $(RUN_LAYOUT) flow/tree_check.tcl > $(FLOW_DIR)/logs/tree_check.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/tree_check.log; rm -f $@; exit 1; }
 @grep -v "^\[\|^read \|^generated\|^$$" $(FLOW_DIR)/logs/tree_check.log
 endef
-$(FLOW_DIR)/10_tree_repair.odb: $(FLOW_DIR)/10_tree_repair.stamp $(FLOW_DIR)/9_clock_tree.odb
+$(FLOW_DIR)/10_tree_repair.odb: $(FLOW_DIR)/10_tree_repair.stamp | $(FLOW_DIR)/9_clock_tree.odb
 	$(call layout,tree_repair)
-$(FLOW_DIR)/11_route_global.odb: $(FLOW_DIR)/11_route_global.stamp $(FLOW_DIR)/10_tree_repair.odb
+$(FLOW_DIR)/11_route_global.odb: $(FLOW_DIR)/11_route_global.stamp | $(FLOW_DIR)/10_tree_repair.odb
 	$(call layout,route_global)
-$(FLOW_DIR)/12_route_detail.odb: $(FLOW_DIR)/12_route_detail.stamp $(FLOW_DIR)/11_route_global.odb
+$(FLOW_DIR)/12_route_detail.odb: $(FLOW_DIR)/12_route_detail.stamp | $(FLOW_DIR)/11_route_global.odb
 	$(call layout,route_detail)
-$(FLOW_DIR)/13_antennas.odb: $(FLOW_DIR)/13_antennas.stamp $(FLOW_DIR)/12_route_detail.odb
+$(FLOW_DIR)/13_antennas.odb: $(FLOW_DIR)/13_antennas.stamp | $(FLOW_DIR)/12_route_detail.odb
 	$(call layout,antennas)
-$(FLOW_DIR)/14_fill.odb: $(FLOW_DIR)/14_fill.stamp $(FLOW_DIR)/13_antennas.odb
+$(FLOW_DIR)/14_fill.odb: $(FLOW_DIR)/14_fill.stamp | $(FLOW_DIR)/13_antennas.odb
 	$(call layout,fill)
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/14_fill.odb
 

@@ -119,9 +119,14 @@ $(foreach config,$(ECO_CONFIGS),$(eval $(call prove_rules,$(config))))
 # The margin check of the grade's new paths, seen to fail on its A1
 signoff-g125_a1: eco-margin-selftest
 
-# The SRAM power check on edited copies of A0's inputs, after A0's count
-signoff-a0: sram-power-selftest
-sram-power-selftest: sram-power-a0
+# The SRAM power check on edited copies of A0's inputs, after A0's count, in a make of its own that
+# reads the bench and period of A0's design file as make sram-power does (the top-level make reads
+# none, and a run that met A0's count out of date stopped on a bench without its files)
+signoff-a0: sram-power-selftest-a0
+sram-power-selftest-a0: sram-power-a0
+	$(MAKE) --no-print-directory sram-power-selftest CONFIG=a0
+
+.PHONY: sram-power-selftest-a0
 
 # The revisions of lp and m512 are built, proved and compared, not signed off
 signoff-lp: lp-eco
