@@ -791,3 +791,16 @@ low where it costs margin only.
        three and eight threads, and the runs of the derivative pin eight
        threads. Start no make of a configuration while its sign-off runs.
      - run ``m512-1``
+   * - B9
+     - ``make signoff`` made A0's SRAM-count self-test a prerequisite in the
+       top-level make, which thereby held a second copy of A0's layout
+       rules: it synthesized and laid A0 out again, stage by stage as job
+       slots freed, and at the end built the count's bench without its
+       files, so the release run stopped; the hand-offs made beside it met
+       A0's GDS older than its database.
+     - medium
+     - The self-test runs in a make of its own, the top-level make holds no
+       file of a layout's folder, and each layout database is an order-only
+       prerequisite of the next, so only content stamps redo a stage
+       (commit 982a66a). Run the hand-offs after ``make signoff``.
+     - run ``release-9``

@@ -719,6 +719,16 @@ Runs
      - 0
      - -
      - ``release-8.rst``
+   * - release-9
+     - 9d7d9dc, clean checkout
+     - make -j3 signoff of eleven: ten held and SIGNOFF PASS, m512 OPEN, every figure equal to the record, 225 minutes; stopped at the SRAM count's self-test (make fault, corrected after it); no release
+     - as before
+     - 0
+     - as before
+     - -
+     - 0
+     - -
+     - ``release-9.rst``
    * - m512-eco-1
      - 1d91465 working tree on m512-1
      - ECO1 and A1 on m512, proofs, layer comparisons; the design file check refused 7 edited files
