@@ -68,7 +68,9 @@ hashes still pass), and the four hand-offs that the guard had stopped. The self-
 there too, as ``make sram-power-selftest CONFIG=a0``; with the clone's make files that target still
 asks for A0's whole sign-off first, which therefore ran a second time in the clone and emptied the
 run's first A0 sign-off folder (its verdict and figures are in the run's log, above, and were
-compared with the record before). Its outcome is given below.
+compared with the record before). The second A0 sign-off ended SIGNOFF PASS (30 passed) with every
+figure equal to its row in ``runs/signoff.csv``, A0's SRAM count passed again (53.991 mW with the
+counted SRAMs), and the self-test refused all 18 edited copies (``sram_power_cases: PASS``).
 
 Hand-off
 --------
