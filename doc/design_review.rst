@@ -803,4 +803,5 @@ low where it costs margin only.
        file of a layout's folder, and each layout database is an order-only
        prerequisite of the next, so only content stamps redo a stage
        (commit 982a66a). Run the hand-offs after ``make signoff``.
-     - run ``release-9``
+     - runs ``release-9`` and ``release-10`` (the whole run of the
+       corrected make files: exit 0, A0 synthesized and laid out once)

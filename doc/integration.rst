@@ -329,10 +329,12 @@ m512). It is laid out with ``lp``'s power settings on an outline of its own,
 for the chip's next full-mask stepping. Counted from the workload's accesses,
 its SRAMs draw 19.20 mW in place of A0's 25.77 mW.
 
-The derivative is not signed off yet. Its sign-off passes every check but
-the goal on the power without the SRAMs, 28.661 mW against at most
-28.0 mW, which stays open. Its views are complete and checked, so you can
-floorplan and time the chip with them, but the layout may still change.
+The derivative is part of release 1.5 and is not signed off. Its sign-off
+passes every check but the goal on the power without the SRAMs, 28.661 mW
+against at most 28.0 mW, which stays open. Its views are complete and
+checked, so you can floorplan and time the chip with them. After release
+1.5 its layout is held by hash in ``make signoff``; a layout that meets the
+goal would come as a new release of the derivative.
 
 What stays the same:
 

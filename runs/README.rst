@@ -19,10 +19,13 @@ release     release commit              laid out and signed off from        run
 1.2         2a8618f                     8ca36c1                             ``release-5``
 1.3         1ab0cc4                     ae14a6c                             ``release-6``
 1.4         176ed25                     5aa7a6b                             ``release-7``
+1.5         "Release 1.5" (tag v1.5)    8b1fa1a                             ``release-10``
 ==========  ==========================  ==================================  ==================
 
 Each release commit carries the README and the records of its run, and is
-tagged ``v1.0`` to ``v1.4`` where tags are kept. ``release-1.layouts`` holds
+tagged ``v1.0`` to ``v1.5`` where tags are kept. Release 1.5 signs off the
+ten configurations of release 1.4 again and adds the derivative m512, which
+is not signed off (its power goal without the SRAMs is open). ``release-1.layouts`` holds
 the content hashes of the A0, ECO1 and A1 layouts of release 1.0 (generated
 by ``scripts/layout_hash.py`` from the layouts of run ``release-1``), and
 ``release-1.1.layouts`` those of the compact derivative of release 1.1
@@ -729,6 +732,16 @@ Runs
      - 0
      - -
      - ``release-9.rst``
+   * - release-10
+     - 8b1fa1a, clean checkout
+     - release 1.5: make -j3 signoff of eleven, exit 0, 190 minutes: ten held and SIGNOFF PASS, m512 OPEN, every figure equal to the record, every own check, proof, layer comparison and SRAM count passing; all eleven hand-offs pass
+     - as before
+     - 0
+     - as before
+     - -
+     - 0
+     - -
+     - ``release-10.rst``
    * - m512-eco-1
      - 1d91465 working tree on m512-1
      - ECO1 and A1 on m512, proofs, layer comparisons; the design file check refused 7 edited files

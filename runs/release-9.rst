@@ -28,9 +28,11 @@ What it showed:
 
 - The ten released layouts rebuilt to their held hashes (``layout_hash: PASS`` ten times), and
   the derivative m512's DEF came out byte for byte that of run ``m512-1`` (sha256 e2e5807b...).
-- All eleven whole sign-offs ran with ``--record``; the record check passed on each, and every
-  figure of each report equals its row in ``runs/signoff.csv`` (15 figures a configuration, 16
-  for m512). Ten configurations end SIGNOFF PASS; m512 ends SIGNOFF OPEN with its one open item,
+- All eleven whole sign-offs ran without ``--record`` (``SIGNOFF_FLAGS`` empty), so the record
+  check compared each report with ``runs/signoff.csv`` and passed on each, and every figure of
+  each report equals its row there (15 figures a configuration, 16 for m512). (An earlier text of
+  this record said they ran with ``--record``; the run's log shows the record check comparing,
+  17 items a configuration and 18 for m512.) Ten configurations end SIGNOFF PASS; m512 ends SIGNOFF OPEN with its one open item,
   the power goal without the SRAMs (28.661 mW against 28.0), listed in ``signoff/pending``.
 - The own checks passed on all eleven (floorplan, spares, scan, route layers, nothing on
   TopMetal2, scan shift, the four-state reset check, the clocks cross-check), the ten
