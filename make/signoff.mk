@@ -7,8 +7,9 @@
 # hashes that run release-1 left in runs/release-1.layouts, the compact derivative that of release
 # 1.1 (runs/release-1.1.layouts) and the speed grade g125 that of release 1.2
 # (runs/release-1.2.layouts), and the revisions of the compact derivative and of the grade those
-# of release 1.3 (runs/release-1.3.layouts), and the low-power layout lp that of release 1.4
-# (runs/release-1.4.layouts). An ECO stage starts only after its base, and an A1 stage only after
+# of release 1.3 (runs/release-1.3.layouts), the low-power layout lp that of release 1.4
+# (runs/release-1.4.layouts), and the derivative m512 that of release 1.5 (runs/release-1.5.layouts),
+# signed off or not. An ECO stage starts only after its base, and an A1 stage only after
 # its ECO1, has held its hashes in the same run. Only a verdict of SIGNOFF PASS passes. The compact derivative is A0's netlist on its own
 # outline (OUTLINE=compact); the speed grade g125 (GRADE=g125) is A0's netlist at 125 MHz on A0's
 # outline, and it and its revisions must keep A0's die, macros and pins, as must lp (POWER=lp), A0's
@@ -26,6 +27,7 @@ released_layouts_compact_a1 := runs/release-1.3.layouts
 released_layouts_g125_eco1 := runs/release-1.3.layouts
 released_layouts_g125_a1 := runs/release-1.3.layouts
 released_layouts_lp := runs/release-1.4.layouts
+released_layouts_m512 := runs/release-1.5.layouts
 
 # Pins that the clocks cross-check shows one by one on the derivative m512, whose banks hold two
 # macros each
@@ -37,8 +39,6 @@ CLOCK_NAMED_PINS_m512 := 'u_bank_0.u_sram_bank.u_sram_lo/B_CLK' 'u_bank_7.u_sram
 LAYOUT_CHECKS := floorplan spares scan
 
 # A revision's layout starts from the configuration before it, once that has held its hashes.
-# m512 has no released layout yet, so its ECO1 starts from layout-m512 until released_layouts_m512
-# names one.
 layout_start = $(if $(released_layouts_$(1)),held-$(1),layout-$(1))
 
 # A configuration with a target that its attempts have missed goes on into the release from its

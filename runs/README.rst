@@ -19,7 +19,7 @@ release     release commit              laid out and signed off from        run
 1.2         2a8618f                     8ca36c1                             ``release-5``
 1.3         1ab0cc4                     ae14a6c                             ``release-6``
 1.4         176ed25                     5aa7a6b                             ``release-7``
-1.5         "Release 1.5" (tag v1.5)    8b1fa1a                             ``release-10``
+1.5         ee9a944                     8b1fa1a                             ``release-10``
 ==========  ==========================  ==================================  ==================
 
 Each release commit carries the README and the records of its run, and is
@@ -34,7 +34,9 @@ by ``scripts/layout_hash.py`` from the layouts of run ``release-1``), and
 ``release-5``), and ``release-1.3.layouts`` those of the four revisions of
 the derivatives of release 1.3 (from run ``release-6``), and
 ``release-1.4.layouts`` that of the low-power layout of release 1.4 (from
-run ``release-7``), which ``make signoff`` requires of every rebuild.
+run ``release-7``), and ``release-1.5.layouts`` that of the derivative m512
+of release 1.5 (from run ``release-10``, signed off or not), which ``make
+signoff`` requires of every rebuild.
 
 Runs
 ----
