@@ -83,7 +83,8 @@ low where it costs margin only.
        so the two words can come from different headers.
      - medium
      - Reading the low word latches the high word of the same header. The
-       last discarded header is held until it is read.
+       first header discarded after the last ``LAST_DROP_LO`` read is held
+       until it is read.
      - bench run ``test=ring``: wide register reads during bursts of 6 data
        beats
    * - R6

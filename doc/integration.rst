@@ -49,11 +49,11 @@ layout                          SRAMs       the rest    one copy    six copies
 ==============================  ==========  ==========  ==========  ===========
 A0, ECO1, A1                    25.77 mW    28.22 mW    53.99 mW    323.9 mW
                                             to 28.26    to 54.03    to 324.2
-compact derivative and its      25.78 mW    28.70 mW    54.48 mW    326.9 mW
-revisions                                   to 28.74    to 54.52    to 327.1
+compact derivative, revisions   25.78 mW    28.70 mW    54.48 mW    326.9 mW
+                                            to 28.74    to 54.52    to 327.1
 ``lp``                          25.77 mW    26.06 mW    51.83 mW    311.0 mW
-g125 at 125 MHz, and its        30.14 mW    33.18 mW    63.32 mW    379.9 mW
-revisions                                   to 33.23    to 63.37    to 380.2
+g125 at 125 MHz, revisions      30.14 mW    33.18 mW    63.32 mW    379.9 mW
+                                            to 33.23    to 63.37    to 380.2
 derivative m512                 19.20 mW    28.66 mW    47.87 mW    287.2 mW
 ==============================  ==========  ==========  ==========  ===========
 
@@ -294,20 +294,19 @@ What differs:
   ``scan_en`` as test enable. Scan mode and the register map are as in A0.
 - Power by class (sign-off, mW):
 
-  ====================  ======  ======
-  class                 A0      lp
-  ====================  ======  ======
-  functional flops      14.462  13.913
-  SRAMs                 7.623   7.619
-  clock tree            5.537   4.194
-  clock gates           0.280   0.327
-  logic                 4.727   4.725
-  repair and port       2.232   2.048
-  buffers
-  hold cells            0.245   0.127
-  spare flops           0.734   0.721
-  total                 35.840  33.674
-  ====================  ======  ======
+  ==========================  ======  ======
+  class                       A0      lp
+  ==========================  ======  ======
+  functional flops            14.462  13.913
+  SRAMs                       7.623   7.619
+  clock tree                  5.537   4.194
+  clock gates                 0.280   0.327
+  logic                       4.727   4.725
+  repair and port buffers     2.232   2.048
+  hold cells                  0.245   0.127
+  spare flops                 0.734   0.721
+  total                       35.840  33.674
+  ==========================  ======  ======
 
   The clock tree row holds the tree buffers and the SRAM clock buffers with
   the nets that they drive.

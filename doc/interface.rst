@@ -105,7 +105,10 @@ address    name                access  contents
 =========  ==================  ======  ===========================================
 0x00       ``ID``              R       31:16 0x4843, 15:8 0x00, 7:0 NCHAN
 0x01       ``STATUS``          R, W1C  0: a burst is open (its header was
-                                       accepted); 1: a beat is in the pipeline;
+                                       accepted); 1: a beat is in the pipeline
+                                       (a valid LLR beat of any kind in the
+                                       input register, or an accepted data or
+                                       fill beat in stages 2 to 8);
                                        8: reserved, reads 0 in A0 (saturation
                                        flag in A1, write 1 to clear)
 0x02       ``DISCARD_HEADS``   R, W    15:0 discarded headers, holds at 0xFFFF;
@@ -130,51 +133,59 @@ Every other address is unmapped. Writes to ``ID``, ``LAST_HEAD_LO``,
 ``LAST_HEAD_HI``, ``LAST_DROP_LO`` and ``LAST_DROP_HI`` fail with code 1.
 A write to ``STATUS`` succeeds, and only its bit 8 reacts.
 
-The discarded-header register holds the first header discarded after the
-last ``LAST_DROP_LO`` read (or after reset). Later discarded headers are
-counted but not kept until you read it again.
+The discarded-header register holds the first header discarded after the last
+``LAST_DROP_LO`` read (or after reset). Later discarded headers are counted
+but not kept until you read it again. With no header held, a ``LAST_DROP_LO``
+read returns the header held last (0 after reset), and ``LAST_DROP_HI`` then
+shows that header's bits and reasons with bit 31 = 0.
 
 Where requests meet
 -------------------
 
-=====================================  ============================================
-requests                               outcome
-=====================================  ============================================
-Two beats of one channel that touch    Each sees the other's write, at every
-one buffer word, at any distance       distance from 1 cycle up: the later beat
-(1, 2, 3 cycles forwarded, 3 with       combines with the earlier beat's result.
-the read dropped, 4 and more from      The result is as if the beats were
-the SRAM)                              processed one at a time in arrival order.
-A fill beat right after a data beat,   The same: a non-fresh fill beat outputs the
-on the same word                       value written by the data beat.
-Two channels whose row ranges          They share those words; each beat sees the
-overlap                                other channel's writes as above.
-A ring write to ``CHAN[c]`` while a    The burst keeps the entry that its header
-burst of channel c is in flight        saw at stage 2 for all its beats. A header
-                                       that reaches stage 2 in the core cycle of
-                                       the write sees the old entry; the core
-                                       cycle of a ring access is not visible at
-                                       the ports, so for you the order of a
-                                       header and a write that overlap in time is
-                                       free.
-``LAST_HEAD_LO`` then                  Both words come from one header, whatever
-``LAST_HEAD_HI`` while headers keep    headers arrive between the two reads. A
-arriving
-                                       header accepted in the cycle of the LO read
-                                       is not the one latched.
-``LAST_HEAD_HI`` with no LO read       The bits latched by the last LO read (0
-                                       after reset).
-``LAST_DROP_LO`` and a discarded       The read releases the hold in that cycle,
-header in one cycle                    so the header discarded then is kept; the
-                                       LO read returns what was held before it.
-A write to a counter and an event in   The write wins: the counter reads 0 after.
-one core cycle
-A second request while one is          Answered at once with error 3; the first
-outstanding                            goes on.
-A request while the core is in reset   Error 2 at once, with nothing done.
-Core reset during an outstanding       Error 2, unless the answer had already
-request                                reached the ring side. A write that took
-                                       place is cleared by the reset anyway.
-Ring reset during an outstanding       No answer. A write may or may not have
-request                                taken place (order free).
-=====================================  ============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests
+     - outcome
+   * - Two beats of one channel that touch one buffer word, at any distance
+       (1, 2, 3 cycles forwarded, 3 with the read dropped, 4 and more from
+       the SRAM)
+     - Each sees the other's write, at every distance from 1 cycle up: the
+       later beat combines with the earlier beat's result. The result is as
+       if the beats were processed one at a time in arrival order.
+   * - A fill beat right after a data beat, on the same word
+     - The same: a non-fresh fill beat outputs the value written by the data
+       beat.
+   * - Two channels whose row ranges overlap
+     - They share those words; each beat sees the other channel's writes as
+       above.
+   * - A ring write to ``CHAN[c]`` while a burst of channel c is in flight
+     - The burst keeps the entry that its header saw at stage 2 for all its
+       beats. A header that reaches stage 2 in the core cycle of the write
+       sees the old entry; the core cycle of a ring access is not visible at
+       the ports, so for you the order of a header and a write that overlap
+       in time is free.
+   * - ``LAST_HEAD_LO`` then ``LAST_HEAD_HI`` while headers keep arriving
+     - Both words come from one header, whatever headers arrive between the
+       two reads. A header accepted in the cycle of the LO read is not the
+       one latched.
+   * - ``LAST_HEAD_HI`` with no LO read
+     - The bits latched by the last LO read (0 after reset).
+   * - ``LAST_DROP_LO`` and a discarded header in one cycle
+     - The read releases the hold in that cycle, so the header discarded
+       then is kept; the LO read returns what was held before it.
+   * - A write to a counter and an event in one core cycle
+     - The write wins: the counter reads 0 after.
+   * - A second request while one is outstanding
+     - Answered at once with error 3; the first goes on.
+   * - A request while the core is in reset
+     - Error 2, with nothing done, in the request's own slot, or in a later
+       slot for a request taken in the first three ``clk_ring`` edges of the
+       reset.
+   * - Core reset during an outstanding request
+     - Error 2, unless the answer had already reached the ring side. A write
+       that took place is cleared by the reset anyway.
+   * - Ring reset during an outstanding request
+     - No answer. The access may or may not have taken place (order free),
+       including the latch and release of a LO read.

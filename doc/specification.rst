@@ -84,9 +84,9 @@ Conditions 2 and 5 are not judged when 1 holds, and 4 and 5 are not judged
 when 3 holds. Each discarded header adds one to the discarded-header counter,
 and each data beat that follows a discarded header, or that comes after reset
 before any header was accepted, adds one to the discarded-beat counter. The
-last discarded header is kept with its reasons until you read it
-(``doc/interface.rst``, registers). The reserved bits play no part in the
-checks.
+first header discarded after your last ``LAST_DROP_LO`` read is kept with its
+reasons until you read it (interface, Registers). The reserved bits play no
+part in the checks.
 
 FEC block sizes
 ---------------
@@ -346,10 +346,13 @@ a request outstanding       an error answer (code 3, busy) in the same slot;
 A node holds at most one request. It is outstanding from the cycle in which
 the node takes it until its answer leaves on ``ring_out``, and until the
 crossing to the core domain has returned to idle. The answer leaves in the
-first empty slot (``ring_in_valid`` = 0) after it is ready. If the core domain
-goes into reset before the answer has come back, the answer is an error with
-code 2. Reads and writes of an unmapped address, and writes of a read-only
-register, give an error answer with code 1 and change nothing.
+first empty slot (``ring_in_valid`` = 0) after it is ready. Counting from the
+``clk_ring`` edge that takes the request, the answer is ready for the slot of
+the fourth edge, and the node takes a new request from the seventh edge, or
+from the edge after its answer if that is later. If the core domain goes into
+reset before the answer has come back, the answer is an error with code 2.
+Reads and writes of an unmapped address, and writes of a read-only register,
+give an error answer with code 1 and change nothing.
 
 The ring side sees the core domain's reset through a two-flop synchronizer,
 so its view lags the core's by up to three ``clk_ring`` edges at both ends. A

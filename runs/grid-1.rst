@@ -29,18 +29,17 @@ with it.
 Forms tried
 -----------
 
-==========================================  ==========  ====================
-Metal5 straps (1.6 um, 30.24 um pitch)      generator   global route
-==========================================  ==========  ====================
-default spacing, Metal5 to TopMetal1 only   PDN-0179    -
-default spacing, and Metal1 to Metal5       PDN-0179    -
-each on a rail of its own net, Metal1 to    passes      53,052 tracks over,
-Metal5 and Metal5 to TopMetal1                          14,472 edges short
-same, one cut a via                         passes      not run, one via a
-                                                        rail
-along the middle of a row, Metal5 to        passes      157 edges over
-TopMetal1 only
-==========================================  ==========  ====================
+=========================================================================  ==========  ====================
+Metal5 straps (1.6 um, 30.24 um pitch)                                     generator   global route
+=========================================================================  ==========  ====================
+default spacing, Metal5 to TopMetal1 only                                  PDN-0179    -
+default spacing, and Metal1 to Metal5                                      PDN-0179    -
+each on a rail of its own net, Metal1 to Metal5 and Metal5 to TopMetal1    passes      53,052 tracks over,
+                                                                                       14,472 edges short
+same, one cut a via                                                        passes      not run, one via a
+                                                                                       rail
+along the middle of a row, Metal5 to TopMetal1 only                        passes      157 edges over
+=========================================================================  ==========  ====================
 
 With the straps on the rails, the generator joined each strap to its rail by
 one via along the whole overlap, 3,109 um long, which is a wall across Metal2

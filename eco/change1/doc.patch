@@ -1,11 +1,11 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index f1fa5a8..5705126 100644
+index b6646f0..fb4d6b8 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -106,8 +106,8 @@ address    name                access  contents
- 0x00       ``ID``              R       31:16 0x4843, 15:8 0x00, 7:0 NCHAN
- 0x01       ``STATUS``          R, W1C  0: a burst is open (its header was
-                                        accepted); 1: a beat is in the pipeline;
+@@ -109,8 +109,8 @@ address    name                access  contents
+                                        (a valid LLR beat of any kind in the
+                                        input register, or an accepted data or
+                                        fill beat in stages 2 to 8);
 -                                       8: reserved, reads 0 in A0 (saturation
 -                                       flag in A1, write 1 to clear)
 +                                       8: reserved, reads 0 (saturation flag
@@ -14,10 +14,10 @@ index f1fa5a8..5705126 100644
                                         any write clears it
  0x03       ``DISCARD_BEATS``   R, W    15:0 discarded data beats, holds at
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 5d337fb..107ab0f 100644
+index 7233628..dcac021 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -50,19 +50,20 @@ Header beat
+@@ -52,19 +52,20 @@ Header beat
  A beat with ``llr_valid`` = 1 and ``llr_head`` = 1 is a header. Its fields in
  ``llr_data`` are:
  
@@ -51,18 +51,19 @@ index 5d337fb..107ab0f 100644
  
  A header is discarded, together with every data beat up to the next header,
  when any of these holds:
-@@ -83,8 +84,8 @@ when 3 holds. Each discarded header adds one to the discarded-header counter,
+@@ -85,8 +86,9 @@ when 3 holds. Each discarded header adds one to the discarded-header counter,
  and each data beat that follows a discarded header, or that comes after reset
  before any header was accepted, adds one to the discarded-beat counter. The
- last discarded header is kept with its reasons until you read it
--(``doc/interface.rst``, registers). The reserved bits play no part in the
--checks.
-+(``doc/interface.rst``, registers). Bits 47:32, ``lost_first`` included, play
-+no part in the checks, and they are read back with the rest of the header.
+ first header discarded after your last ``LAST_DROP_LO`` read is kept with its
+-reasons until you read it (interface, Registers). The reserved bits play no
+-part in the checks.
++reasons until you read it (interface, Registers). Bits 47:32, ``lost_first``
++included, play no part in the checks, and they are read back with the rest of
++the header.
  
  FEC block sizes
  ---------------
-@@ -176,8 +177,9 @@ Combining
+@@ -178,8 +180,9 @@ Combining
  ---------
  
  Each buffer position holds an 8-bit two's-complement soft value. The header
@@ -74,7 +75,7 @@ index 5d337fb..107ab0f 100644
  
  A data burst with ``fresh`` = 1 starts a new packet on its channel. Its first
  L values overwrite the buffer, and any later repetition adds to them. So a
-@@ -209,7 +211,8 @@ every fresh burst that carries fewer than L values must be followed, before
+@@ -211,7 +214,8 @@ every fresh burst that carries fewer than L values must be followed, before
  any later burst of that packet on the channel, by a fresh fill burst over
  exactly the positions that it left out: with C = 8 × (its number of data
  beats), the fill starts at (start + C) mod L and has (L - C) / 8 beats. Then
@@ -84,7 +85,7 @@ index 5d337fb..107ab0f 100644
  
  This is an interface rule, and the block cannot detect a breach. The
  outcome of each breach is fixed by the rules above:
-@@ -401,8 +404,8 @@ While ``rst_core_n`` is low, and until its internal reset ends:
+@@ -406,8 +410,8 @@ While ``rst_core_n`` is low, and until its internal reset ends:
  - every beat in the pipeline is lost and gives no output;
  - the burst context, the channel table (every entry closed, base 0), the
    counters, the last-header registers and the status register are cleared;
@@ -95,7 +96,7 @@ index 5d337fb..107ab0f 100644
  - the ring node goes on passing beats, and answers its requests with code 2.
  
  The first LLR beat that counts is the one sampled at the third rising edge
-@@ -454,7 +457,7 @@ Revision A1
+@@ -459,7 +463,7 @@ Revision A1
  -----------
  
  The second stepping changes only Metal1 to Metal5 and Via1 to Via4 of the
@@ -104,7 +105,7 @@ index 5d337fb..107ab0f 100644
  
  1. Header bit 32 becomes ``lost_first``. A burst with ``lost_first`` = 1 is
     fresh, so its first L values overwrite.
-@@ -462,11 +465,22 @@ routed A0 layout, using spare cells:
+@@ -467,11 +471,22 @@ routed A0 layout, using spare cells:
     clamps (a sum above 127 or below -127, the -128 case included) in a byte
     that is added and written, and cleared by writing 1 to it.
  
@@ -130,5 +131,5 @@ index 5d337fb..107ab0f 100644
 +added and written, and the status bit has a kept holding flop on an ungated
 +clock leaf.
  
- Size
- ----
+ You build the revision in two stages on the routed A0 database, ``make eco1``
+ for change 1 and ``make a1`` for change 2 on top of it, and ``make

@@ -1,11 +1,11 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 5705126..bf0fedd 100644
+index fb4d6b8..83ddef7 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -106,8 +106,9 @@ address    name                access  contents
- 0x00       ``ID``              R       31:16 0x4843, 15:8 0x00, 7:0 NCHAN
- 0x01       ``STATUS``          R, W1C  0: a burst is open (its header was
-                                        accepted); 1: a beat is in the pipeline;
+@@ -109,8 +109,9 @@ address    name                access  contents
+                                        (a valid LLR beat of any kind in the
+                                        input register, or an accepted data or
+                                        fill beat in stages 2 to 8);
 -                                       8: reserved, reads 0 (saturation flag
 -                                       in revision A1)
 +                                       8: ``saturated``, sticky, set when a
@@ -14,24 +14,24 @@ index 5705126..bf0fedd 100644
  0x02       ``DISCARD_HEADS``   R, W    15:0 discarded headers, holds at 0xFFFF;
                                         any write clears it
  0x03       ``DISCARD_BEATS``   R, W    15:0 discarded data beats, holds at
-@@ -169,6 +170,12 @@ header in one cycle                    so the header discarded then is kept; the
-                                        LO read returns what was held before it.
- A write to a counter and an event in   The write wins: the counter reads 0 after.
- one core cycle
-+A write of 1 to ``STATUS`` bit 8 and   The set wins and the flag stays 1, so no
-+a set of the flag at one edge          clamp is lost. The write's edge is the one
-+                                       that ends its core access cycle.
-+A ``STATUS`` read and a set of the     The read returns the flag as it stood
-+flag at one edge                       before that edge. The next read shows the
-+                                       set.
- A second request while one is          Answered at once with error 3; the first
- outstanding                            goes on.
- A request while the core is in reset   Error 2 at once, with nothing done.
+@@ -177,6 +178,12 @@ Where requests meet
+        then is kept; the LO read returns what was held before it.
+    * - A write to a counter and an event in one core cycle
+      - The write wins: the counter reads 0 after.
++   * - A write of 1 to ``STATUS`` bit 8 and a set of the flag at one edge
++     - The set wins and the flag stays 1, so no clamp is lost. The write's
++       edge is the one that ends its core access cycle.
++   * - A ``STATUS`` read and a set of the flag at one edge
++     - The read returns the flag as it stood before that edge. The next read
++       shows the set.
+    * - A second request while one is outstanding
+      - Answered at once with error 3; the first goes on.
+    * - A request while the core is in reset
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 107ab0f..b89c652 100644
+index dcac021..94023a7 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -225,6 +225,31 @@ outcome of each breach is fixed by the rules above:
+@@ -228,6 +228,31 @@ outcome of each breach is fixed by the rules above:
  A chase packet (``ir`` = 0) cannot use a fill burst. Its later transmissions
  must carry no position that its fresh burst left out.
  
@@ -63,7 +63,7 @@ index 107ab0f..b89c652 100644
  Soft buffer
  -----------
  
-@@ -474,7 +499,7 @@ ECO1      1
+@@ -480,7 +505,7 @@ ECO1      1
  A1        1 and 2
  ========  ===========
  
