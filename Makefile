@@ -241,6 +241,28 @@ check-floorplan: $(FLOW_DIR)/8_place.odb
 	  grep -v "^\[INFO\|^$$" $(FLOW_DIR)/logs/check_$$check.log | tail -25; \
 	done; exit $$status
 
+# The spare check against the pending list, on a layout of the configuration: without the row of
+# the listed miss (spare_ring_reach) it must fail on the clk_ring flops' reach; with the list as
+# it stands it must pass and print the miss; and at a reach of 4 mm, where the row is met, it
+# must refuse the row.
+SPARES_SELFTEST_DEF ?= $(FLOW_DIR)/8_place.def
+check-spares-selftest:
+	@dir=build/spares_selftest/$(subst /,_,$(FLOW_DIR)); mkdir -p $$dir; status=0; \
+	grep -v '^spare_ring_reach ' signoff/pending > $$dir/pending; \
+	PENDING_FILE=$$dir/pending CHECK_DEF=$(SPARES_SELFTEST_DEF) openroad -no_splash -exit scripts/check_spares.tcl > $$dir/without_row.log 2>&1; \
+	result=$$?; test $$result -ne 0 && grep -q "^FAIL: flop_clk_ring leaves a row point" $$dir/without_row.log \
+	  || { status=1; echo "WRONG: the spare check passed without the pending row"; }; \
+	echo "without the row: $$(grep '^FAIL\|^check_spares' $$dir/without_row.log | tr '\n' ' ')"; \
+	CHECK_DEF=$(SPARES_SELFTEST_DEF) openroad -no_splash -exit scripts/check_spares.tcl > $$dir/with_row.log 2>&1; \
+	result=$$?; test $$result -eq 0 && grep -q "^MISS: flop_clk_ring .* listed in signoff/pending as spare_ring_reach" $$dir/with_row.log \
+	  || { status=1; echo "WRONG: the spare check failed with the pending row, or printed no miss"; }; \
+	echo "with the row: $$(grep '^FAIL\|^MISS\|^check_spares' $$dir/with_row.log | tr '\n' ' ')"; \
+	SPARE_REACH_SELFTEST=4000 CHECK_DEF=$(SPARES_SELFTEST_DEF) openroad -no_splash -exit scripts/check_spares.tcl > $$dir/met.log 2>&1; \
+	result=$$?; test $$result -ne 0 && grep -q "^FAIL: flop_clk_ring is within .* still lists it as spare_ring_reach" $$dir/met.log \
+	  || { status=1; echo "WRONG: the spare check took a pending row for a reach that is met"; }; \
+	echo "met at 4 mm: $$(grep '^FAIL\|^check_spares' $$dir/met.log | tr '\n' ' ')"; \
+	test $$status -eq 0 && echo "check-spares-selftest: PASS" || { echo "check-spares-selftest: FAIL"; exit 1; }
+
 # The floorplan check's bars by outline: each routed outline passes with its own bars and fails
 # with the other's, on aspect and utilization alike.
 BARS_DEF_a0 ?= build/flow/final.def

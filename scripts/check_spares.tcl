@@ -1,7 +1,18 @@
 # Spare cell check: kinds, clocks, ties, coverage within 60 um and area share
+#
+# Every kind must stand within 60 um of every row point. A kind whose coverage misses that
+# reach fails the check unless signoff/pending (or PENDING_FILE) lists the miss under the kind's
+# own key; the check then prints the figure as a miss, and fails if the row is listed but met.
+# The clk_ring flops are also held to the reach over the ring node's rows, where the flow lays
+# them, whether or not their miss over every row is listed.
 
 source [file join [file dirname [info script]] layout.tcl]
 set reach 60.0
+# The self-test sets another reach to see a listed miss that is met refused
+if {[info exists ::env(SPARE_REACH_SELFTEST)]} {
+    set reach $::env(SPARE_REACH_SELFTEST)
+    puts [format "self-test: reach %.1f um in place of 60 um" $reach]
+}
 set tie_reach 60.0
 set share_goal 2.0
 set step 3.0
@@ -42,7 +53,7 @@ proc clock_root {net} {
     return ""
 }
 
-# Spares by kind, and the ring domain's box from its own flops
+# Spares by kind, and the box of the ring node's rows from its own flops
 set kinds {inv_1 inv nand2_1 nand2 nor2_1 nor2 a21oi_1 aoi21 buf_1 buffer buf_2 buffer buf_4 buffer}
 set sites {}
 set tied 0
@@ -115,7 +126,7 @@ foreach kind {inv nand2 nor2 aoi21 buffer flop_clk_core flop_clk_ring} {
     puts "$kind: [llength [dict get $sites $kind]] spares"
 }
 
-# Sample points of every row, and of the rows in the ring domain's box
+# Sample points of every row, and of the rows in the ring node's box
 proc row_points {box} {
     set points {}
     foreach row [$::block getRows] {
@@ -140,7 +151,9 @@ proc row_points {box} {
     return $points
 }
 
-# Farthest Manhattan distance from a point to its nearest site, by buckets of the reach
+# Farthest Manhattan distance from a point to its nearest site, by buckets of the reach. A site
+# outside the point's bucket and its eight neighbours is more than the reach away, so a point
+# with no site within the reach there is measured against every site.
 proc worst_distance {points sites} {
     set size $::reach
     foreach site $sites {
@@ -163,6 +176,12 @@ proc worst_distance {points sites} {
                 }
             }
         }
+        if {$best > $::reach} {
+            foreach site $sites {
+                lassign $site sx sy
+                set best [expr {min($best, abs($sx - $px) + abs($sy - $py))}]
+            }
+        }
         if {$best > $worst} {
             set worst $best
             set where $point
@@ -171,16 +190,41 @@ proc worst_distance {points sites} {
     list $worst $where
 }
 
+# Misses listed in the pending list, by key: the key is a row's first word
+set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "signoff/pending"}]
+if {[catch {open $pending_file} channel]} {
+    fail "cannot read the pending list $pending_file"
+    set pending_keys {}
+} else {
+    set pending_keys [lmap line [split [read $channel] "\n"] {
+        if {[string trim $line] eq ""} continue
+        lindex [regexp -inline {^\S+} $line] 0
+    }]
+    close $channel
+}
+set miss_keys {flop_clk_ring spare_ring_reach}
+
 set all_points [row_points {}]
 set ring_points [row_points $ring_box]
-puts "[llength $all_points] row points, [llength $ring_points] in the ring domain"
+puts "[llength $all_points] row points, [llength $ring_points] in the ring node's rows"
 foreach kind {inv nand2 nor2 aoi21 buffer flop_clk_core flop_clk_ring} {
-    set points [expr {$kind eq "flop_clk_ring" ? $ring_points : $all_points}]
-    lassign [worst_distance $points [dict get $sites $kind]] worst where
+    lassign [worst_distance $all_points [dict get $sites $kind]] worst where
     puts [format "%s: farthest row point %.1f um away, at %s" $kind $worst $where]
-    if {$worst > $reach} {
+    set key [expr {[dict exists $miss_keys $kind] ? [dict get $miss_keys $kind] : ""}]
+    set listed [expr {$key ne "" && $key in $pending_keys}]
+    if {$worst > $reach && $listed} {
+        puts [format "MISS: %s leaves a row point %.1f um from its nearest spare, against %.0f um; open, listed in %s as %s" \
+            $kind $worst $reach $pending_file $key]
+    } elseif {$worst > $reach} {
         fail [format "%s leaves a row point %.1f um from its nearest spare" $kind $worst]
+    } elseif {$listed} {
+        fail [format "%s is within %.1f um of every row point, but %s still lists it as %s" $kind $worst $pending_file $key]
     }
+}
+lassign [worst_distance $ring_points [dict get $sites flop_clk_ring]] worst where
+puts [format "flop_clk_ring in the ring node's rows: farthest row point %.1f um away, at %s" $worst $where]
+if {$worst > $reach} {
+    fail [format "flop_clk_ring leaves a row point of the ring node's rows %.1f um from its nearest spare" $worst]
 }
 
 # Area share, a goal that coverage may override
