@@ -94,8 +94,13 @@ low where it costs margin only.
      - high
      - Rows only in one compact channel and at the two ends, white space in
        bands without rows, ``clk_ring`` spare flops only over the ring
-       domain's rows. Coverage takes precedence over the area share.
-     - the spare check script on the first placement (see the runs table)
+       node's rows. Coverage takes precedence over the area share. The
+       ``clk_ring`` flops therefore miss the 60 um reach over every other
+       row, which stays open.
+     - the spare check script on the first placement (see the runs table);
+       run ``spares-4``: the check over every row, every kind, on all fifteen
+       routed layouts, the ``clk_ring`` flops 2,966.1 to 3,183.0 um from the
+       farthest row point, seen failing without the pending row
    * - C1
      - The plan's table of m and J was wrong in six rows. For N_EP 96 (N = 48)
        the standard gives m = 4, J = 3, so AD starts 0, 16, 32, 8; the plan's

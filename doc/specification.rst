@@ -619,8 +619,14 @@ and 0.37 ns of slew at the slow corner, and a 1 mm stretch of a long net
 (about 180 fF) gives 0.93 ns and 1.13 ns, inside the 2.0 ns that the 2.5 ns
 slew limit leaves with its 20% margin. A net across the whole block is therefore led
 through a spare buffer about every millimetre. Each cluster ties its own inputs
-to its own ``tiehi``, within 10 um. The ring domain's rows get clusters of a
-``tiehi`` and a ``sdfrbpq_1`` on ``clk_ring`` (70.8 um²).
+to its own ``tiehi``, within 10 um. The ring node's rows get clusters of a
+``tiehi`` and a ``sdfrbpq_1`` on ``clk_ring`` (70.8 um²), and no other rows
+do, so the ``clk_ring`` flops cover the ring node's rows alone and miss the
+60 um reach over every other row: the farthest row point is 2,966.1 um from
+one on A0 (the spare check over every row of the routed layout, run
+``spares-4``). This miss is open. Meeting it takes ``clk_ring`` clusters on
+the gate clusters' lattice over every row, about 124 more (8,800 um², a share
+of about 4.5%), and a ``clk_ring`` tree across the die.
 
 The rows form strips, and a strip of width H across is covered with the fewest
 sites by k staggered lines of sites along it. The sites of a line are 2h apart
@@ -649,7 +655,7 @@ gives h = 46.56 um for the channel, with the clusters' lower edges 7.56,
 79.38, 151.20 and 223.02 um above the channel's, and h = 37.80 um for the end
 column.
 
-Sites at the line ends and the ring domain add to these counts. The least
+Sites at the line ends and the ring node's rows add to these counts. The least
 number for the rows of this floorplan is 124 sites in the channel east of the
 west end column (2,995.68 um at 41.4 per mm) and 11 in the west end column,
 135 in all, or 14,450 um² of clusters. With about 20 ring clusters, the spares
@@ -1515,7 +1521,10 @@ two columns).
 Spare cells
 ~~~~~~~~~~~
 
-The spares are A0's kinds, each within 60 um of every row point. The lattice
+The spares are A0's kinds. The gates and the ``clk_core`` flops are each
+within 60 um of every row point, and the ``clk_ring`` flops, as in A0, of the
+ring node's rows alone: the farthest row point is 3,183.0 um from one (run
+``spares-4``), a miss that is open. The lattice
 takes two staggered lines along each channel's 98.28 um strip (76 sites a
 channel) and one column down each end column's 483.84 um strip (16 sites
 each), 184 sites with two more to fill gaps: 186 gate clusters, and 31 flops

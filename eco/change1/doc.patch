@@ -14,7 +14,7 @@ index b6646f0..fb4d6b8 100644
                                         any write clears it
  0x03       ``DISCARD_BEATS``   R, W    15:0 discarded data beats, holds at
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 7233628..dcac021 100644
+index 44c90c9..41dd1e3 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -52,19 +52,20 @@ Header beat

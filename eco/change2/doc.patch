@@ -28,7 +28,7 @@ index fb4d6b8..83ddef7 100644
       - Answered at once with error 3; the first goes on.
     * - A request while the core is in reset
 diff --git a/doc/specification.rst b/doc/specification.rst
-index dcac021..94023a7 100644
+index 41dd1e3..e8d95fe 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -228,6 +228,31 @@ outcome of each breach is fixed by the rules above:
