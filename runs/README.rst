@@ -754,3 +754,13 @@ Runs
      - 0 (router)
      - 55%
      - ``m512-eco-1.rst``
+   * - spares-4
+     - 8466f1f, then 0a2b721 (same layouts, from 6abb981)
+     - own checks of fifteen routed layouts, the spare check over every row: clk_ring spare flops 2,966.1 to 3,183.0 um from the farthest row point, failing without the pending row and listed with it; gates and clk_core flops 59.8 um (m512 59.9)
+     - as before
+     - 0
+     - as before
+     - -
+     - 0
+     - -
+     - ``spares-4.rst``
