@@ -764,3 +764,13 @@ Runs
      - 0
      - -
      - ``spares-4.rst``
+   * - sram-power-2
+     - bf4ce2f, A0's held layout
+     - sign-off's power group on A0 with the command as installed (1.6d): SRAM rows 7.623 mW, unchanged, so the sram_power row stays
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``sram-power-2.rst``
