@@ -349,8 +349,11 @@ crossing to the core domain has returned to idle. The answer leaves in the
 first empty slot (``ring_in_valid`` = 0) after it is ready. Counting from the
 ``clk_ring`` edge that takes the request, the answer is ready for the slot of
 the fourth edge, and the node takes a new request from the seventh edge, or
-from the edge after its answer if that is later. If the core domain goes into
-reset before the answer has come back, the answer is an error with code 2.
+from the edge after its answer if that is later. When a core reset meets the
+request, a code 2 answer can be ready from the second edge, and from the edge
+after the answer the node can take a new request, or give it code 2 while it
+sees the core in reset. If the core domain goes into reset before the answer
+has come back, the answer is an error with code 2.
 Reads and writes of an unmapped address, and writes of a read-only register,
 give an error answer with code 1 and change nothing.
 

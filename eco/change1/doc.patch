@@ -14,7 +14,7 @@ index b6646f0..fb4d6b8 100644
                                         any write clears it
  0x03       ``DISCARD_BEATS``   R, W    15:0 discarded data beats, holds at
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 44c90c9..41dd1e3 100644
+index 07d7f95..d9c6589 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -52,19 +52,20 @@ Header beat
@@ -85,7 +85,7 @@ index 44c90c9..41dd1e3 100644
  
  This is an interface rule, and the block cannot detect a breach. The
  outcome of each breach is fixed by the rules above:
-@@ -406,8 +410,8 @@ While ``rst_core_n`` is low, and until its internal reset ends:
+@@ -409,8 +413,8 @@ While ``rst_core_n`` is low, and until its internal reset ends:
  - every beat in the pipeline is lost and gives no output;
  - the burst context, the channel table (every entry closed, base 0), the
    counters, the last-header registers and the status register are cleared;
@@ -96,7 +96,7 @@ index 44c90c9..41dd1e3 100644
  - the ring node goes on passing beats, and answers its requests with code 2.
  
  The first LLR beat that counts is the one sampled at the third rising edge
-@@ -459,7 +463,7 @@ Revision A1
+@@ -462,7 +466,7 @@ Revision A1
  -----------
  
  The second stepping changes only Metal1 to Metal5 and Via1 to Via4 of the
@@ -105,7 +105,7 @@ index 44c90c9..41dd1e3 100644
  
  1. Header bit 32 becomes ``lost_first``. A burst with ``lost_first`` = 1 is
     fresh, so its first L values overwrite.
-@@ -467,11 +471,22 @@ routed A0 layout, using spare cells:
+@@ -470,11 +474,22 @@ routed A0 layout, using spare cells:
     clamps (a sum above 127 or below -127, the -128 case included) in a byte
     that is added and written, and cleared by writing 1 to it.
  

@@ -28,7 +28,7 @@ index fb4d6b8..83ddef7 100644
       - Answered at once with error 3; the first goes on.
     * - A request while the core is in reset
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 41dd1e3..e8d95fe 100644
+index d9c6589..add8500 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -228,6 +228,31 @@ outcome of each breach is fixed by the rules above:
@@ -63,7 +63,7 @@ index 41dd1e3..e8d95fe 100644
  Soft buffer
  -----------
  
-@@ -480,7 +505,7 @@ ECO1      1
+@@ -483,7 +508,7 @@ ECO1      1
  A1        1 and 2
  ========  ===========
  
